@@ -1,0 +1,50 @@
+# Greenfly-MECC build
+SHELL := /bin/bash
+JOBS ?= 8
+SIGNOFF_CONFIG := signoff/mecc.toml
+RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+MODELS := model/sram/fakeram7_64x256.sv model/sram/fakeram_256x64.sv
+
+.PHONY: all lint bench mutants coverage model unit ci early check-floorplan signoff record clean
+
+all: lint bench
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module mecc $(MODELS) $(RTL)
+
+# Function checks of the sign-off command, each run in its own folder
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
+
+# Murphi models of the tracker, outside CI
+model:
+	python3 model/mecc_rs.py selftest
+	bash model/murphi/run.sh build/murphi
+
+unit:
+	bash tests/unit/run.sh build/unit
+
+include flow/flow.mk
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+check-floorplan: place
+	python3 flow/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb --config flow/config.mk
+
+ci: lint mutants early check-floorplan
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+
+record: final
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record
+
+clean:
+	rm -rf build/flow build/signoff build/unit build/murphi

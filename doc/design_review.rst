@@ -1,0 +1,124 @@
+Greenfly-MECC design review
+===========================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each row below is a fault that was shown
+with a failing case, the fix now in the plan, and the test or run that covers
+it. A cover marked open has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A partial write keeps its byte mask in its RR word. Its old line lands
+       and, like every landing, writes its data to RR, so the merge later
+       takes old data as the mask.
+     - high
+     - A landing writes RR only for read entries. The merge takes the old
+       line from RAW, the mask from RR and the new data from WM.
+     - Bench run ``partial`` (clean and corrected old lines, byte-by-byte
+       read-back)
+   * - DR-2
+     - Full tracker: entry 1 (read of line A) waits on entry 0 (write of A).
+       Entry 0 retires and is reused at once by a new write of A that waits
+       on entry 1, which now reads entry 0 as an unsent write. Both wait
+       forever.
+     - high
+     - A wait is a bit beside the entry number that clears once, when the
+       awaited event happens or the entry retires, and is never evaluated
+       again.
+     - Tracker pipeline model at full occupancy with entry reuse, bench run
+       ``full``
+   * - DR-3
+     - Partial write P1 then full write W2 to one line. P1's old line lands
+       clean, which met W2's rule, so W2 reaches the media first and P1's
+       merged line then overwrites it.
+     - high
+     - Separate progress flags per entry. Media reads and writes wait until
+       every older write of the line is sent or dropped, and writes also until
+       every older read of the line is done.
+     - Both Murphi models, bench run ``hazards``
+   * - DR-4
+     - P3 (line C, one error), R1 (line A, one error), P2 (line A, clean).
+       P2's merged line holds the encoder while barred behind R1, P3's
+       corrected line cannot leave the corrector, so R1 is never solved.
+     - high
+     - A partial write's corrected old line is written back to RAW and the
+       entry marked corrected. A merge starts only when the write passes the
+       hazard rules and the encoder is free.
+     - Tracker pipeline model, bench run ``hazards`` (this case)
+   * - DR-5
+     - With ``media_wr_ready`` registered, the engine learns of a taken beat a
+       cycle late and can send one beat every two cycles, eight cycles a line.
+     - high
+     - ``host_rsp_ready``, ``media_cmd_ready`` and ``media_wr_ready`` load
+       their own output registers directly, the one exception to the
+       register-first rule.
+     - Bench figure ``write_cycles_per_line`` (at most 4.0), bench run
+       ``backpressure``
+   * - DR-6
+     - A read with tag 7 is outstanding when ``rst_n`` pulses. A new read
+       reuses tag 7 and receives the old line's beats. A write reset after
+       two beats leaves the media out of frame.
+     - high
+     - ``rst_n`` also resets the channel's media controller, so nothing is
+       outstanding when the core leaves reset (interface specification,
+       section Resets).
+     - Bench run ``core_reset``
+   * - DR-7
+     - MAP is random at power-up, so host traffic before firmware loads it
+       aliases regions. After a core reset alone DIE_FAIL is zero although
+       dies are failed.
+     - high
+     - ENABLE, cleared by every core reset, holds ``host_cmd_ready`` low until
+       firmware has loaded MAP, WEAR and DIE_FAIL and set it. No reset writes
+       MAP or WEAR.
+     - Bench runs ``ring`` and ``core_reset``
+   * - DR-8
+     - 48 partial writes at one per cycle while 12 read lines land need 72 RR
+       accesses in 48 cycles.
+     - medium
+     - A four-entry mask queue in front of RR, a fixed RR priority, and a
+       partial write accepted only while the queue has room (known a cycle
+       ahead, as the ready rule needs).
+     - Bench run ``partial`` (burst at one per cycle over landing reads),
+       tracker unit bench
+   * - DR-9
+     - Counting beat, landing, clean flag, RR address, RR capture, RR output
+       register and host register gives seven cycles, and one RR conflict
+       makes eight.
+     - medium
+     - Syndromes tested in the landing cycle, the head's RR address loaded the
+       next cycle, RR data loaded straight into the response register, head
+       read second in RR priority: five cycles, at most one more on conflict.
+     - Bench figure ``clean_read_latency_cycles`` (at most 7), bench run
+       ``latency``
+   * - DR-10
+     - MAP and WEAR side by side with both pin edges west leave WEAR's 139
+       pins in a 4 um gap.
+     - medium
+     - A 10 um channel between MAP and WEAR, and the media command pins
+       beside MAP.
+     - Floorplan check in CI and the committed floorplan picture
+   * - DR-11
+     - The size table left out about 3,900 SRAM-side flops, which raise the
+       cell area to 7,300 to 8,000 um2 and the starting utilization to 56% to
+       58%.
+     - medium
+     - The estimate counts every flop, the SRAM port registers included, and
+       the trial synthesis sets the outline.
+     - Trial synthesis report per unit (runs/)
+   * - DR-12
+     - An SRAM clock offset of 40 ps built at the slow corner is about 21 ps at
+       the fast corner, leaving about 3 ps of hold at the SRAM inputs.
+     - low
+     - The offset is set against hold at the fast corner, and the rest closed
+       with hold buffers.
+     - Clock-tree report of SRAM clock arrival at both corners (open until
+       the first clock tree)

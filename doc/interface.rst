@@ -1,0 +1,479 @@
+Greenfly-MECC interface
+=======================
+
+The engine sits between the host side of one media channel and that channel's
+media controller. The host issues 64-byte line reads and writes on the west
+edge. The engine encodes each line into an RS(80,64) codeword, sends it to the
+media as four 160-bit beats on the east edge, and checks and corrects the
+codewords that come back. Firmware reaches the configuration and status
+registers over a 16-bit register ring on the north edge.
+
+Everything on this page is seen at the ports of ``mecc``. Cycle numbers refer
+to rising edges of ``clk`` unless the ring is named.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk``
+     - Core clock, 1.111 ns (900 MHz). Every port except the ring ports is
+       sampled and driven on its rising edge.
+   * - ``rst_n``
+     - Core reset, asynchronous, active low. It is synchronized by two
+       flops, so it acts on the second rising edge of ``clk`` after it is
+       asserted and is released two edges after it rises. The channel's media
+       controller is reset by the same signal.
+   * - ``ring_clk``
+     - Register-ring clock, 10 ns (100 MHz), asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - Ring reset, asynchronous, active low, synchronized like ``rst_n`` in
+       the ``ring_clk`` domain.
+   * - ``test_mode``
+     - 0 in functional operation. 1 selects test mode, in which both reset
+       synchronizers are bypassed by their ports.
+   * - ``scan_en``
+     - Scan shift enable, 0 in functional operation.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Scan chains 0 to 6 hold ``clk`` flops and chain 7 holds ``ring_clk``
+       flops. The chains are stitched after placement. In the RTL,
+       ``scan_out`` is 0.
+
+Every transfer on a valid/ready port happens at a rising edge where both valid
+and ready are high. Every output is driven from a register. Every input is
+registered before use, except ``host_rsp_ready``, ``media_cmd_ready`` and
+``media_wr_ready``, which load their own output registers directly.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``host_cmd_valid``
+     - in
+     - 1
+     - A host command is offered.
+   * - ``host_cmd_ready``
+     - out
+     - 1
+     - The engine takes the command at this edge.
+   * - ``host_cmd_write``
+     - in
+     - 1
+     - 0 for a line read, 1 for a line write.
+   * - ``host_cmd_addr``
+     - in
+     - 30
+     - Line address (bits 29:20 region, bits 19:0 offset).
+   * - ``host_cmd_wdata``
+     - in
+     - 512
+     - Write data. Byte k is bits 8k+7..8k.
+   * - ``host_cmd_wmask``
+     - in
+     - 64
+     - Byte mask of a write. Bit k set writes byte k.
+   * - ``host_rsp_valid``
+     - out
+     - 1
+     - A response is offered. It is held until taken.
+   * - ``host_rsp_ready``
+     - in
+     - 1
+     - The host takes the response at this edge.
+   * - ``host_rsp_write``
+     - out
+     - 1
+     - The response belongs to a write.
+   * - ``host_rsp_status``
+     - out
+     - 2
+     - Outcome, see below.
+   * - ``host_rsp_rdata``
+     - out
+     - 512
+     - Read data.
+   * - ``media_cmd_valid``
+     - out
+     - 1
+     - A media command is offered. It is held until taken.
+   * - ``media_cmd_ready``
+     - in
+     - 1
+     - The media controller takes the command.
+   * - ``media_cmd_write``
+     - out
+     - 1
+     - 0 for a line read, 1 for a line write.
+   * - ``media_cmd_addr``
+     - out
+     - 30
+     - Physical line address.
+   * - ``media_cmd_tag``
+     - out
+     - 6
+     - Tag of a read, returned with its beats. Writes carry a tag too.
+   * - ``media_wr_valid``
+     - out
+     - 1
+     - A write beat is offered. It is held until taken.
+   * - ``media_wr_ready``
+     - in
+     - 1
+     - The media controller takes the beat.
+   * - ``media_wr_data``
+     - out
+     - 160
+     - Write beat.
+   * - ``media_rd_valid``
+     - in
+     - 1
+     - A read beat is delivered. There is no ready.
+   * - ``media_rd_tag``
+     - in
+     - 6
+     - Tag of the read that the beat answers.
+   * - ``media_rd_data``
+     - in
+     - 160
+     - Read beat.
+   * - ``ring_node_id``
+     - in
+     - 2
+     - Node number of this engine on the ring, static.
+   * - ``ring_in_valid``, ``ring_in_ready``, ``ring_in_data[15:0]``
+     - in, out, in
+     - 
+     - Incoming ring flits, on ``ring_clk``.
+   * - ``ring_out_valid``, ``ring_out_ready``, ``ring_out_data[15:0]``
+     - out, in, out
+     - 
+     - Outgoing ring flits, on ``ring_clk``.
+
+Code and beat format
+--------------------
+
+The code is RS(80,64) over GF(2^8) with field polynomial
+x^8 + x^4 + x^3 + x^2 + 1 (0x11D), primitive element alpha = 0x02, and
+generator g(x) = (x - alpha^1)(x - alpha^2)...(x - alpha^16). A line is 64
+data symbols followed by 16 parity symbols. Data symbol k is host byte k.
+Symbol i of the codeword is the coefficient of x^(79-i), so the codeword is
+
+   c(x) = d(x) x^16 + (d(x) x^16 mod g(x)),   d(x) = sum over k of byte_k x^(63-k)
+
+and parity symbol 64+j is the coefficient of x^(15-j).
+
+A codeword travels as four beats, beat 0 first. Beat b carries symbols 20b to
+20b+19, with symbol 20b+k in beat bits 8k+7..8k. Die d (0 to 9) owns beat bits
+16d+15..16d of every beat, so it holds symbols 2d, 2d+1, 20+2d, 21+2d, 40+2d,
+41+2d, 60+2d and 61+2d. For example, die 0 carries data bytes 0, 1, 20, 21,
+40, 41, 60 and 61, and die 9 carries data bytes 18, 19, 38, 39, 58 and 59 and
+parity symbols 78 and 79.
+
+Host commands
+-------------
+
+A command with ``host_cmd_write`` = 0 reads the line at ``host_cmd_addr``, and
+``host_cmd_wdata`` and ``host_cmd_wmask`` are ignored. A command with
+``host_cmd_write`` = 1 is a full write when every bit of ``host_cmd_wmask`` is
+set, and otherwise a partial write: bytes whose mask bit is set take the new
+data, and the others keep the line's current data (a mask of zero rewrites the
+line unchanged, re-encoded). A partial write is carried out as a media read of
+the old line, a correction if needed, a merge and a media write.
+
+``host_cmd_ready`` is low while ``rst_n`` is asserted, while the ENABLE bit of
+CTRL is clear (it is cleared by every core reset), and whenever the engine
+cannot take another command, for example when all 64 tracker entries are in
+use. It is a register, so it falls one cycle after the condition arises. While
+the tracker has room the engine takes one command in every cycle.
+
+Host responses
+--------------
+
+Every command gets exactly one response, and responses come in the order in
+which the commands were taken, whatever the media order. ``host_rsp_valid``,
+``host_rsp_write``, ``host_rsp_status`` and ``host_rsp_rdata`` hold until the
+response is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Read response
+     - Write response
+   * - 00
+     - The line was clean.
+     - The line was written. For a partial write, its old line was clean.
+   * - 01
+     - The line was corrected.
+     - A partial write's old line was corrected, and the merged line was
+       written.
+   * - 10
+     - The line is uncorrectable. ``host_rsp_rdata`` holds the data symbols
+       of the last media read, with the symbols of failed dies set to 0.
+     - A partial write's old line was uncorrectable. Nothing was written to
+       the media, and the line keeps its old contents.
+   * - 11
+     - Never sent.
+     - Never sent.
+
+A read response carries the corrected line in ``host_rsp_rdata``. A write
+response does not change ``host_rsp_rdata``, which keeps the data of the last
+read response (it is undefined until the first read response after power-up).
+
+A write responds once its four media beats have been taken, or once it has
+been dropped. A read responds once its line is clean, corrected or finally
+uncorrectable.
+
+Correction
+----------
+
+The engine corrects every line in which e symbol errors and f erasures satisfy
+2e + f <= 16. Erasures are the eight symbols of each die whose bit is set in
+DIE_FAIL when the line's first beat arrives, so one failed die leaves room for
+four symbol errors and two failed dies leave none. A line read with three or
+more failed dies is uncorrectable at once (status 10, no retry). Errors may sit
+anywhere in the 80 symbols, parity included. Beyond the bound a line is
+normally reported uncorrectable, but, as with any RS code, a small share of
+such patterns decode to a different codeword and are reported as corrected.
+
+When a decode fails, the engine reads the line again from the media with the
+same tag, up to RETRY_LIMIT more times (CTRL bits 3:1). Only after the last
+attempt fails is the line reported uncorrectable. Each attempt counts as a new
+media read, and its beats replace those of the earlier attempt.
+
+Media commands and beats
+------------------------
+
+The media command address is the physical line address,
+``{MAP[region][9:0], host_cmd_addr[19:0]}``, where region is
+``host_cmd_addr[29:20]`` and MAP is the remap table. The tag is the number of
+the tracker entry (0 to 63) that holds the line. A tag is never used by two
+media reads that are outstanding at once.
+
+A read command is answered by exactly four beats with its tag, beat 0 to beat
+3, on four consecutive cycles. Beats of different reads are not interleaved,
+but reads may be answered in any order and with any delay, and the next read's
+beat 0 may follow the previous read's beat 3 in the very next cycle. The
+engine takes every beat (there is no ready). A beat whose tag has no
+outstanding read is an error of the media side.
+
+A write command is followed by four beats on ``media_wr_*``, beat 0 first.
+Beats are sent in the order of the write commands, and the first beat of a
+write is never offered before its command has been taken. The media controller
+must apply a write once its command and its four beats have all been taken,
+and must answer a read with the data of every write applied before the read
+command was taken. Apart from that the media side may reorder freely.
+
+Every media write increments the wear count of its physical region (WEAR,
+saturating at 0xFFFF).
+
+Same-line order
+---------------
+
+Commands to different lines may reach the media in any order. For commands to
+the same line address the engine keeps the acceptance order where it matters:
+
+* A media read of a line (a read, or the old-line read of a partial write) is
+  sent only after every older write to that line has sent its beats or been
+  dropped.
+* A media write of a line is sent only after every older write to that line
+  has been sent or dropped, and after every older media read of that line has
+  landed clean, been corrected or finally failed. An older read that may still
+  be reissued therefore never sees newer data.
+
+So every read returns the line as left by the latest older write in
+acceptance order (or as the media held it, if there is none), a partial write
+merges onto that same line, and a dropped partial write changes nothing.
+
+Throughput and latency
+----------------------
+
+With clean lines, every ready high and the tracker not full, the engine
+sustains one read line every four cycles at the host response port and one
+write line every four cycles (one beat per cycle) at the media write port, both
+at once.
+
+A clean read line is offered on the host response port five cycles after the
+edge that registers its last media beat, if it is the oldest line in flight
+and the response port is free. The bound is seven cycles. In detail: edge E0
+registers beat 3; the syndromes are complete at E1; the line is written to the
+buffers and tested for zero in the cycle after E1; the read-return buffer is
+addressed at E3 and read at E4; and the response register is loaded at E5, so
+``host_rsp_valid`` is high in the cycle after E5.
+
+A line that needs correction holds the solver for 16 cycles and the corrector
+for 80/P cycles (P = 10 positions per cycle, so eight cycles), and so takes
+roughly 30 cycles longer.
+
+Register ring
+-------------
+
+A ring packet is two flits. Flit 0 is the header and flit 1 the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+     - Meaning
+   * - 15
+     - RESPONSE
+     - 0 for a request, 1 for a response
+   * - 14
+     - WRITE
+     - 1 for a register write
+   * - 13:12
+     - NODE
+     - Node that a request is for, or that a response comes from
+   * - 11:6
+     - (zero)
+     - Sent as 0, ignored
+   * - 5:0
+     - ADDRESS
+     - Register address
+
+A request whose NODE equals ``ring_node_id`` is taken off the ring and
+carried out, and the node then sends a response with RESPONSE = 1, the same
+WRITE and ADDRESS, and NODE = ``ring_node_id``. The data flit of a read
+response holds the register value, and that of a write response echoes the
+written data. Every other packet is forwarded unchanged and in order, and
+packets are never split. Each node has one request in progress at a time, and
+a second request for the same node waits on the ring until the first is
+answered.
+
+A flit transfers at a rising edge of ``ring_clk`` where valid and ready are
+both high. ``ring_in_ready`` never depends on ``ring_in_valid``. Because
+``ring_out_ready`` is registered before the node uses it, the node may offer a
+flit for one cycle, withdraw it for a cycle while it learns whether the flit
+was taken, and offer it again if it was not. A flit is never repeated after it
+has been taken. The node offers at most one flit every two ``ring_clk`` cycles.
+
+Registers
+---------
+
+Registers are 16 bits wide and sit in the ``clk`` domain. Unlisted addresses
+read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - CTRL
+     - 0
+     - rw
+     - 0
+     - ENABLE. The engine takes host commands only while it is set.
+   * - 
+     - 
+     - 3:1
+     - rw
+     - 2
+     - RETRY_LIMIT, the number of media reads repeated after a failed decode.
+   * - 
+     - 
+     - 6:4
+     - r
+     - 0
+     - WRITE_RESERVE, reserved. Reads 0, writes are ignored.
+   * - 0x01
+     - DIE_FAIL
+     - 9:0
+     - rw
+     - 0
+     - Die-fail mask. Bit d erases the symbols of die d.
+   * - 0x02
+     - STATUS
+     - 0
+     - r
+     - 
+     - IDLE, set while no line is in flight (FREE_ENTRIES = 64).
+   * - 0x03
+     - FREE_ENTRIES
+     - 6:0
+     - r
+     - 64
+     - Free tracker entries.
+   * - 0x04
+     - CORRECTED
+     - 15:0
+     - r, write clears
+     - 0
+     - Read lines and partial-write old lines reported with status 01,
+       saturating.
+   * - 0x05
+     - UNCORRECTABLE
+     - 15:0
+     - r, write clears
+     - 0
+     - Responses with status 10, saturating.
+   * - 0x08
+     - MAP_INDEX
+     - 9:0
+     - rw
+     - 0
+     - Region for MAP_DATA.
+   * - 0x09
+     - MAP_DATA
+     - 15:0
+     - rw
+     - 
+     - MAP entry of region MAP_INDEX. Bits 9:0 are the physical region, bits
+       15:10 are stored with no effect.
+   * - 0x0A
+     - WEAR_INDEX
+     - 9:0
+     - rw
+     - 0
+     - Region for WEAR_DATA.
+   * - 0x0B
+     - WEAR_DATA
+     - 15:0
+     - rw
+     - 
+     - Wear count of physical region WEAR_INDEX.
+
+MAP and WEAR are SRAMs. No reset writes them, and their contents are random
+at power-up, so firmware must load every MAP and WEAR entry and DIE_FAIL
+before it sets ENABLE. A MAP entry must only be changed while no line of that
+region is in flight; IDLE shows when nothing is in flight at all. Ring
+accesses and host traffic may meet in any order: a register write takes effect
+for commands taken after it, a DIE_FAIL change applies to lines whose first
+beat arrives after it, and a firmware access to MAP or WEAR waits while the
+engine is using the same table.
+
+Resets
+------
+
+No port takes a transfer while the logic behind it is in reset:
+``host_cmd_ready`` and ``ring_in_ready`` are low, and media beats are ignored.
+
+A core reset alone (``rst_n``) drops every line in flight without a response,
+clears ENABLE, DIE_FAIL, the counters and the register indices, and sets
+RETRY_LIMIT to 2. It also resets the channel's media controller, so no media
+command, beat or tag is outstanding when the core leaves reset. MAP and WEAR
+keep their contents. The ring keeps working. A ring access that was waiting
+for the core when the reset came is carried out after the core leaves reset.
+
+A ring reset alone (``ring_rst_n``) empties the ring node and drops any
+packet in it, and leaves every core register as it is. An access that had
+already reached the core is carried out exactly once, and its response is not
+sent. No access is made twice or made up.
+
+In the first cycle after either reset ends, the port of that domain behaves as
+after power-up: ``host_cmd_ready`` stays low until firmware sets ENABLE, and
+``ring_in_ready`` rises as soon as the node can take a flit.

@@ -1,0 +1,387 @@
+Greenfly-MECC plan
+==================
+
+Greenfly-MECC is the Reed-Solomon media ECC engine of one channel of the
+persistent-memory module controller. It keeps up to 64 host lines in flight,
+encodes writes into RS(80,64) codewords spread over ten media dies, and checks
+and corrects the codewords that the media returns. A failed die costs eight
+erasures, and any pattern of e errors and f erasures with 2e + f <= 16 is
+corrected. The block is one flat level, ``mecc``, in ASAP7 at 900 MHz, with
+about 50,000 cells and nine SRAMs.
+
+What is seen at the ports, the registers and the ring is specified in the
+interface specification (Greenfly-MECC interface). This page covers how the
+engine is built: units, pipeline, memories, clocks, resets, floorplan, power
+grid and clock tree, with the main sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``mecc_host_if``
+     - Host command input register and response output register
+   * - ``mecc_tracker``
+     - 64-entry ordering and hazard tracker: accept, same-line record, media
+       issue, reissue of failed decodes, in-order response and retirement,
+       partial-write mask queue
+   * - ``mecc_remap``
+     - MAP lookup at media issue, media command queue and port, WEAR counts,
+       firmware access to both tables
+   * - ``mecc_encoder``
+     - Read-modify-write merge, 16-symbol-per-cycle parity, media write beats
+   * - ``mecc_syndrome``
+     - Media read beat register, die-fail masking, syndromes, landing
+   * - ``mecc_bm``
+     - Dirty-line queue and Berlekamp-Massey solver with erasure
+       initialization, one iteration per cycle
+   * - ``mecc_chien``
+     - Chien search and Forney, P positions per cycle, correction write
+   * - ``mecc_line_store``
+     - WM, RR and RAW SRAMs with their port registers and arbiters
+   * - ``mecc_regs``
+     - Core-clock registers and the core side of the ring crossing
+   * - ``mecc_ring``
+     - Ring-clock packet node and the ring side of the crossing
+   * - ``mecc_sync``, ``mecc_reset_sync``, ``mecc_sram_64x256``,
+       ``mecc_sram_256x64``
+     - Synchronizer, reset synchronizer and SRAM wrappers
+
+Clock gates are inferred by synthesis from the register enables and mapped to
+the ASAP7 integrated clock-gating cell, with its test enable tied to
+``scan_en`` after scan insertion. The RTL therefore holds no clock-gate
+instance, and every gated group is a register with a common load enable.
+
+Code
+----
+
+The field is GF(2^8) with polynomial 0x11D, the generator has roots alpha^1 to
+alpha^16, and symbol i is the coefficient of x^(79-i) (interface
+specification, section Code and beat format). Parity is the remainder of
+d(x) x^16 modulo g(x). The syndromes are S_j = r(alpha^j) for j = 1 to 16.
+
+The solver is the reformulated inversionless Berlekamp-Massey algorithm
+(riBM) extended for erasures. It first runs one erasure step for each of the
+f erased symbols, which multiplies the discrepancy arrays by (1 + X x) and
+shifts them down, so that the error iterations start from the erasure locator.
+It then runs 16 - f error iterations. Each cycle is one step, so every line
+takes 16 cycles, whatever f is. The discrepancy is kept in registers, so no
+inner product sits on the loop, and a cycle holds one GF multiply pair and an
+XOR. The corrector evaluates the errata locator, its odd part and the
+evaluator at P positions per cycle and applies Forney's formula. A decode fails
+when the locator degree is zero, when the number of roots in the 80 positions
+differs from the degree, or when a root has a zero derivative. The details and
+conventions are in the decoder notes (Greenfly-MECC decoder).
+
+Pipeline
+--------
+
+Host commands
+~~~~~~~~~~~~~
+
+A command is taken into the input register of ``mecc_host_if``. The tracker
+decides in the next cycle whether to accept it. Accepting needs a free entry,
+the ENABLE bit, and, for a partial write, room in the four-entry mask queue.
+In the same cycle the line address is compared with all 64 entries and the
+youngest older entry of the same line is recorded (see Tracker). Accepting
+updates the free-entry count and the entry array that the next cycle reads.
+This is the first critical loop.
+
+``host_cmd_ready`` is a register. It is set for the next cycle when the input
+register will be empty then, or when the command it may hold is certain to be
+accepted then (the tracker's ``cmd_open_next``, which assumes the held command
+is a partial write). The host interface so takes one command per cycle while
+the tracker has room, and never overwrites a command it still holds.
+
+On accept, write data goes into the WM port register, and the macro writes it
+at the next edge. A partial write's byte mask goes into the mask queue and from
+there into the entry's RR word, which a write entry does not otherwise use.
+
+Media issue
+~~~~~~~~~~~
+
+Each cycle the tracker picks the oldest entry that may issue: a media read for
+a read or for a partial write's old line, or a write start. A write start also
+starts the encoder, so it needs the encoder free. ``mecc_remap`` reads MAP for
+the region, forms the physical address and queues the command for the media
+command port. Each write command increments WEAR for its physical region by a
+read-modify-write.
+
+Read path
+~~~~~~~~~
+
+Let E0 be the edge that registers beat 3 of a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Action
+   * - before E0
+     - ``mecc_syndrome``
+     - Beats 0 to 2 are masked and folded into the 16 syndromes, and their
+       data symbols are assembled.
+   * - c1 (E0 to E1)
+     - ``mecc_syndrome``
+     - Beat 3 is folded in. Syndromes and data are complete at E1.
+   * - c2
+     - ``mecc_syndrome``, ``mecc_line_store``
+     - Landing: data, syndromes and the applied mask are loaded into the RAW
+       port registers, and for a read entry the data into the RR port
+       register. The syndromes are tested for zero.
+   * - c3
+     - ``mecc_tracker``
+     - The outcome reaches the tracker. A clean line at the head requests its
+       RR read (a stated bypass of the entry flags). RAW and RR are written
+       at E3.
+   * - c4
+     - ``mecc_line_store``
+     - RR is read at E4.
+   * - c5
+     - ``mecc_host_if``
+     - RR read data is loaded straight into the response register at E5.
+   * - c6
+     - port
+     - ``host_rsp_valid`` is high.
+
+The clean-read latency is therefore five cycles against the specification's
+limit of seven. RR serves, in this order, the landing write, the head read,
+the mask queue, the correction write and the merge read. Landings are at least
+four cycles apart, so the head read waits at most one cycle.
+
+A dirty line is pushed into the solver's queue in landing order. The solver
+reads the syndromes and the applied mask from RAW, runs its 16 steps, and hands
+the locator and evaluator to the corrector through a double buffer. The
+corrector reads the data from RAW, searches 80/P cycles, and writes the
+corrected line to RR (a read) or back to RAW (a partial write's old line). A
+failed decode is reissued in place, with the same entry and tag, up to
+RETRY_LIMIT times.
+
+Write path
+~~~~~~~~~~
+
+A write start reads WM, and for a partial write also the mask from RR and the
+old line from RAW, and merges them. The encoder then absorbs 16 symbols per
+cycle for four cycles and sends the four beats, one per cycle, while it fetches
+and absorbs the next line, so it sustains one line every four cycles. The first
+beat of a line waits for a credit from the media command port, so a write's
+beats never precede its command. A write is sent when its fourth beat is
+taken.
+
+Tracker
+-------
+
+Entries are allocated as a circular queue in acceptance order, so the head is
+always the oldest line, and retirement happens only at the head. An entry
+holds its kind, line address, progress flags (read sent, read done with its
+status and retry count, write started, write sent or dropped, mask written) and
+its same-line record.
+
+The same-line record is a chain. At accept, the new entry records the youngest
+older entry of the same line as ``prev``, with two wait bits. Each entry
+publishes two flags: writes quiet (it is a read or its write is sent or
+dropped, and its own write wait is clear) and reads quiet (it is a full write
+or its read is done, and its own read wait is clear). A wait bit clears once,
+when ``prev``'s flag is set or ``prev`` retires, and is never evaluated again,
+because an entry number is reused one cycle after it retires. By induction
+along the chain, a clear write wait means every older write of the line is
+sent or dropped, and a clear read wait means every older read of the line is
+done. A media read issues only with its write wait clear. A media write starts
+only with both waits clear. This covers every older same-line entry, including
+entries older than ``prev``, without a 64 x 64 table. The tracker's Murphi
+models check these rules (Greenfly-MECC tracker).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Macro
+     - Count
+     - Word
+     - Contents
+   * - WM
+     - fakeram7_64x256
+     - 2
+     - 512 bits at entry e
+     - Host write data
+   * - RR
+     - fakeram7_64x256
+     - 2
+     - 512 bits at entry e
+     - Read-return data of a read entry, or the byte mask of a partial write
+       (bits 63:0)
+   * - RAW
+     - fakeram7_64x256
+     - 3
+     - 768 bits at entry e
+     - Data symbols (RAW0, RAW1), syndromes in bits 127:0 and the applied
+       die-fail mask in bits 137:128 (RAW2)
+   * - MAP
+     - fakeram_256x64
+     - 1
+     - 4 x 16 bits at region r (word r[9:2], field r[1:0])
+     - Physical region in bits 9:0
+   * - WEAR
+     - fakeram_256x64
+     - 1
+     - 4 x 16 bits at region r
+     - Saturating write count
+
+All are single-port macros on ``clk`` with no write mask. Every macro input is
+driven from a port register, and read data goes to the consuming unit's first
+register. Behavioural models of both macros are the project's own (model/sram).
+The fakeram Liberty is typical only, so every timing figure that rests on it is
+an estimate, and the flow derates the macros by 10%.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Contents
+   * - ``clk``
+     - 1.111 ns
+     - 33 ps / 8 ps
+     - Everything but the ring node
+   * - ``ring_clk``
+     - 10 ns, asynchronous
+     - 300 ps / 8 ps
+     - Ring node
+
+The sign-off modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and
+``shift`` (both 1, both clocks at 10 ns). The only crossing between the clocks
+is the register request and acknowledge: one level each way through a
+two-flop ``mecc_sync``, with the address, data and read data held stable by
+the side that owns them.
+
+``rst_n`` and ``ring_rst_n`` each pass a two-flop synchronizer in their own
+domain. Every other flop resets synchronously, because ASAP7's scan flops have
+no asynchronous reset. In test mode the port bypasses the synchronizer. Only
+control state is reset; data registers and SRAMs are not. What a reset of one
+domain alone does is given in the interface specification, section Resets.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The seven 64 x 256 macros measure 33.25 x 46.80 um (1,556 um2 each) and the two
+256 x 64 macros 16.72 x 42.00 um (702 um2 each), 12,297 um2 together. The
+architecture estimated the standard cells at 8,000 um2, including about 10,000
+scan flops at 0.36 um2. At a starting utilization of 54% the core then needs
+(12,297 + 8,000) / 0.54 = 37,590 um2, which at 1.5 tall to 1 wide is
+158 x 237 um. The trial synthesis sets the final outline (runs/).
+
+The west column stacks WM1 and WM0 in the north half and RR0 and RR1 in the
+south half: 4 x 46.8 = 187.2 um of macros plus a 25 um gap at mid-height for
+the tracker and the host control pins, which leaves about 14 um at the top and
+bottom of a 240 um core. The east column stacks RAW2, RAW1 and RAW0 from the
+south edge (140.4 um), then MAP and WEAR side by side with a 10 um channel for
+WEAR's pins (2 x 16.72 + 10 = 43.4 um wide). Each column sits 8 um in from its
+die edge, with its pins facing the centre, so the centre channel is about
+160 - 2 x 41.3 = 77 um wide at the RAW rows, and about 70 um after the 2 um
+halos and the partial blockages along the pin edges.
+
+Writes flow west to east through the north half (host write data, WM, encoder,
+media write pins), and reads flow east to west through the south half (media
+read pins, syndrome unit, RAW, solver and corrector, RR, host response pins).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - West
+     - ``host_cmd_wdata`` and ``host_cmd_wmask`` opposite WM (north half),
+       ``host_rsp_rdata`` opposite RR (south half), command and response
+       control, ``clk`` and ``rst_n`` in the mid-height gap
+   * - East
+     - ``media_rd_*`` opposite RAW, ``media_wr_*`` in the north half,
+       ``media_cmd_*`` beside MAP
+   * - North
+     - ``ring_*`` and ``ring_node_id``
+   * - South
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the follow-pin rails. M5 and M6 carry straps, also over the
+macros, where they reach the macros' M4 supply pins. An M8 and M9 mesh carries
+power only, with the block's supply pins on M9. Signals route on M2 to M7.
+The static drop must stay within 2% per rail with each SRAM at 2.5 mW
+(22.5 mW for the nine).
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at mid-west. The tree uses M5 and M6 wiring and LVT buffers
+and must reach every sink, SRAM clock pins included, within 350 ps, with a skew
+of 80 ps or less. The SRAM clock pins are taken off the macro tree and hung on
+the register tree, and may be clocked early within the skew limit to pay part
+of their 50 ps hold time. The offset is set against hold at the fast corner
+(about 25 ps there, about 48 ps at the slow corner) and the rest is closed with
+hold buffers.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Left inside the block
+   * - Host input to first register
+     - 445 ps outside
+     - 1,111 - 445 - 33 = 633 ps
+   * - Register to host output
+     - 445 ps outside
+     - 633 ps, clock-to-output included
+   * - Media input or output
+     - 555 ps outside
+     - 523 ps
+   * - ``host_rsp_ready`` to the 516 response flops' load enable
+     - 445 ps outside
+     - 633 ps for the enable tree
+   * - ``media_wr_ready`` to the 160 beat flops' load enable
+     - 555 ps outside
+     - 523 ps for the enable tree
+   * - Ring input or output
+     - 4.0 ns outside
+     - 10 - 4.0 - 0.3 = 5.7 ns
+   * - SRAM read to first register
+     - 218 ps clock to output (typical), 240 ps derated
+     - about 800 ps
+
+Sizing parameter
+----------------
+
+P, the top parameter ``POSITIONS_PER_CYCLE``, sets how many positions the
+corrector searches per cycle, about 900 cells each. It is planned at 10 and
+accepted from 5 to 20. It is set from the first synthesis so that the placed
+cell count comes nearest 50,000 (runs/).
+
+Later change
+------------
+
+The write-reserve change adds a 3-bit field to CTRL (bits 6:4, reserved in the
+base) and accepts a host write only while the free-entry count exceeds it. The
+base keeps the free-entry count in a register beside the accept logic, keeps
+CTRL in one register group whose clock gate and scan chain the three new flops
+can join, and leaves free sites in the tracker's accept region.
