@@ -23,15 +23,18 @@ Clocks and resets
      - Core clock, 1.111 ns (900 MHz). Every port except the ring ports is
        sampled and driven on its rising edge.
    * - ``rst_n``
-     - Core reset, asynchronous, active low. It is synchronized by two
-       flops, so it acts on the second rising edge of ``clk`` after it is
-       asserted and is released two edges after it rises. The channel's media
-       controller is reset by the same signal.
+     - Core reset, asynchronous, active low. It passes a two-flop
+       synchronizer and one more register. ``host_cmd_ready`` is low from the
+       third rising edge of ``clk`` after ``rst_n`` falls, the core's
+       registers are reset from the fourth, and both are released the same
+       number of edges after ``rst_n`` rises. The channel's media controller
+       is reset by the same signal.
    * - ``ring_clk``
      - Register-ring clock, 10 ns (100 MHz), asynchronous to ``clk``.
    * - ``ring_rst_n``
      - Ring reset, asynchronous, active low, synchronized like ``rst_n`` in
-       the ``ring_clk`` domain.
+       the ``ring_clk`` domain, with ``ring_in_ready`` in the place of
+       ``host_cmd_ready``.
    * - ``test_mode``
      - 0 in functional operation. 1 selects test mode, in which both reset
        synchronizers are bypassed by their ports.
@@ -317,7 +320,130 @@ roughly 30 cycles longer.
 Register ring
 -------------
 
-A ring packet is two flits. Flit 0 is the header and flit 1 the data.
+Firmware reaches the engine's configuration and status through a ring of
+nodes clocked by ``ring_clk``. Each engine has one node. The node takes a
+request packet addressed to it off the ring, carries it out on the 16-bit
+registers in the ``clk`` domain through a four-phase crossing, and puts a
+response packet back on the ring. Every other packet passes through the node
+unchanged.
+
+Registers
+~~~~~~~~~
+
+Registers are 16 bits wide. Bits not listed read 0 and ignore writes, and so
+do unlisted addresses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - CTRL
+     - 0
+     - rw
+     - 0
+     - ENABLE. Host commands are accepted only while it is set.
+   * -
+     -
+     - 3:1
+     - rw
+     - 2
+     - RETRY_LIMIT, the number of media reads repeated after a failed decode.
+   * -
+     -
+     - 6:4
+     - r
+     - 0
+     - WRITE_RESERVE, reserved. Reads 0 and ignores writes.
+   * - 0x01
+     - DIE_FAIL
+     - 9:0
+     - rw
+     - 0
+     - Die-fail mask. Bit d erases the symbols of die d.
+   * - 0x02
+     - STATUS
+     - 0
+     - r
+     - 1
+     - IDLE, set while no line is in flight.
+   * - 0x03
+     - FREE_ENTRIES
+     - 6:0
+     - r
+     - 64
+     - Free tracker entries.
+   * - 0x04
+     - CORRECTED
+     - 15:0
+     - r, write clears
+     - 0
+     - Lines reported corrected, saturating at 0xFFFF.
+   * - 0x05
+     - UNCORRECTABLE
+     - 15:0
+     - r, write clears
+     - 0
+     - Lines reported uncorrectable, saturating at 0xFFFF.
+   * - 0x08
+     - MAP_INDEX
+     - 9:0
+     - rw
+     - 0
+     - Region reached through MAP_DATA.
+   * - 0x09
+     - MAP_DATA
+     - 15:0
+     - rw
+     -
+     - MAP entry of region MAP_INDEX. Bits 9:0 hold the physical region and
+       bits 15:10 are stored with no effect.
+   * - 0x0A
+     - WEAR_INDEX
+     - 9:0
+     - rw
+     - 0
+     - Physical region reached through WEAR_DATA.
+   * - 0x0B
+     - WEAR_DATA
+     - 15:0
+     - rw
+     -
+     - Wear count of physical region WEAR_INDEX.
+
+Every core reset restores the reset values above. MAP and WEAR are SRAMs that
+no reset writes, so their contents are random at power-up. Firmware loads
+every MAP and WEAR entry and DIE_FAIL before it sets ENABLE.
+
+A register write takes effect for host commands accepted after it. A write
+of any value to CORRECTED or UNCORRECTABLE clears the count, and if an event
+arrives in the same cycle as the clearing write, the count reads 1 afterwards.
+
+MAP_DATA and WEAR_DATA reach their tables through the remap, which serves
+media issue first. A MAP_DATA access starts in a cycle without a media issue
+offered and then holds issue off for two cycles, or three for a write. A WEAR_DATA
+access starts once no write is in the lookup pipeline and every queued wear
+increment is done. Once the engine is idle, either access completes within
+four ``clk`` cycles of reaching the remap. A write changes only the addressed
+16-bit field of the table word.
+
+Each media write adds one to the WEAR entry of its physical region, saturating
+at 0xFFFF. A WEAR_DATA read returns a count that includes every media write
+issued before the access started. A WEAR_DATA write replaces the count, and
+only media writes issued after the access started are added to the new value.
+A MAP entry must be changed only while no line of its region is in flight.
+A line issued while the entry changes may be sent to the old or the new
+physical region.
+
+Ring packets
+~~~~~~~~~~~~
+
+A packet is two flits of 16 bits, the header first.
 
 .. list-table::
    :header-rows: 1
@@ -335,126 +461,92 @@ A ring packet is two flits. Flit 0 is the header and flit 1 the data.
      - NODE
      - Node that a request is for, or that a response comes from
    * - 11:6
-     - (zero)
-     - Sent as 0, ignored
+     -
+     - Sent as 0
    * - 5:0
      - ADDRESS
      - Register address
 
-A request whose NODE equals ``ring_node_id`` is taken off the ring and
-carried out, and the node then sends a response with RESPONSE = 1, the same
-WRITE and ADDRESS, and NODE = ``ring_node_id``. The data flit of a read
-response holds the register value, and that of a write response echoes the
-written data. Every other packet is forwarded unchanged and in order, and
-packets are never split. Each node has one request in progress at a time, and
-a second request for the same node waits on the ring until the first is
-answered.
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Second flit
+   * - Write request
+     - Data to write
+   * - Read request
+     - Ignored
+   * - Write response
+     - The written data, copied from the request
+   * - Read response
+     - The register value
+
+A request whose NODE equals ``ring_node_id`` is taken off the ring and carried
+out exactly once. Its response carries RESPONSE = 1, the request's WRITE and
+ADDRESS, and NODE = ``ring_node_id``. Every other packet, including requests
+for nodes that are not on the ring, is forwarded unchanged. Packets leave a
+node in the order in which they arrived, except that a response enters the
+ring at the next packet boundary ahead of forwarded traffic, and a packet is
+never split.
+
+A node has one request in progress at a time. A second request for the same
+node waits at the node's input until the first has been answered, and the
+traffic behind it waits too.
+
+Link
+~~~~
 
 A flit transfers at a rising edge of ``ring_clk`` where valid and ready are
-both high. ``ring_in_ready`` never depends on ``ring_in_valid``. Because
-``ring_out_ready`` is registered before the node uses it, the node may offer a
-flit for one cycle, withdraw it for a cycle while it learns whether the flit
-was taken, and offer it again if it was not. A flit is never repeated after it
-has been taken. The node offers at most one flit every two ``ring_clk`` cycles.
-
-Registers
----------
-
-Registers are 16 bits wide and sit in the ``clk`` domain. Unlisted addresses
-read 0 and ignore writes.
+both high.
 
 .. list-table::
    :header-rows: 1
 
-   * - Address
-     - Name
-     - Bits
-     - Access
-     - Reset
-     - Description
-   * - 0x00
-     - CTRL
-     - 0
-     - rw
-     - 0
-     - ENABLE. The engine takes host commands only while it is set.
-   * - 
-     - 
-     - 3:1
-     - rw
-     - 2
-     - RETRY_LIMIT, the number of media reads repeated after a failed decode.
-   * - 
-     - 
-     - 6:4
-     - r
-     - 0
-     - WRITE_RESERVE, reserved. Reads 0, writes are ignored.
-   * - 0x01
-     - DIE_FAIL
-     - 9:0
-     - rw
-     - 0
-     - Die-fail mask. Bit d erases the symbols of die d.
-   * - 0x02
-     - STATUS
-     - 0
-     - r
-     - 
-     - IDLE, set while no line is in flight (FREE_ENTRIES = 64).
-   * - 0x03
-     - FREE_ENTRIES
-     - 6:0
-     - r
-     - 64
-     - Free tracker entries.
-   * - 0x04
-     - CORRECTED
-     - 15:0
-     - r, write clears
-     - 0
-     - Read lines and partial-write old lines reported with status 01,
-       saturating.
-   * - 0x05
-     - UNCORRECTABLE
-     - 15:0
-     - r, write clears
-     - 0
-     - Responses with status 10, saturating.
-   * - 0x08
-     - MAP_INDEX
-     - 9:0
-     - rw
-     - 0
-     - Region for MAP_DATA.
-   * - 0x09
-     - MAP_DATA
-     - 15:0
-     - rw
-     - 
-     - MAP entry of region MAP_INDEX. Bits 9:0 are the physical region, bits
-       15:10 are stored with no effect.
-   * - 0x0A
-     - WEAR_INDEX
-     - 9:0
-     - rw
-     - 0
-     - Region for WEAR_DATA.
-   * - 0x0B
-     - WEAR_DATA
-     - 15:0
-     - rw
-     - 
-     - Wear count of physical region WEAR_INDEX.
+   * - Signal
+     - Behaviour
+   * - ``ring_in_ready``
+     - A register that never depends on ``ring_in_valid``. The node has a
+       two-entry input buffer, and ready is high in a cycle when the buffer
+       can take a flit even if one arrived at the edge that began the cycle.
+       Ready therefore stays high while the buffer is empty. While the node
+       holds one flit that it cannot pass on, ready alternates until a second
+       flit arrives.
+   * - ``ring_out_valid``, ``ring_out_data``
+     - Registers. A flit is offered for exactly one cycle and then withdrawn
+       while the node learns from its registered ``ring_out_ready`` whether it
+       was taken. A refused flit is offered again after one idle cycle and,
+       if refused again, after two, alternating. A taken flit is never offered
+       again, so the node sends at most one flit every two cycles.
+   * - ``ring_out_ready``
+     - Registered in the node before use.
 
-MAP and WEAR are SRAMs. No reset writes them, and their contents are random
-at power-up, so firmware must load every MAP and WEAR entry and DIE_FAIL
-before it sets ENABLE. A MAP entry must only be changed while no line of that
-region is in flight; IDLE shows when nothing is in flight at all. Ring
-accesses and host traffic may meet in any order: a register write takes effect
-for commands taken after it, a DIE_FAIL change applies to lines whose first
-beat arrives after it, and a firmware access to MAP or WEAR waits while the
-engine is using the same table.
+The alternating wait after a refusal is there for receivers whose ready
+toggles every cycle: a fixed two-cycle retry could stay in step with the low
+phase of such a ready forever. Two of our nodes linked back to back keep
+moving for the same reason, and because a node's ready alternates only while
+its own output is blocked.
+
+Crossing
+~~~~~~~~
+
+The crossing between the ring node and the registers is a four-phase
+handshake in which the ring side requests.
+
+#. The node loads the request's write flag, address and data into
+   ``ring_clk`` registers, and one cycle later raises ``ring_req``.
+#. The registers see the request through a two-flop synchronizer, carry out
+   the access once, load ``core_rdata`` and raise ``core_ack``. A MAP_DATA or
+   WEAR_DATA access raises ``core_ack`` only when the remap has finished.
+#. The node sees ``core_ack`` through its own synchronizer, captures
+   ``core_rdata`` into the response and drops ``ring_req``.
+#. The registers drop ``core_ack`` when the synchronized request falls.
+
+The node raises its next request only after it has seen ``core_ack`` low. A
+read returns the value at the moment the registers carry out the access. The
+request fields are stable while ``ring_req`` is high, and ``core_rdata`` is
+stable while ``core_ack`` is high. The handshake relies on ``clk`` being
+several times faster than ``ring_clk``, so that the registers see every fall
+of ``ring_req``.
 
 Resets
 ------
@@ -466,13 +558,26 @@ A core reset alone (``rst_n``) drops every line in flight without a response,
 clears ENABLE, DIE_FAIL, the counters and the register indices, and sets
 RETRY_LIMIT to 2. It also resets the channel's media controller, so no media
 command, beat or tag is outstanding when the core leaves reset. MAP and WEAR
-keep their contents. The ring keeps working. A ring access that was waiting
-for the core when the reset came is carried out after the core leaves reset.
+keep their contents. The ring keeps working.
 
-A ring reset alone (``ring_rst_n``) empties the ring node and drops any
-packet in it, and leaves every core register as it is. An access that had
-already reached the core is carried out exactly once, and its response is not
-sent. No access is made twice or made up.
+A ring reset alone (``ring_rst_n``) empties the node and drops every packet
+in it. ``ring_in_ready``, ``ring_out_valid`` and ``ring_req`` stay low while
+it lasts. The core registers keep their values. An access that the registers
+had already taken is carried out exactly once, but its response is never
+sent. If it is still waiting for the remap, it finishes without raising
+``core_ack``, so a request raised after the reset is not answered with its
+data. After the reset the node raises no request until it sees ``core_ack``
+low. Because a packet that is half through a node cannot be framed again, a
+ring reset is applied to every node of the ring and to the ring master at
+the same time.
+
+Across a core reset, a request that the ring raises during the reset is
+carried out in the first cycle after the reset ends. A MAP_DATA or WEAR_DATA
+request that was waiting for the remap when the reset came is carried out
+again after it, using the index as it is after the reset, which is 0. An
+access that had already raised ``core_ack`` keeps ``core_ack`` and
+``core_rdata`` through the reset until the request falls, so it is neither
+repeated nor lost, and its response returns the value read before the reset.
 
 In the first cycle after either reset ends, the port of that domain behaves as
 after power-up: ``host_cmd_ready`` stays low until firmware sets ENABLE, and

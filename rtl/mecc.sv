@@ -53,20 +53,24 @@ module mecc #(
 
   // Resets
   logic core_reset;
+  logic core_reset_next;
   logic ring_reset;
+  logic ring_reset_next;
 
   mecc_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset     (core_reset)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .reset      (core_reset),
+    .reset_next (core_reset_next)
   );
 
   mecc_reset_sync u_ring_reset_sync (
-    .clk       (ring_clk),
-    .rst_n     (ring_rst_n),
-    .test_mode (test_mode),
-    .reset     (ring_reset)
+    .clk        (ring_clk),
+    .rst_n      (ring_rst_n),
+    .test_mode  (test_mode),
+    .reset      (ring_reset),
+    .reset_next (ring_reset_next)
   );
 
   // Configuration and status
@@ -199,6 +203,8 @@ module mecc #(
   mecc_host_if u_host_if (
     .clk             (clk),
     .reset           (core_reset),
+    .reset_next      (core_reset_next),
+    .enable          (enable),
     .host_cmd_valid  (host_cmd_valid),
     .host_cmd_ready  (host_cmd_ready),
     .host_cmd_write  (host_cmd_write),
@@ -469,6 +475,7 @@ module mecc #(
   mecc_ring u_ring (
     .ring_clk       (ring_clk),
     .ring_reset     (ring_reset),
+    .ring_reset_next (ring_reset_next),
     .ring_node_id   (ring_node_id),
     .ring_in_valid  (ring_in_valid),
     .ring_in_ready  (ring_in_ready),
