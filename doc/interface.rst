@@ -195,8 +195,11 @@ the old line, a correction if needed, a merge and a media write.
 ``host_cmd_ready`` is low while ``rst_n`` is asserted, while the ENABLE bit of
 CTRL is clear (it is cleared by every core reset), and whenever the engine
 cannot take another command, for example when all 64 tracker entries are in
-use. It is a register, so it falls one cycle after the condition arises. While
-the tracker has room the engine takes one command in every cycle.
+use. It is a register, so it falls one cycle after the condition arises, and a
+command taken in that cycle is carried out like any other. ENABLE only gates
+the port: clearing it stops new commands, and every command already taken
+completes. While the tracker has room the engine takes one command in every
+cycle.
 
 Host responses
 --------------

@@ -234,7 +234,6 @@ module mecc #(
   mecc_tracker u_tracker (
     .clk                 (clk),
     .reset               (core_reset),
-    .enable              (enable),
     .retry_limit         (retry_limit),
     .free_count          (free_count),
     .idle                (idle),
