@@ -59,7 +59,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=dies",
+      "+test=retry",
+      "+test=hazards",
+      "+test=partial",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=latency",
+      "+test=full"
     ]
   },
   "spec": "doc/interface.rst",
