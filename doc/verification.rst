@@ -1,0 +1,263 @@
+Greenfly-MECC testbench
+=======================
+
+The testbench ``mecc_tb`` checks ``mecc`` at its ports against the interface
+specification. It plays the three neighbours of the engine: the host, the
+channel's media controller and the rest of the register ring. Nothing in it
+reads the RTL's internals, and every expected value comes from the
+specification. It is written for Verilator (``--binary --timing``) and runs
+under ``signoff`` with ``+test=<run>``, optionally ``+seed=<n>``, and the
+``+period_ns`` that ``signoff`` appends.
+
+Files, in compile order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/mecc_tb_random.sv``
+     - Class of reproducible random numbers, seeded by ``+seed``
+   * - ``tb/mecc_tb_log.sv``
+     - Class counting the checks and keeping the first failure
+   * - ``tb/mecc_tb_code.sv``
+     - Class with GF(2^8) arithmetic and the testbench's own RS(80,64)
+       encoder, written from the code and beat format
+   * - ``tb/mecc_tb_ring.sv``
+     - Class holding the ring flits to send and the responses still expected,
+       with the firmware's register read and write
+   * - ``tb/mecc_tb_commands.sv``
+     - Class holding every host command of a run and its progress
+   * - ``tb/mecc_tb.sv``
+     - Top module: clocks, resets, the port drivers, the media model, the
+       scoreboard, the ring model and the twelve runs
+
+The helpers are classes because Verilator inlines every task and function of
+a module at each call, and the run code calls them hundreds of times. As
+module tasks they made the bench take ten minutes to compile. As class methods
+they are compiled once. Verilator accepts the files in any order, and other
+tools need them in the order above.
+
+How it checks
+-------------
+
+**Host.** Commands are offered with ``host_cmd_valid`` held until taken. Each
+command is recorded in acceptance order, and each response is checked against
+the oldest command without one: the write flag, the status, and for a read the
+data byte for byte. The reference line of a host address is updated in the
+same order when a write responds, with the merge by byte mask for a partial
+write, and is left alone when a partial write is dropped (status 10). A line
+never written is the media model's initial contents. A write response must
+leave ``host_rsp_rdata`` as the last read response left it. Every output that
+is offered and not taken must hold until it is taken.
+
+**Media.** The model stores codewords per physical line address. A read is
+answered with four beats on consecutive cycles after a random delay, with
+outstanding reads answered in random order and never interleaved. A write is
+applied once its command and four beats have been taken, and the model checks
+the four beats form a codeword (it recomputes the parity) that carries the
+expected line: the host data of a full write, or the merge of the stored line
+with the new bytes for a partial write. Each media command is matched to the
+oldest host command of that line that still needs it, or, for a read with the
+tag of a line whose last attempt failed, to that line's retry. The model then
+checks the same-line order of the specification: a read goes out only after
+every older write of the line has sent its beats or been dropped, and a write
+only after every older read of the line is final. It also flags a write beat
+offered before its command was taken, a read tag reused while outstanding, a
+media command that matches no host command, and a retry that goes to another
+line.
+
+**Faults.** A read attempt can carry symbol errors at distinct random symbols
+(parity included) and whole dies of garbage, chosen per command and attempt.
+Every die set in DIE_FAIL is garbled on every read. The model classifies each
+attempt from e errors outside flagged dies and f = 8 per flagged die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Expected outcome
+   * - No error, no flagged die
+     - Clean, status 00
+   * - 2e + f <= 16
+     - Corrected, status 01
+   * - Three or more flagged dies
+     - Uncorrectable at once, status 10, no retry
+   * - Otherwise beyond the bound
+     - Failed decode, a retry with the same tag up to RETRY_LIMIT, then
+       status 10
+   * - Two flagged dies and any error
+     - Status 01 or 10 accepted, see below
+
+An uncorrectable read must return the last attempt's data symbols with the
+flagged dies' symbols set to zero. The CORRECTED and UNCORRECTABLE counters
+are compared with the statuses seen whenever the engine is idle.
+
+**Ring.** Requests are sent as two flits and held until taken. Every flit that
+leaves the node is collected. Responses from this node must come in request
+order, with the right header and, for a write, the written data echoed.
+Packets for other nodes, and responses from them, must come out unchanged and
+in order. The node must never offer flits in two consecutive ring cycles.
+``ring_out_ready`` never depends on ``ring_out_valid``.
+
+**Enable and resets.** ``host_cmd_ready`` must be low whenever ENABLE is clear
+(from a few cycles after a core reset begins, and from the response of a write
+that clears ENABLE), and no command may be taken before the data flit of the
+write that sets ENABLE. A command offered all along must be taken within four
+cycles of that write's response. ``ring_in_ready`` must be low in a ring reset.
+
+**Watchdog.** A run fails if it passes 400,000 core cycles, if no response
+arrives for 6,000 cycles while commands are outstanding, or if a ring request
+goes unanswered for 3,000 ring cycles. It also stops after 40 failed checks.
+
+Each run prints ``checks: N passed, M failed`` and ends with ``BENCH PASS``,
+or with ``BENCH FAIL`` and the first failure.
+
+Runs
+----
+
+Clocks are ``clk`` at ``+period_ns`` and ``ring_clk`` at 10 ns, offset by
+3.3 ns. Both resets are held low for six ring cycles at power-up, ``test_mode``,
+``scan_en`` and ``scan_in`` are 0 and ``ring_node_id`` is 2. Before traffic,
+firmware loads MAP for the run's few regions (region r to physical region
+(37 r + 5) mod 1024, with the flag bits set to a marker), clears WEAR for
+those physical regions, writes DIE_FAIL and sets ENABLE, with a read offered
+from the start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 12
+
+   * - Run
+     - What it does and checks
+     - Finding
+   * - ``workload``
+     - 480 clean reads and 480 full writes to distinct lines, offered back to
+       back with every ready high. The media answers reads in the order their
+       random delays (4 to 24 cycles) expire, so they return out of order but
+       none is starved. The first 48 commands must be taken one per cycle.
+       Prints the three figures below.
+     - DR-5, DR-9
+   * - ``errors``
+     - Random errors up to 2e + f = 16 with no, one and two flagged dies
+       (8 errors, 1 die and 4 errors, 2 dies), a dead die that is not
+       flagged (8 errors), and patterns just beyond (9 to 12 errors, 1 die
+       and 5 errors, 2 dies and 1 error), on reads and partial writes.
+     -
+   * - ``dies``
+     - One, two, three and four flagged dies with and without errors, reads,
+       full and partial writes. Three or more dies give status 10 after a
+       single media read.
+     -
+   * - ``retry``
+     - Lines that fail one or two attempts and then read clean or correctable,
+       lines that never decode, a partial write that recovers and one that is
+       dropped, with RETRY_LIMIT 2, 0 and 7. The media reads per line are
+       counted.
+     -
+   * - ``hazards``
+     - The DR-4 case taken into the first three entries (P3 and R1 with one
+       error, P2 clean, old lines landing back to back), a full write behind
+       a held partial write of the same line, a write behind a read that
+       needs two retries, and random same-line mixes with delays of 0 to 60
+       cycles, then a read-back of every line.
+     - DR-3, DR-4
+   * - ``partial``
+     - Partial writes over clean and corrected old lines, two in a row on a
+       line, read back byte by byte, then 48 partial writes offered one per
+       cycle while 12 held reads land four cycles apart.
+     - DR-1, DR-8
+   * - ``backpressure``
+     - 400 mixed commands over 40 lines with random ready on
+       ``host_rsp_ready``, ``media_cmd_ready``, ``media_wr_ready`` and
+       ``ring_out_ready``, ring traffic alongside.
+     - DR-5
+   * - ``ring``
+     - Reset values, unlisted addresses, writable widths, read-only registers,
+       the reserved field, MAP and WEAR entries at neighbouring indices,
+       saturating wear counts, counters and their clear, FREE_ENTRIES and
+       STATUS during traffic, forwarded packets around two back-to-back
+       requests, ENABLE gating before and after firmware, and ENABLE cleared
+       in mid-traffic.
+     - DR-7
+   * - ``core_reset``
+     - ``rst_n`` pulsed alone twice in mid-traffic (60 cycles). Every line in
+       flight is dropped without a response, and the media model drops its
+       outstanding reads and half-received writes. Ring reads before, during
+       and right after the reset, register values after it, MAP kept, a
+       command offered throughout that is taken only once ENABLE is set
+       again, then traffic and a read-back.
+     - DR-6, DR-7
+   * - ``ring_reset``
+     - ``ring_rst_n`` pulsed alone in mid-traffic: between the two flits of a
+       write request (the write must not happen), zero to three cycles after
+       a write request (done once or not at all), between the two flits of a
+       response (no stray flit after) and with forwarded packets inside the
+       node. Each reset is followed by a request in the first ring cycle
+       after it, and core registers and host traffic are checked unchanged.
+     -
+   * - ``latency``
+     - Clean reads among partial writes, some spaced so that each is the
+       oldest line when it lands. Every clean read that is oldest at landing
+       must reach the response port within 7 cycles.
+     - DR-9
+   * - ``full``
+     - 100 commands to one line with ``media_cmd_ready`` held low until the
+       tracker is full (64 to 66 taken, FREE_ENTRIES 0), then released at
+       30%, then two lines with dropped partial writes at full rate.
+     - DR-2
+
+The workload prints ``FIGURE read_cycles_per_line`` (host read responses),
+``FIGURE write_cycles_per_line`` (fourth beats at the media write port), both
+over the middle three fifths of the lines, and
+``FIGURE clean_read_latency_cycles``, the largest count over clean reads that
+were the oldest line in flight when their last beat was registered, from that
+edge to the first cycle of the response (five with no conflict).
+
+Readings of the specification
+-----------------------------
+
+Where the specification left a choice, the testbench takes the reading below.
+
+- A line with two flagged dies and any further error has no check symbol
+  left, so a decoder always finds a codeword and reports it corrected with
+  other data. The bench accepts status 01 (data not checked, a note is
+  printed) or status 10 with the raw data. Every other pattern beyond the
+  bound must be reported uncorrectable. A bounded-distance decoder misses
+  nine random errors about once in 10^9 patterns and one die with five errors
+  about once in 5,000, so a run that reports one of them corrected fails, and
+  its seed must be replaced after the pattern has been looked at.
+- Bits of a register that the table does not list read 0 (CTRL bits 15:7,
+  DIE_FAIL bits 15:10, the index registers above bit 9).
+- A flagged die's symbols are always garbled by the media model, so a flagged
+  die always yields status 01 or worse whether or not the engine zeroes them
+  before the syndromes.
+- Media reads of one line with no write between them in acceptance order
+  return the same data, so the bench matches them to commands oldest first.
+  Where that choice matters (different fault plans on one line), the run
+  offers the younger command only after the older one's media read has gone
+  out.
+- A response offered in the one or two cycles between ``rst_n`` falling and
+  the reset taking effect is not taken (the bench drops its readies at once),
+  and commands in flight when ``rst_n`` falls are dropped whatever happens.
+  After the reset the reference takes each such line from the media model,
+  which applied only writes whose four beats had been taken.
+- ``host_rsp_rdata`` on a write response is compared with the last read
+  response only when a read response has been seen since the last core
+  reset.
+- FREE_ENTRIES read during traffic must lie between 64 minus the lines the
+  bench saw in flight and that number plus three, to allow for the command
+  input register and the response register.
+- With the media command port stalled, the tracker is full at 64 lines and
+  the command input register may hold one more, so 64 to 66 commands may be
+  taken.
+
+Not covered
+-----------
+
+- Counter saturation at 0xFFFF (it needs 65,535 events).
+- That a ring access is never made twice: every register write is
+  idempotent, so a repeat cannot be seen at the ports.
+- ``ring_in_ready`` not depending on ``ring_in_valid``.
+- Test mode, scan and the reset synchronizer bypass.
+- DIE_FAIL changed while lines are in flight, and MAP changed in mid-run.
