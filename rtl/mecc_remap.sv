@@ -176,9 +176,12 @@ module mecc_remap (
   assign map_select = lookup_data_valid ? lookup_data_field : table_index[1:0];
   assign map_field = map_rdata[16 * map_select +: 16];
 
+  // Fields are merged by a loop with constant indices, so that no tool has to
+  // model a part-select write at a variable position
   always_comb begin
-    map_merged = map_rdata;
-    map_merged[16 * table_index[1:0] +: 16] = table_wdata;
+    for (int field = 0; field < 4; field++) begin
+      map_merged[16 * field +: 16] = table_index[1:0] == 2'(field) ? table_wdata : map_rdata[16 * field +: 16];
+    end
   end
 
   // Command queue
@@ -375,8 +378,9 @@ module mecc_remap (
   end
 
   always_comb begin
-    wear_merged = wear_rdata;
-    wear_merged[16 * wear_field +: 16] = wear_new_value;
+    for (int field = 0; field < 4; field++) begin
+      wear_merged[16 * field +: 16] = wear_field == 2'(field) ? wear_new_value : wear_rdata[16 * field +: 16];
+    end
   end
 
   // Issue back-pressure
