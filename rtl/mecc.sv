@@ -1,6 +1,6 @@
 // Greenfly-MECC media ECC engine, one channel
 module mecc #(
-  parameter int POSITIONS_PER_CYCLE = 10,
+  parameter int POSITIONS_PER_CYCLE = 5,
   parameter int SCAN_CHAINS = 8
 ) (
   input  logic                   clk,

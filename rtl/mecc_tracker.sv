@@ -120,7 +120,9 @@ module mecc_tracker (
   assign respond_idle = read_pipe == 2'b00;
   assign respond_report = report_valid && report_entry == respond && (report_clean || report_fail);
   assign respond_read_ready = valid[respond] && entry_read[respond] && (read_done[respond] || respond_report);
-  assign respond_write_ready = valid[respond] && !entry_read[respond] && write_done[respond];
+  // A dropped partial write still waits for its mask to reach RR, because a
+  // late mask write would land in the RR word of the entry's next owner.
+  assign respond_write_ready = valid[respond] && !entry_read[respond] && write_done[respond] && (entry_full[respond] || mask_written[respond]);
 
   assign rr_head_valid = respond_idle && respond_read_ready;
   assign rr_head_entry = respond;
