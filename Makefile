@@ -22,10 +22,12 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
 
-# Murphi models of the tracker, outside CI
+# Code model self-test, Murphi models and the cycle model against the RTL, outside CI
 model:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	python3 model/mecc_rs.py selftest
-	bash model/murphi/run.sh build/murphi
+	bash model/murphi/run.sh
+	bash tests/model/run.sh
 
 unit:
 	bash tests/unit/run.sh build/unit
@@ -36,7 +38,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 check-floorplan: place
-	python3 flow/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb --config flow/config.mk
+	$(MAKE) floorplan-check
 
 ci: lint mutants early check-floorplan
 
