@@ -317,8 +317,8 @@ addressed at E3 and read at E4; and the response register is loaded at E5, so
 ``host_rsp_valid`` is high in the cycle after E5.
 
 A line that needs correction holds the solver for 16 cycles and the corrector
-for 80/P cycles (P = 10 positions per cycle, so eight cycles), and so takes
-roughly 30 cycles longer.
+for a little over 80/P cycles (P = 5 positions per cycle, so 17 cycles a line),
+and so takes a few tens of cycles longer than a clean line.
 
 Register ring
 -------------

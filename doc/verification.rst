@@ -135,25 +135,32 @@ from the start.
      - 480 clean reads and 480 full writes to distinct lines, offered back to
        back with every ready high. The media answers reads in the order their
        random delays (4 to 24 cycles) expire, so they return out of order but
-       none is starved. The first 48 commands must be taken one per cycle.
-       Prints the three figures below.
+       none is starved. The first 48 commands must be taken one per cycle,
+       and the read and write figures below must not exceed 4.0.
      - DR-5, DR-9
    * - ``errors``
      - Random errors up to 2e + f = 16 with no, one and two flagged dies
        (8 errors, 1 die and 4 errors, 2 dies), a dead die that is not
        flagged (8 errors), and patterns just beyond (9 to 12 errors, 1 die
        and 5 errors, 2 dies and 1 error), on reads and partial writes.
+       Then ten groups of 51 dirty reads, one flagged die and up to four
+       errors each, landing back to back in acceptance order. The counters
+       are read after every group, so CORRECTED is seen at 255 and 510.
      -
    * - ``dies``
      - One, two, three and four flagged dies with and without errors, reads,
        full and partial writes. Three or more dies give status 10 after a
-       single media read.
+       single media read. The run ends with 1023 reads under three flagged
+       dies, after which UNCORRECTABLE must read 0x3FF.
      -
    * - ``retry``
      - Lines that fail one or two attempts and then read clean or correctable,
        lines that never decode, a partial write that recovers and one that is
        dropped, with RETRY_LIMIT 2, 0 and 7. The media reads per line are
-       counted.
+       counted. Then 64 lines that never decode are offered at once with
+       RETRY_LIMIT 2, so that every tag carries one, and 16 more with
+       RETRY_LIMIT 5. Each must take exactly 1 + RETRY_LIMIT media reads and
+       end with status 10.
      -
    * - ``hazards``
      - The DR-4 case taken into the first three entries (P3 and R1 with one
@@ -251,11 +258,19 @@ Where the specification left a choice, the testbench takes the reading below.
 - With the media command port stalled, the tracker is full at 64 lines and
   the command input register may hold one more, so 64 to 66 commands may be
   taken.
+- The workload offers commands faster than the two ports drain them, so the
+  tracker fills. Its 64 entries still hold far more lines than both ports
+  need to stay busy, so the bench holds both rates to one line every four
+  cycles, as with a tracker that is not full.
 
 Not covered
 -----------
 
-- Counter saturation at 0xFFFF (it needs 65,535 events).
+- CORRECTED above bit 8, UNCORRECTABLE above bit 9, and saturation at
+  0xFFFF (it needs 65,535 events).
+- A bound on the throughput of dirty lines. The specification gives the
+  solver and corrector times only to explain the latency, so the errors run
+  prints the response spacing of its dirty groups without checking it.
 - That a ring access is never made twice: every register write is
   idempotent, so a repeat cannot be seen at the ports.
 - ``ring_in_ready`` not depending on ``ring_in_valid``.

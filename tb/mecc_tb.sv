@@ -302,6 +302,7 @@ module mecc_tb;
     class_of = classify(mecc_tb_commands::cmds[id].plan_errors[slot], mecc_tb_commands::cmds[id].plan_dies[slot]);
     word = mecc_tb_code::corrupt(stored_word(phys), die_fail_bench | mecc_tb_commands::cmds[id].plan_dies[slot], mecc_tb_commands::cmds[id].plan_errors[slot]);
     mecc_tb_commands::cmds[id].attempts++;
+    mecc_tb_commands::cmds[id].tag = int'(tag);
     tag_owner[tag] = id;
     tag_busy[tag] = 1'b1;
     media_reads_total++;
@@ -1025,12 +1026,21 @@ module mecc_tb;
     skip = write_line_edges.size() / 5;
     last = write_line_edges.size() - 1 - skip;
     write_rate = real'(write_line_edges[last] - write_line_edges[skip]) / real'(last - skip);
+    check(read_rate <= 4.0, $sformatf("%0.3f cycles per read line at the host response port, expected 4", read_rate));
+    check(write_rate <= 4.0, $sformatf("%0.3f cycles per write line at the media write port, expected 4", write_rate));
     check(latency_samples > 0, "no clean read line was the oldest in flight when it landed");
     $display("clean read latency over %0d lines that were oldest at landing", latency_samples);
     $display("FIGURE read_cycles_per_line %0.3f", read_rate);
     $display("FIGURE write_cycles_per_line %0.3f", write_rate);
     $display("FIGURE clean_read_latency_cycles %0d", max_clean_latency);
   endtask
+
+  // Response spacing over the middle three fifths of a stream of read lines
+  function automatic real read_cycles_per_line(int first, int count);
+    int skip = count / 5;
+    int last = first + count - 1 - skip;
+    return real'(read_response_edges[last] - read_response_edges[first + skip]) / real'(last - first - skip);
+  endfunction
 
   // Symbol errors and erasures up to the bound and just beyond it
   task automatic run_errors();
@@ -1067,6 +1077,22 @@ module mecc_tb;
     check_counters();
     clear_counters();
     $display("beyond-bound reads reported corrected: %0d", miscorrections);
+
+    // Dirty lines landing back to back in acceptance order, 51 per flagged die,
+    // so that CORRECTED reads 255 after five dies and 510 after ten
+    media_random_order = 1'b0;
+    media_delay_min = 6;
+    media_delay_max = 6;
+    for (int die = 0; die < 10; die++) begin
+      int first;
+      set_die_fail(10'd1 << die);
+      first = read_response_edges.size();
+      for (int n = 0; n < 51; n++) void'(post_faulty_read(fresh_line(), mecc_tb_random::range(0, 4), '0));
+      wait_idle();
+      $display("dirty lines with die %0d flagged: %0.3f cycles per line", die, read_cycles_per_line(first, 51));
+      check_counters();
+    end
+    set_die_fail('0);
   endtask
 
   // One, two and three failed dies with and without extra errors
@@ -1116,6 +1142,33 @@ module mecc_tb;
     set_die_fail('0);
     read_back_all();
     check_counters();
+
+    // 1023 lines with three failed dies set every bit of UNCORRECTABLE below bit 10
+    set_die_fail(random_dies(3));
+    clear_counters();
+    for (int n = 0; n < 1023; n++) void'(post_faulty_read(fresh_line(), 0, '0));
+    check_counters();
+    set_die_fail('0);
+  endtask
+
+  // Each of these lines is read 1 + RETRY_LIMIT times and then reported uncorrectable.
+  // Sixty-four lines at a limit above 2 would hold the head past the watchdog.
+  task automatic never_decoding_lines(int limit, int count);
+    int batch [$];
+    bit tags [64];
+    int tag_count = 0;
+    set_retry_limit(limit);
+    for (int n = 0; n < count; n++) batch.push_back(post_faulty_read(fresh_line(), 9, '0));
+    wait_idle();
+    foreach (batch[i]) begin
+      int id = batch[i];
+      check(mecc_tb_commands::cmds[id].attempts == limit + 1 && mecc_tb_commands::cmds[id].status == 2,
+            $sformatf("%s ended with status %0d after %0d media reads, expected status 2 after %0d",
+                      describe(id), mecc_tb_commands::cmds[id].status, mecc_tb_commands::cmds[id].attempts, limit + 1));
+      tags[mecc_tb_commands::cmds[id].tag] = 1'b1;
+    end
+    foreach (tags[t]) tag_count += int'(tags[t]);
+    $display("%0d lines that never decode at RETRY_LIMIT %0d used %0d tags", count, limit, tag_count);
   endtask
 
   // Decode failures that recover on a later attempt or stay failed
@@ -1196,6 +1249,10 @@ module mecc_tb;
     expect_status(never, 2);
     expect_attempts(late_clean, 4);
     expect_status(late_clean, 0);
+
+    // Lines that never decode, 64 at once so that every tag has one
+    never_decoding_lines(2, 64);
+    never_decoding_lines(5, 16);
 
     set_retry_limit(2);
     read_back_all();

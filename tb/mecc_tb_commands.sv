@@ -17,6 +17,7 @@ class mecc_tb_commands;
       bit            responded;
       bit            reset_dropped;
       int            attempts;
+      int            tag;
       int            delivered;
       int            last_class;
       bit            read_final;
