@@ -403,6 +403,7 @@ module mecc #(
     .clk                 (clk),
     .reset               (core_reset),
     .wm_write_valid      (cmd_accept & cmd_write),
+    .wm_write_load       (cmd_valid & cmd_write),
     .wm_write_entry      (cmd_entry),
     .wm_write_data       (cmd_wdata),
     .wm_read_valid       (wm_read_valid),

@@ -8,6 +8,7 @@ module mecc_line_store (
   input  logic         reset,
 
   input  logic         wm_write_valid,
+  input  logic         wm_write_load,
   input  logic [5:0]   wm_write_entry,
   input  logic [511:0] wm_write_data,
   input  logic         wm_read_valid,
@@ -73,12 +74,19 @@ module mecc_line_store (
     end
   end
 
+  // Write data loads whenever a write is offered, so the accept decision
+  // drives only the write enable and the address select
   always_ff @(posedge clk) begin
     if (wm_write_valid) begin
       wm_addr <= wm_write_entry;
-      wm_wdata <= wm_write_data;
     end else if (wm_read_valid) begin
       wm_addr <= wm_read_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wm_write_load) begin
+      wm_wdata <= wm_write_data;
     end
   end
 

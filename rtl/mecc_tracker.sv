@@ -88,6 +88,12 @@ module mecc_tracker (
   logic [5:0]  head;
   logic [5:0]  tail;
 
+  // Entry order masks: from_head[e] is e >= head and below_tail[e] is
+  // e < tail. They are kept as registers beside the pointers, so that the
+  // issue pick and the accept compare start from flops, not from a compare.
+  logic [ENTRIES-1:0] from_head;
+  logic [ENTRIES-1:0] below_tail;
+
   // Quiet flags
   logic [ENTRIES-1:0] entry_read;
   logic [ENTRIES-1:0] entry_full;
@@ -204,7 +210,7 @@ module mecc_tracker (
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       match[e] = valid[e] && line[e] == cmd_addr && !(retire && head == 6'(e));
-      match_below_tail[e] = match[e] && 6'(e) < tail;
+      match_below_tail[e] = match[e] && below_tail[e];
     end
   end
 
@@ -228,14 +234,18 @@ module mecc_tracker (
     if (reset) begin
       head <= 6'd0;
       tail <= 6'd0;
+      from_head <= '1;
+      below_tail <= '0;
       free_count <= 7'd64;
     end else begin
       free_count <= free_next;
       if (cmd_accept) begin
         tail <= tail + 6'd1;
+        below_tail <= tail == 6'd63 ? '0 : below_tail | (ENTRIES'(1) << tail);
       end
       if (retire) begin
         head <= head_next;
+        from_head <= head == 6'd63 ? '1 : from_head & ~(ENTRIES'(1) << head);
       end
     end
   end
@@ -258,7 +268,7 @@ module mecc_tracker (
       write_eligible[e] = valid[e] && !entry_read[e] && !write_started[e] && !wait_write[e] && !wait_read[e]
                           && (entry_full[e] || (read_done[e] && status[e] != STATUS_UNCORRECTABLE && mask_written[e]));
       candidate[e] = issue_ready && (read_eligible[e] || (write_eligible[e] && enc_ready));
-      candidate_from_head[e] = candidate[e] && 6'(e) >= head;
+      candidate_from_head[e] = candidate[e] && from_head[e];
     end
   end
 
@@ -313,9 +323,20 @@ module mecc_tracker (
     end
   end
 
+  // The free tail entry takes the held command in every cycle, so that only
+  // the valid bit waits for the accept decision. A free entry is read by
+  // nothing, so the early loads are never seen.
+  logic [ENTRIES-1:0] entry_load;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_load[e] = cmd_valid && tail == 6'(e) && !valid[e];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (cmd_accept && tail == 6'(e)) begin
+      if (entry_load[e]) begin
         kind[e] <= !cmd_write ? KIND_READ : (cmd_partial ? KIND_PARTIAL : KIND_FULL);
         line[e] <= cmd_addr;
         prev[e] <= found_entry;
