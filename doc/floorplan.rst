@@ -1,0 +1,293 @@
+Floorplan, power grid and clocks
+================================
+
+The block is one flat level, ``mecc``, with nine SRAM macros in two columns
+and the logic between them. Writes flow west to east through the north half,
+from the host pins through the write-merge macros (WM) and the encoder to the
+media pins. Reads flow east to west through the south half, from the media
+pins through the raw-codeword macros (RAW), the syndrome unit, the solver and
+the corrector to the read-return macros (RR) and the host pins. The tracker
+sits at mid-height, where the host command pins and the clock enter.
+
+Everything here is built by the scripts in ``flow/`` from queries on the
+netlist, so a new synthesis gives a new outline with the same structure.
+
+Outline
+-------
+
+The core is 1.5 times as tall as it is wide, and its size is computed at the
+start of the floorplan stage (``flow/floorplan_size.tcl``) so that the cells
+and the macros fill 54% of it. Every plain flop is counted at the size of its
+scan twin, because the swap to scan flops happens right after the floorplan
+and adds a quarter to each flop's area (SDFHx1 is 0.3645 um2, DFFHQNx1
+0.2916 um2).
+
+.. list-table:: Macro area
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeram7_64x256 (WM, RR, RAW)
+     - 33.25 x 46.80
+     - 7
+     - 10,892.7
+   * - fakeram_256x64 (MAP, WEAR)
+     - 16.72 x 42.00
+     - 2
+     - 1,404.5
+   * - Total
+     -
+     - 9
+     - 12,297.2
+
+With 8,000 um2 of cells, the estimate made before synthesis, the core area
+is (8,000 + 12,297) / 0.54 = 37,590 um2, so the core is 158.3 um wide and
+237.5 um tall. The width is rounded up to the site (0.054 um) and the height
+to the row (0.27 um). A margin of 2.16 um (eight rows) around the core holds
+the pins. The floorplan log prints the cell area it counted and the
+resulting core (``Core ... at 54% utilization``).
+
+The west column sets the least height. It stacks four 46.8 um macros, with
+4 um (two 2 um halos) between WM0 and WM1 and between RR0 and RR1, and the
+25 um gap at mid-height, so it needs 4 x 46.8 + 2 x 4 + 25 = 220.2 um. The
+script warns when the computed core is shorter than that. At 237.5 um the
+column has 8.6 um to spare above and below.
+
+Macro placement
+---------------
+
+Each macro is found by its instance path (``u_wm0``, ``u_rr1``, ``u_map``
+and so on), placed with its origin on the site and row grid, and fixed
+(``flow/floorplan.tcl``). The fakeram pins are all on the macro's left edge
+on M4, so the orientation decides which way they face.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Macro
+     - Column
+     - Orientation
+     - Position
+   * - WM1, WM0
+     - West, north half
+     - MY (pins east)
+     - 8 um from the west core edge, WM0's bottom 12.5 um above mid-height, WM1 above it
+   * - RR0, RR1
+     - West, south half
+     - MY (pins east)
+     - 8 um from the west core edge, RR0's top 12.5 um below mid-height, RR1 below it
+   * - RAW2, RAW1, RAW0
+     - East, from the south
+     - R0 (pins west)
+     - 8 um from the east and south core edges, stacked upward
+   * - MAP, WEAR
+     - East, north edge
+     - R0 (pins west)
+     - 8 um below the north core edge, WEAR 8 um from the east edge, MAP west of it
+
+Stacked macros stand 4 um apart, so their halos meet and no row is left
+between them. WEAR's pins face MAP's back across a 10 um channel, which gives
+them room for escape and hold buffers. The MAP and WEAR pair is
+2 x 16.72 + 10 = 43.44 um wide, 10.2 um wider than the RAW column below it.
+
+In a core W um wide, the logic between the columns has W - 2 x (8 + 33.25 +
+2) = W - 86.5 um, about 72 um at a 158 um core. Less the two 8 um pin-edge
+blockages, about 56 um of it is open to global placement.
+
+Keep-outs
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-out
+     - Size
+     - Purpose
+   * - Macro halo
+     - 2 um on every side
+     - Rows are cut 2 um around each macro (``MACRO_ROWS_HALO_X``, ``_Y``), and the same halo is recorded on the instance for the power grid
+   * - Pin-edge blockage
+     - 8 um wide along each pin edge, the macro's height plus the halos, soft
+     - Pin escape, and room for the hold buffers that the SRAM inputs need (50 ps of hold, about five buffers an input)
+   * - Write-reserve room
+     - 30 x 12 um at the centre of the core, at mid-height, soft
+     - Free sites in the tracker's accept region for the later ECO, which may add up to 300 cells
+
+A soft blockage keeps global placement out, while repair and legalization
+may still put cells in it. A pin edge of a 64x256 macro carries 264 inputs.
+Five BUFx2 hold buffers an input take about 96 um2, a quarter of the 374 um2
+strip in front of it, so the strip holds them with room to spare. We first
+used blockages with a 50% density limit, but the detailed placer takes those
+as hard blockages, and its row check then failed on every tap and end cap
+inside them.
+
+Pins
+----
+
+Pins are placed by ``flow/pins.tcl`` on M4 on the west and east edges and on
+M5 on the north and south edges, spread evenly over a span and snapped to the
+layer's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span
+     - Pins
+   * - West
+     - Opposite WM0 and WM1
+     - ``host_cmd_wdata[255:0]`` along WM0 and ``[511:256]`` along WM1
+   * - West
+     - Mid-height gap
+     - ``host_rsp_status``, ``host_rsp_write``, ``host_rsp_ready``, ``host_rsp_valid``, ``rst_n``, ``clk``, ``host_cmd_valid``, ``host_cmd_ready``, ``host_cmd_write``, ``host_cmd_addr``, ``host_cmd_wmask`` (south to north)
+   * - West
+     - Opposite RR0 and RR1
+     - ``host_rsp_rdata[255:0]`` along RR0 and ``[511:256]`` along RR1
+   * - East
+     - Opposite RAW2 and RAW1
+     - ``media_rd_valid``, ``media_rd_tag``, ``media_rd_data``
+   * - East
+     - Mid-height to 2 um below MAP
+     - ``media_wr_valid``, ``media_wr_ready``, ``media_wr_data``
+   * - East
+     - Beside MAP
+     - ``media_cmd_valid``, ``media_cmd_ready``, ``media_cmd_write``, ``media_cmd_tag``, ``media_cmd_addr``
+   * - North
+     - 40 um centred on the core
+     - ``ring_clk``, ``ring_rst_n``, ``ring_node_id``, ``ring_in_*``, ``ring_out_*``
+   * - South
+     - Under each chain's strip, and the centre
+     - ``scan_in[c]`` and ``scan_out[c]`` for chains 0 to 6, then ``test_mode``, ``scan_en``, ``scan_in[7]``, ``scan_out[7]``
+
+The 576 host write pins sit at a pitch of about 0.17 um against the M4 track
+pitch of 0.048 um, and the gap holds 105 pins in 25 um.
+
+Power grid
+----------
+
+The grid (``flow/pdn.tcl``) has its supply pins on M9. M6 and M8 both run
+east-west, so sparse M7 straps carry the current between them. M7 is a
+signal layer, and the straps take about 7% of its tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - M1, M2
+     - Horizontal
+     - 0.018
+     - 0.54
+     - Rails along the rows
+   * - M5
+     - Vertical
+     - 0.12
+     - 5.4
+     - Straps over rows and macros, joined to the macros' M4 supply pins
+   * - M6
+     - Horizontal
+     - 0.288
+     - 5.4
+     - Straps
+   * - M7
+     - Vertical
+     - 0.288
+     - 10.8
+     - Links from M6 to M8
+   * - M8
+     - Horizontal
+     - 1.6
+     - 21.6
+     - Mesh
+   * - M9
+     - Vertical
+     - 1.6
+     - 21.6
+     - Mesh and supply pins
+
+Two rules of the kit shape the vias above M6. The default via arrays break
+the cut spacing, so V6 and V7 are given a cut pitch of 78 nm (a 32 nm cut
+leaves 46 nm, against 45 nm) and V8 one of 114 nm. The platform also leaves
+M8 and M9 without resistance, so ``flow/layer_rc.tcl`` gives them the
+extraction rules' values (8.4e-3 and 8.9e-3) before any drop analysis.
+
+The static drop against the 2% limit, with each SRAM at 2.5 mW, has not been
+analysed yet.
+
+Clocks
+------
+
+``clk`` enters at mid-height on the west edge, in the gap between WM0 and
+RR0, next to the tracker. ``ring_clk`` enters at the centre of the north
+edge, over the ring node. Both trees use LVT buffers (BUFx12, BUFx8, BUFx4)
+and are meant to run on M5 and M6. The tree builder estimates clock wires
+with M5's resistance, because the platform's default (51 ohm/um) is more
+than twice M5's. The targets are an insertion delay of at most 350 ps to every sink,
+SRAM clock pins included, and a skew of at most 80 ps.
+
+The SRAM clock pins are meant to hang on the register tree, clocked a little
+early inside the skew limit to pay part of their 50 ps hold time. That step
+is not scripted yet: the tree builder still puts the SRAM clock pins and the
+clock gates together on its macro tree.
+
+Clock gates are inferred in synthesis for every group of at least four flops
+that share an enable. Their test enable (``SE``) is joined to ``scan_en``, so
+every gate is open during shift.
+
+The port budgets count from the mean clock arrival at the registers, which
+exists only once the tree is built. The clock-tree stage therefore skips its
+own repair, and ``flow/post_cts.tcl`` reads both constraint files again with
+the tree marked as built before it repairs setup and hold.
+
+Scan
+----
+
+After the floorplan, ``flow/scan_swap.tcl`` replaces every DFFHQN flop with
+the SDFH flop of the same drive and threshold. SDFH has only a QN output,
+like DFFHQN, and QN is the inverse of the selected input, so the function and
+the netlist's polarity are unchanged. Every ``SE`` pin, of flops and of clock
+gates, goes to ``scan_en``.
+
+After global placement, ``flow/scan_stitch.tcl`` stitches eight chains by
+location. The core-clock flops are sorted by x and split into seven strips of
+equal count (chains 0 to 6). Chain 7 holds every ``ring_clk`` flop. Each
+chain runs up the west half of its strip and down the east half, in bands
+5 um tall, so that both of its ends come out near its pins on the south
+edge. No chain ends on a synchronizer's first stage (``first_stage`` in a
+``mecc_sync`` instance). Because each stage shifts QN into the next SI, the
+data inverts at every flop: a bit shifted in reaches ``scan_out`` inverted
+when the chain has an odd number of flops.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER``),
+clocks on M4 to M7, and pins use M4 and M5. M8 and M9 carry power only.
+
+Checks
+------
+
+``make floorplan-check`` runs ``flow/check_floorplan.tcl`` on the placed
+database, the floorplan database and ``flow/config.mk``. It fails, with a
+line for each miss, unless all of these hold:
+
+- the core aspect is 1.5 +/- 0.05 and the starting utilization 54% +/- 2
+- every macro has its column's orientation, sits on the placement grid, has a
+  2 um halo and a soft blockage along its pin edge, and has no other macro
+  within 8 um of its pins
+- every port is on its edge (host, ``clk`` and ``rst_n`` west, media east,
+  ring north, test and scan south)
+- every flop is a scan flop, and every scan flop is on one of the eight
+  chains, each with flops of one clock and not ending on a first stage
+- ``MAX_ROUTING_LAYER`` is M7 and no routing or pin layer in the settings is
+  above it
+
+``tests/cases/floorplan_top_layer_m9.mk`` is a settings file with M9 as the
+top routing layer, on which the check must fail::
+
+  make floorplan-check FLOW_CHECK_SETTINGS=tests/cases/floorplan_top_layer_m9.mk

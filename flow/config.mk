@@ -1,0 +1,90 @@
+# Greenfly-MECC, ASAP7 implementation settings
+
+MECC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+MECC_FLOW := $(MECC_ROOT)/flow
+export MECC_ROOT
+
+export DESIGN_NAME = mecc
+export DESIGN_NICKNAME = mecc
+export PLATFORM = asap7
+
+MECC_RTL ?= $(MECC_ROOT)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(MECC_RTL)/*.sv))
+export SDC_FILE = $(MECC_ROOT)/constraints/mecc.sdc
+export MECC_SCAN_SDC = $(MECC_ROOT)/constraints/mecc_scan.sdc
+
+# SRAM macros
+MECC_MACROS = fakeram7_64x256 fakeram_256x64
+MECC_MACRO_LIBS = $(foreach macro,$(MECC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MECC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MECC_MACRO_LIBS)
+
+# Libraries and corners
+# The platform synthesizes at its fast corner unless told otherwise. LVT is
+# named first, so it gives the flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MECC_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MECC_MACRO_LIBS)
+
+# Synthesis
+POSITIONS_PER_CYCLE ?= 5
+export VERILOG_TOP_PARAMS = POSITIONS_PER_CYCLE $(POSITIONS_PER_CYCLE)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(MECC_FLOW)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+# Every unit keeps its instance name, so that counts and paths can be read
+# per unit.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export POST_SYNTH_TCL = $(MECC_FLOW)/post_synth.tcl
+export MECC_CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan
+export MECC_CORE_UTILIZATION = 54
+export MECC_CORE_ASPECT = 1.5
+export MECC_CORE_MARGIN = 2.16
+export MECC_MACRO_EDGE = 8
+export MECC_MACRO_HALO = 2
+export MECC_PIN_BLOCKAGE = 8
+export MECC_MID_GAP = 25
+export MECC_TABLE_CHANNEL = 10
+export PRE_FLOORPLAN_TCL = $(MECC_FLOW)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(MECC_FLOW)/scan_swap.tcl
+export FOOTPRINT_TCL = $(MECC_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(MECC_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(MECC_FLOW)/layer_rc.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.58
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(MECC_FLOW)/scan_stitch.tcl
+# Hold is repaired to 20 ps because the flow times both corners in one
+# session while sign-off times each alone, and flat timing at the channel top
+# reads hold a few picoseconds worse.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = $(MECC_FLOW)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MECC_FLOW)/post_cts.tcl
+
+# Reports
+export PRE_FINAL_REPORT_TCL = $(MECC_FLOW)/layer_rc.tcl
+export SKIP_REPORT_METRICS ?= 1

@@ -1,0 +1,56 @@
+# Physical flow for mecc, run from the repository root
+
+MECC_ROOT ?= $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(MECC_ROOT)/build/flow
+FLOW_CONFIG ?= $(MECC_ROOT)/flow/config.mk
+POSITIONS_PER_CYCLE ?= 5
+
+# The platform resets DONT_USE_CELLS inside its own config, so the list is
+# given on make's command line. DFFHQx4 has no scan twin, and the scan flops
+# and clock gates stay usable so that repair can size them.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) \
+  WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=8 \
+  POSITIONS_PER_CYCLE=$(POSITIONS_PER_CYCLE) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mecc/base
+FLOW_CHECK_SETTINGS ?= $(FLOW_CONFIG)
+
+.PHONY: synth floorplan place place-report cts route final flow-clean floorplan-check
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results/asap7/mecc $(FLOW_WORK)/logs/asap7/mecc \
+	  $(FLOW_WORK)/reports/asap7/mecc $(FLOW_WORK)/objects/asap7/mecc
+
+# Floorplan and scan targets on the placed design
+floorplan-check:
+	FLOOR_PLACED=$(FLOW_RESULTS)/3_place.odb \
+	FLOOR_START=$(FLOW_RESULTS)/2_1_floorplan.odb \
+	FLOOR_SETTINGS=$(FLOW_CHECK_SETTINGS) \
+	openroad -exit -no_init -no_splash $(MECC_ROOT)/flow/check_floorplan.tcl
+
+place-report:
+	$(ORFS) run RUN_SCRIPT=$(MECC_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
