@@ -406,7 +406,7 @@ begin
   endif;
 end;
 
--- Media answers any outstanding read with four beats in a row
+-- Media answers any outstanding read, its beats in a row
 ruleset t: entry_t do
   rule "media starts read return"
     !returning & pending[t]
