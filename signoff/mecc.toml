@@ -34,3 +34,36 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins into their two-flop synchronizers"
+
+# Clock, reset and test ports: the driver and load that the SDC gives every input
+[[timing.port]]
+name = ["clk", "ring_clk", "rst_n", "ring_rst_n", "test_mode", "scan_en"]
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Shift mode keeps the functional port budgets at the 10 ns shift clock
+[[timing.port]]
+name = ["host_*", "media_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_node_id"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan ports, in shift mode only
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
