@@ -40,7 +40,18 @@ early: place
 check-floorplan: place
 	$(MAKE) floorplan-check
 
-ci: lint mutants early check-floorplan
+# The test command CI runs: every step runs, and the last line counts them
+CI_STEPS := lint mutants early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)

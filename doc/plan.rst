@@ -82,9 +82,11 @@ Pipeline
 Host commands
 ~~~~~~~~~~~~~
 
-A command is taken into the input register of ``mecc_host_if``. The tracker
-decides in the next cycle whether to accept it. Accepting needs a free entry,
-the ENABLE bit, and, for a partial write, room in the four-entry mask queue.
+A command is taken into the input register of ``mecc_host_if``, which takes
+commands only while the ENABLE bit is set. The tracker decides in the next
+cycle whether to accept it. Accepting needs a free entry and, for a partial
+write, room in the four-entry mask queue, so a command already taken is
+carried out even if ENABLE has been cleared since.
 In the same cycle the line address is compared with all 64 entries and the
 youngest older entry of the same line is recorded (see Tracker). Accepting
 updates the free-entry count and the entry array that the next cycle reads.
@@ -373,9 +375,73 @@ Sizing parameter
 ----------------
 
 P, the top parameter ``POSITIONS_PER_CYCLE``, sets how many positions the
-corrector searches per cycle, about 900 cells each. It is planned at 10 and
-accepted from 5 to 20. It is set from the first synthesis so that the placed
-cell count comes nearest 50,000 (runs/).
+corrector searches per cycle, about 900 cells each. It was planned at 10 and is
+accepted from 5 to 20. The first synthesis at P = 10 counted 94,225 cells
+(runs/01-trial-synthesis.rst), nearly twice the planned 50,000, so P is set to
+5, the setting nearest the plan. At P = 5 the synthesis counts 88,906 cells,
+and a dirty line holds the corrector for 17 cycles, one more than the solver.
+
+.. list-table:: Synthesis at P = 5 (cells, flops, area)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+   * - ``mecc_tracker``
+     - 33,361
+     - 3,703
+     - 3,993.9
+   * - ``mecc_bm``
+     - 18,551
+     - 1,457
+     - 2,373.6
+   * - ``mecc_chien``
+     - 9,962
+     - 1,798
+     - 1,533.0
+   * - ``mecc_encoder``
+     - 9,178
+     - 1,587
+     - 1,475.1
+   * - ``mecc_syndrome``
+     - 6,560
+     - 843
+     - 1,061.1
+   * - ``mecc_line_store``
+     - 5,951
+     - 1,706
+     - 812.6
+   * - ``mecc_host_if``
+     - 2,298
+     - 1,126
+     - 382.5
+   * - ``mecc_remap``
+     - 2,002
+     - 483
+     - 265.1
+   * - ``mecc_regs``
+     - 610
+     - 115
+     - 77.9
+   * - ``mecc_ring``
+     - 402
+     - 111
+     - 58.9
+   * - Top and reset synchronizers
+     - 31
+     - 6
+     - 3.6
+   * - Total
+     - 88,906
+     - 12,935
+     - 12,037.3
+
+The tracker and the solver are well over the architecture's estimates. The
+tracker's same-line chain needs a 64-to-1 selection of each entry's
+predecessor flags, and the solver's arrays need 33 cells because erasures take
+the locator to degree 16. The cell count therefore stays above the estimate,
+and the difference is listed as open.
 
 Later change
 ------------
