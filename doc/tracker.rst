@@ -244,8 +244,8 @@ Reset
 -----
 
 Core reset clears ``valid``, the head, the tail, the free count, the mask
-queue pointers and count, and the response state. The other
-entry fields are written at accept and keep whatever they held. The media
+queue pointers and count, and the response state. The other entry fields are
+written at accept and keep whatever they held. The media
 controller is reset with the core, so no tag is outstanding afterwards.
 
 Neighbouring units
@@ -279,10 +279,10 @@ Models
 ------
 
 The tracker's rules were model-checked, and both models passed, before the
-tracker RTL was committed. Both
-models are in ``model/murphi``, and ``model/murphi/run.sh`` builds each with
-rumur, compiles the C output with ``gcc -O2 -mcx16``, runs it on four threads
-with a limit of five minutes, and prints the verdict and the state count.
+tracker RTL was committed. Both models are in ``model/murphi``, and
+``model/murphi/run.sh`` builds each with rumur, compiles the C output with
+``gcc -O2 -mcx16``, runs it on four threads with a limit of five minutes, and
+prints the verdict and the state count.
 
 .. list-table::
    :header-rows: 1
@@ -396,13 +396,17 @@ Other decisions, all checked by the pipeline model:
 
 - In the cycle the head retires, the next entry is already the candidate, so
   read heads retire every three cycles rather than four.
-- A write candidate raises ``rsp_load`` in the cycle it is seen sent or
-  dropped, so write heads can respond in consecutive cycles.
 - The retiring head is left out of the accept compare. With it included, the
   model shows a wait bit naming an entry that has retired.
 - Clearing a wait bit on retirement never happens alone in the pipeline model,
   because each quiet flag is set at least a cycle before its entry can retire.
   It stays as a guard.
+
+The pipeline model loads a write response one cycle after the write is seen
+sent or dropped, in its Load state, so write heads take two cycles each there.
+Raising ``rsp_load`` for a write in the cycle it is seen sent, which lets
+write heads respond in consecutive cycles, was not model-checked. The unit
+bench covers it.
 
 As a check that the models can fail, each was run with a rule weakened.
 
@@ -475,6 +479,10 @@ every cycle:
      - DR-3
      - The full write starts only after the partial write is sent, and a
        read-back returns the full write.
+   * - behind done read
+     - pipeline model
+     - A write behind a same-line read that is already done has both waits
+       clear in its first cycle and starts two cycles after its accept.
    * - late mask
      - bench
      - A partial write whose old line is done before its mask reaches RR

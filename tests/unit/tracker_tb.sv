@@ -349,7 +349,7 @@ module tracker_tb;
 
   always @(posedge clk) begin
     if (reset) begin
-      lost += expected.size() + host_queue.size() + (held_id >= 0 && !cmd_accept ? 1 : 0);
+      lost += expected.size() + host_queue.size() + (held_id >= 0 ? 1 : 0);
       clear_standins();
     end else begin
       int id;
@@ -995,6 +995,31 @@ module tracker_tb;
     $display("case retire and accept: same cycle in %0d of 30 runs", hits);
   endtask
 
+  // A write behind a same-line read that is already done has its waits clear
+  // in its first cycle and starts in the cycle after
+  task automatic case_behind_done_read();
+    int slow;
+    int read;
+    int write;
+    set_defaults();
+    slow = add_command(READ, 'h5c);
+    delay_plan[slow] = 60;
+    read = add_command(READ, 'h5d);
+    delay_plan[read] = 2;
+    land_plan[read] = LAND_CLEAN;
+    while (!read_done.exists(read) || !read_done[read]) begin
+      @(posedge clk);
+    end
+    write = add_command(FULL, 'h5d);
+    wait_drained("behind done read", 500);
+    if (write_start_cycle[write] != accept_cycle[write] + 2) begin
+      fail($sformatf("behind done read: accepted in %0d, started in %0d", accept_cycle[write],
+                     write_start_cycle[write]));
+    end
+    $display("case behind done read: write accepted in cycle %0d and started in %0d",
+             accept_cycle[write], write_start_cycle[write]);
+  endtask
+
   // A partial write whose old line is done before its mask reaches RR waits
   // for the mask
   task automatic case_late_mask();
@@ -1114,6 +1139,7 @@ module tracker_tb;
     case_full_reuse();
     case_partial_then_full();
     case_late_mask();
+    case_behind_done_read();
     case_three_entries();
     case_partial_burst();
     case_retire_and_accept();
