@@ -252,12 +252,20 @@ module mecc_tracker (
 
   assign idle = free_count == 7'd64;
 
-  // Media issue: the oldest eligible entry, a read or a write start
+  // Media issue: the oldest eligible entry, a read or a write start. Two picks
+  // are made from the flags alone, the oldest read and the oldest read or
+  // write, and enc_ready and issue_ready only choose between them at the end,
+  // because both arrive late from their units.
   logic [ENTRIES-1:0] read_eligible;
   logic [ENTRIES-1:0] write_eligible;
-  logic [ENTRIES-1:0] candidate;
-  logic [ENTRIES-1:0] candidate_from_head;
-  logic [5:0]         oldest_from_head;
+  logic [ENTRIES-1:0] any_eligible;
+  logic [ENTRIES-1:0] read_from_head;
+  logic [ENTRIES-1:0] any_from_head;
+  logic [5:0]         oldest_read_from_head;
+  logic [5:0]         oldest_read_wrapped;
+  logic [5:0]         oldest_any_from_head;
+  logic [5:0]         oldest_any_wrapped;
+  logic [5:0]         oldest_read;
   logic [5:0]         oldest_any;
   logic [5:0]         chosen;
   logic               issue_taken;
@@ -267,30 +275,41 @@ module mecc_tracker (
       read_eligible[e] = valid[e] && !entry_full[e] && !read_sent[e] && !wait_write[e];
       write_eligible[e] = valid[e] && !entry_read[e] && !write_started[e] && !wait_write[e] && !wait_read[e]
                           && (entry_full[e] || (read_done[e] && status[e] != STATUS_UNCORRECTABLE && mask_written[e]));
-      candidate[e] = issue_ready && (read_eligible[e] || (write_eligible[e] && enc_ready));
-      candidate_from_head[e] = candidate[e] && from_head[e];
+      any_eligible[e] = read_eligible[e] || write_eligible[e];
+      read_from_head[e] = read_eligible[e] && from_head[e];
+      any_from_head[e] = any_eligible[e] && from_head[e];
     end
   end
 
   always_comb begin
-    oldest_from_head = '0;
-    oldest_any = '0;
+    oldest_read_from_head = '0;
+    oldest_read_wrapped = '0;
+    oldest_any_from_head = '0;
+    oldest_any_wrapped = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (candidate_from_head[e]) begin
-        oldest_from_head = 6'(e);
+      if (read_from_head[e]) begin
+        oldest_read_from_head = 6'(e);
       end
-      if (candidate[e]) begin
-        oldest_any = 6'(e);
+      if (read_eligible[e]) begin
+        oldest_read_wrapped = 6'(e);
+      end
+      if (any_from_head[e]) begin
+        oldest_any_from_head = 6'(e);
+      end
+      if (any_eligible[e]) begin
+        oldest_any_wrapped = 6'(e);
       end
     end
   end
 
-  assign chosen = |candidate_from_head ? oldest_from_head : oldest_any;
-  assign issue_valid = |candidate;
-  assign issue_write = !read_eligible[chosen];
+  assign oldest_read = |read_from_head ? oldest_read_from_head : oldest_read_wrapped;
+  assign oldest_any = |any_from_head ? oldest_any_from_head : oldest_any_wrapped;
+  assign chosen = enc_ready ? oldest_any : oldest_read;
+  assign issue_valid = issue_ready && (enc_ready ? |any_eligible : |read_eligible);
+  assign issue_write = enc_ready && !read_eligible[oldest_any];
   assign issue_entry = chosen;
   assign issue_addr = line[chosen];
-  assign issue_taken = issue_valid && issue_ready;
+  assign issue_taken = issue_valid;
 
   assign enc_start = issue_valid && issue_write;
   assign enc_entry = chosen;

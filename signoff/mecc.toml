@@ -17,7 +17,7 @@ model = ["model/sram/fakeram_256x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mecc.sdc"]
+sdc = ["constraints/mecc.sdc", "constraints/mecc_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -59,10 +59,10 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Scan ports, in shift mode only
+# Scan ports: their budgets stand in both modes, and only shift mode uses them
 [[timing.port]]
 name = ["scan_in", "scan_out"]
-modes = ["shift"]
+modes = ["func", "shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
