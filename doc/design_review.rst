@@ -105,7 +105,8 @@ it. A cover marked open has not been run yet.
      - medium
      - A 10 um channel between MAP and WEAR, and the media command pins
        beside MAP.
-     - Floorplan check in CI and the committed floorplan picture
+     - Floorplan check in CI (passed on run 04) and the placed picture in
+       the README
    * - DR-11
      - The size table left out about 3,900 SRAM-side flops, which raise the
        cell area to 7,300 to 8,000 um2 and the starting utilization to 56% to
@@ -113,7 +114,9 @@ it. A cover marked open has not been run yet.
      - medium
      - The estimate counts every flop, the SRAM port registers included, and
        the trial synthesis sets the outline.
-     - Trial synthesis report per unit (runs/)
+     - Trial synthesis report per unit (runs/01-trial-synthesis.rst). The
+       count came out at 94,225 cells at P = 10, far above the estimate, and
+       is listed as open
    * - DR-12
      - An SRAM clock offset of 40 ps built at the slow corner is about 21 ps at
        the fast corner, leaving about 3 ps of hold at the SRAM inputs.

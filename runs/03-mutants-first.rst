@@ -44,3 +44,19 @@ behaviour at P = 5 and are listed in the verification notes: a solver
 multiplier whose operand is always zero at that cell, a mask-written flag that
 the RR priority makes unobservable, and a solver ready term that only costs a
 cycle when the corrector is not the bottleneck.
+
+A third run on the improved bench (commit 983ac59, ``-j 4``, 619 s) passed
+both draws:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+   * - All modules
+     - 27 of 30 (90%)
+     - 85%
+   * - Control logic
+     - 18 of 20 (90%), one more proved equivalent
+     - 70%

@@ -59,10 +59,18 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Scan ports: their budgets stand in both modes, and only shift mode uses them
+# Scan ports: 40% of the scan clock's period outside the block, in each mode
 [[timing.port]]
 name = ["scan_in", "scan_out"]
-modes = ["func", "shift"]
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"

@@ -1,0 +1,49 @@
+Runs
+====
+
+Every physical run of ``mecc``, newest last. Slack is at the slow corner with
+ideal clocks before the tree, hold at the fast corner. A dash means the stage
+that gives the figure was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit of the RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 01 trial synthesis, P = 10
+     - tracker of 01:08, not committed
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,704.6
+   * - 02 first placement, P = 10
+     - same
+     - detailed placement
+     - -133.6
+     - -40,573
+     - -11.5
+     - 0.58% of tiles (placer estimate)
+     - -
+     - 13,779
+   * - 04 placement, P = 5
+     - ca686b4
+     - detailed placement
+     - -174.3
+     - -4,933
+     - -12.0
+     - not read
+     - -
+     - 12,961.5
+
+Run 03 is the first mutant run and has no physical figures. Each run that
+decided something has its record beside this table.

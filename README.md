@@ -8,7 +8,7 @@ pattern of e symbol errors and f erasures with 2e + f <= 16 is corrected, and a
 failed die costs eight erasures. The block is one flat level, `mecc`, built in
 ASAP7 for a 900 MHz core clock with nine SRAM macros.
 
-![Placed floorplan](doc/images/placed.png)
+![Placed design at P = 5: SRAMs in blue, cell density in grey (run 04)](doc/images/placed.png)
 
 **Status: not signed off.** The RTL, the testbench and the flow through
 placement are in place. Clock tree, routing, GDS and the whole sign-off run
@@ -22,12 +22,13 @@ have not been made yet, so most sign-off checks have no figure.
 | Write throughput | at most 4.0 cycles a line | 4.000 | bench `test=workload` |
 | Clean-read latency | at most 7 cycles | 5 | bench `test=workload` |
 | Bench runs | all pass | 12 of 12 | `make bench` |
-| Mutants, all modules | at least 85% | 80% (24 of 30) before the bench fixes | runs/03-mutants-first.rst |
-| Mutants, control logic | at least 70% | 95% (19 of 20) | runs/03-mutants-first.rst |
-| Cell count | about 50,000 (estimate) | 94,225 synthesized at P = 10 | runs/01-trial-synthesis.rst |
-| Setup at SS after placement | within 5% of 1.111 ns (-56 ps) | -133.6 ps at P = 10 | runs/02-first-placement-p10.rst |
-| Outline | 1.5 tall to 1 wide, 54% start | 179.01 x 268.65 um, 54.0% | runs/02-first-placement-p10.rst |
-| SLVT share | at most 35% of cells | 23.5% after placement | runs/02-first-placement-p10.rst |
+| Mutants, all modules | at least 85% | 90% (27 of 30) | runs/03-mutants-first.rst |
+| Mutants, control logic | at least 70% | 90% (18 of 20) | runs/03-mutants-first.rst |
+| Cell count | about 50,000 (estimate) | 88,906 synthesized at P = 5; open | runs/01-trial-synthesis.rst |
+| Setup at SS after placement | within 5% of 1.111 ns (-56 ps) | -174.3 ps; open | runs/04-placement-p5.rst |
+| Outline | 1.5 tall to 1 wide, 54% start | 176.69 x 265.14 um, 54.0% | runs/04-placement-p5.rst |
+| SLVT share | at most 35% of cells | 25.1% after placement | runs/04-placement-p5.rst |
+| Scan | every flop on a chain of one clock | 8 chains, 12,935 flops | runs/04-placement-p5.rst |
 | Clock insertion, skew | 350 ps, 80 ps | not built yet | |
 | Static IR drop | 2% per rail | not run yet | |
 | Sign-off | SIGNOFF PASS | not run yet | |
