@@ -1,34 +1,51 @@
-# Placement picture from a DEF, for the README (klayout -zz -r)
+#!/usr/bin/env python3
+"""Placement picture from a placed DEF: cell density in grey, macros in colour."""
+import re
 import os
-import pya
+import subprocess
+import sys
+import tempfile
 
-flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-lef_dir = os.path.join(flow_home, "platforms", "asap7", "lef")
-lefs = [os.path.join(lef_dir, name) for name in (
-    "asap7_tech_1x_201209.lef",
-    "asap7sc7p5t_28_R_1x_220121a.lef",
-    "asap7sc7p5t_28_L_1x_220121a.lef",
-    "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "fakeram7_64x256.lef",
-    "fakeram_256x64.lef",
-)]
+MACRO_SIZE = {"fakeram7_64x256": (33.25, 46.8), "fakeram_256x64": (16.72, 42.0)}
+SCALE = 3.0
 
-options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.produce_cell_outlines = True
-options.lefdef_config.cell_outline_layer = "OUTLINE (1000/0)"
+def main(def_path, png_path):
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    width = int(die[2] * SCALE) + 1
+    height = int(die[3] * SCALE) + 1
+    density = [[0] * width for _ in range(height)]
+    macros = []
+    components = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
+    for name, master, x, y in re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components):
+        x = int(x) / units
+        y = int(y) / units
+        if master in MACRO_SIZE:
+            macros.append((x, y) + MACRO_SIZE[master])
+        elif "TAP" not in master and "FILLER" not in master:
+            column = min(int(x * SCALE), width - 1)
+            row = min(int((die[3] - y) * SCALE), height - 1)
+            density[row][column] += 1
 
-view = pya.LayoutView()
-view.load_layout(os.environ["IMAGE_DEF"], options, True)
-view.max_hier()
+    # Each cell darkens its pixel, three or more give black
+    pixels = bytearray()
+    for row in density:
+        for count in row:
+            pixels.append(max(0, 255 - 110 * count))
+    pgm = os.path.join(tempfile.mkdtemp(), "density.pgm")
+    with open(pgm, "wb") as handle:
+        handle.write(b"P5 %d %d 255\n" % (width, height))
+        handle.write(pixels)
 
-# Cell and macro outlines only: the power grid hides everything else
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current()
-    properties.visible = "OUTLINE" in properties.source or properties.source_layer == 1000
-    layer.next()
+    draw = []
+    for x, y, macro_width, macro_height in macros:
+        left = x * SCALE
+        top = (die[3] - y - macro_height) * SCALE
+        right = (x + macro_width) * SCALE
+        bottom = (die[3] - y) * SCALE
+        draw += ["-fill", "#5b8fd9", "-stroke", "#1d3f73", "-draw", "rectangle %d,%d %d,%d" % (left, top, right, bottom)]
+    subprocess.run(["convert", pgm, "-bordercolor", "#888888", "-border", "1"] + draw + [png_path], check=True)
 
-view.zoom_fit()
-view.save_image(os.environ["IMAGE_PNG"], 600, 900)
+if __name__ == "__main__":
+    main(sys.argv[1], sys.argv[2])
