@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/mecc.toml
 RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 MODELS := model/sram/fakeram7_64x256.sv model/sram/fakeram_256x64.sv
 
-.PHONY: all lint bench mutants coverage model unit ci early check-floorplan signoff record clean
+.PHONY: all lint bench picture mutants coverage model unit ci early check-floorplan signoff record clean
 
 all: lint bench
 
@@ -36,6 +36,13 @@ include flow/flow.mk
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+# Placement picture for the README
+picture: place
+	mkdir -p build/picture
+	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_DEF=build/picture/placed.def \
+	  openroad -no_splash -exit flow/write_def.tcl
+	python3 flow/layout_image.py build/picture/placed.def doc/images/placed.png
 
 check-floorplan: place
 	$(MAKE) floorplan-check
