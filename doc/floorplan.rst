@@ -47,7 +47,9 @@ is (8,000 + 12,297) / 0.54 = 37,590 um2, so the core is 158.3 um wide and
 237.5 um tall. The width is rounded up to the site (0.054 um) and the height
 to the row (0.27 um). A margin of 2.16 um (eight rows) around the core holds
 the pins. The floorplan log prints the cell area it counted and the
-resulting core (``Core ... at 54% utilization``).
+resulting core (``Core ... at 54% utilization``). At P = 5 the synthesis gives
+12,037 um2 of cells, counted as about 13,000 um2 with scan flops, and the core comes
+out at 176.69 x 265.14 um (runs/04-placement-p5.rst).
 
 The west column sets the least height. It stacks four 46.8 um macros, with
 4 um (two 2 um halos) between WM0 and WM1 and between RR0 and RR1, and the
