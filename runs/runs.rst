@@ -44,6 +44,15 @@ that gives the figure was not reached.
      - not read
      - -
      - 12,961.5
+   * - 05 placement, P = 5, split issue pick
+     - f266744
+     - detailed placement
+     - -44.6
+     - -1,380.7
+     - -13.3
+     - not read
+     - -
+     - 12,954.3
 
 Run 03 is the first mutant run and has no physical figures. Each run that
 decided something has its record beside this table.

@@ -8,10 +8,11 @@ pattern of e symbol errors and f erasures with 2e + f <= 16 is corrected, and a
 failed die costs eight erasures. The block is one flat level, `mecc`, built in
 ASAP7 for a 900 MHz core clock with nine SRAM macros.
 
-![Placed design at P = 5: SRAMs in blue, cell density in grey (run 04)](doc/images/placed.png)
+![Placed design at P = 5: SRAMs in blue, cell density in grey (run 05)](doc/images/placed.png)
 
-**Status: not signed off.** The RTL, the testbench and the flow through
-placement are in place. Clock tree, routing, GDS and the whole sign-off run
+**Status: not signed off.** The RTL, the testbench, the models and the flow
+through placement are in place, and placed setup is within 45 ps of 1.111 ns
+at the slow corner. Clock tree, routing, GDS and the whole sign-off run
 have not been made yet, so most sign-off checks have no figure.
 
 ## Targets and results
@@ -25,10 +26,10 @@ have not been made yet, so most sign-off checks have no figure.
 | Mutants, all modules | at least 85% | 90% (27 of 30) | runs/03-mutants-first.rst |
 | Mutants, control logic | at least 70% | 90% (18 of 20) | runs/03-mutants-first.rst |
 | Cell count | about 50,000 (estimate) | 88,906 synthesized at P = 5; open | runs/01-trial-synthesis.rst |
-| Setup at SS after placement | within 5% of 1.111 ns (-56 ps) | -174.3 ps; open | runs/04-placement-p5.rst |
-| Outline | 1.5 tall to 1 wide, 54% start | 176.69 x 265.14 um, 54.0% | runs/04-placement-p5.rst |
-| SLVT share | at most 35% of cells | 25.1% after placement | runs/04-placement-p5.rst |
-| Scan | every flop on a chain of one clock | 8 chains, 12,935 flops | runs/04-placement-p5.rst |
+| Setup at SS after placement | within 5% of 1.111 ns (-56 ps) | -44.6 ps, TNS -1,380.7 ps | runs/05-placement-p5-issue-pick.rst |
+| Outline | 1.5 tall to 1 wide, 54% start | 176.80 x 265.14 um, 54.0% | runs/05-placement-p5-issue-pick.rst |
+| SLVT share | at most 35% of cells | 25.8% after placement | runs/05-placement-p5-issue-pick.rst |
+| Scan | every flop on a chain of one clock | 8 chains, 12,935 flops | runs/05-placement-p5-issue-pick.rst |
 | Clock insertion, skew | 350 ps, 80 ps | not built yet | |
 | Static IR drop | 2% per rail | not run yet | |
 | Sign-off | SIGNOFF PASS | not run yet | |
