@@ -32,7 +32,7 @@ Files, in compile order:
      - Top module: clocks, resets, the port drivers, the media model, the
        scoreboard, the ring model and the twelve runs
 
-The helpers are classes because Verilator inlines every task and function of
+The support code is in classes because Verilator inlines every task and function of
 a module at each call, and the run code calls them hundreds of times. As
 module tasks they made the bench take ten minutes to compile. As class methods
 they are compiled once. Verilator accepts the files in any order, and other

@@ -786,7 +786,7 @@ module tracker_tb;
     cycle++;
   end
 
-  // Case helpers
+  // Case tasks
   task automatic set_defaults();
     send_percent = 100;
     issue_percent = 100;
