@@ -577,10 +577,13 @@ the same time.
 Across a core reset, a request that the ring raises during the reset is
 carried out in the first cycle after the reset ends. A MAP_DATA or WEAR_DATA
 request that was waiting for the remap when the reset came is carried out
-again after it, using the index as it is after the reset, which is 0. An
-access that had already raised ``core_ack`` keeps ``core_ack`` and
+after it with the index and data taken at its start, never with the index as
+reset. It may reach the table twice, which leaves the same entry with the same
+value. An access that had already raised ``core_ack`` keeps ``core_ack`` and
 ``core_rdata`` through the reset until the request falls, so it is neither
 repeated nor lost, and its response returns the value read before the reset.
+A write of CTRL that is answered just before a core reset is therefore not
+made again after it, and ENABLE stays clear until firmware sets it again.
 
 In the first cycle after either reset ends, the port of that domain behaves as
 after power-up: ``host_cmd_ready`` stays low until firmware sets ENABLE, and

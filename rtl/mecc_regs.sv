@@ -147,8 +147,11 @@ module mecc_regs (
   logic table_abandoned;
 
   always_ff @(posedge clk) begin
+    // A table access cut by a core reset starts again from its captured
+    // fields once the reset ends, because the remap restarts and a repeated
+    // access of the same entry is harmless.
     if (reset) begin
-      table_req <= 1'b0;
+      table_req <= table_req && request;
       table_abandoned <= 1'b0;
     end else begin
       if (access_start && access_table) begin

@@ -75,3 +75,14 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "mecc_ring"
+text = ["if (!ack) begin"]
+reason = "the node enters REQUEST_ISSUE at least four ring_clk cycles after it last dropped ring_req, and the registers drop core_ack within four clk cycles of that, so at the specified clocks the synchronized acknowledge has always fallen by then; the wait guards only a slower clk"
+
+[[coverage.exclude]]
+module = "mecc_ring"
+text = ["default: begin"]
+reason = "request_state is loaded only with its six named states, so no input leads to the two unused codes"

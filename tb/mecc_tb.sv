@@ -16,6 +16,10 @@ module mecc_tb;
   localparam logic [1:0] NODE_ID = 2'd2;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
+  // Core cycles from a ring write's data flit to rst_n falling, swept in core_reset
+  localparam int RESET_SWEEP_FIRST = 10;
+  localparam int RESET_SWEEP_LAST = 40;
+
   // Outcome of one media read attempt
   localparam int CLEAN           = 0;
   localparam int FIXABLE         = 1;
@@ -162,6 +166,7 @@ module mecc_tb;
   logic [9:0] die_fail_bench = '0;
   int retry_limit_bench = 2;
   bit enable_allowed = 1'b0;
+  bit enable_unknown = 1'b0;
   longint reset_edge = 0;
   int corrected_count = 0;
   int uncorrectable_count = 0;
@@ -219,6 +224,7 @@ module mecc_tb;
   bit           tag_busy [64];
   int           tag_owner [64];
   int           write_ids [$];
+  logic [29:0]  write_phys [$];
   int           write_beats [$];
   logic [639:0] write_words [$];
   int           landing_ids [$];
@@ -345,6 +351,7 @@ module mecc_tb;
     end
     media_writes_total++;
     write_ids.push_back(id);
+    write_phys.push_back(phys);
     write_beats.push_back(0);
     write_words.push_back('0);
   endtask
@@ -376,9 +383,26 @@ module mecc_tb;
       complete_media_write(write_ids[0], word);
       write_line_edges.push_back(edge_count);
       void'(write_ids.pop_front());
+      void'(write_phys.pop_front());
       void'(write_beats.pop_front());
       void'(write_words.pop_front());
     end
+  endtask
+
+  // Checked on the media port alone, before this edge's beat is counted: a
+  // read taken in the same edge as the fourth beat of an older write would be
+  // free to miss that write.
+  task automatic check_media_read_order();
+    bit clear = 1'b1;
+    if (!(media_cmd_valid && media_cmd_ready) || media_cmd_write) return;
+    foreach (write_phys[i]) begin
+      if (write_phys[i] == media_cmd_addr) begin
+        clear = 1'b0;
+        check(1'b0, $sformatf("media read of %h (tag %0d) taken while a write to it has %0d of 4 beats taken",
+                              media_cmd_addr, media_cmd_tag, write_beats[i]));
+      end
+    end
+    if (clear) check(1'b1, "");
   endtask
 
   task automatic take_media_command();
@@ -459,7 +483,7 @@ module mecc_tb;
   // Host side
   task automatic take_host_command();
     int id;
-    if (host_cmd_ready && !enable_allowed && edge_count - reset_edge > 4)
+    if (host_cmd_ready && !enable_allowed && !enable_unknown && edge_count - reset_edge > 4)
       check(1'b0, "host_cmd_ready is high while ENABLE is clear");
     if (!(host_cmd_valid && host_cmd_ready)) return;
     id = host_queue.pop_front();
@@ -506,6 +530,7 @@ module mecc_tb;
     end
     id = pending.pop_front();
     mecc_tb_commands::cmds[id].responded = 1'b1;
+    mecc_tb_commands::cmds[id].respond_edge = edge_count;
     status = int'(host_rsp_status);
     mecc_tb_commands::cmds[id].status = status;
     responses_taken++;
@@ -632,9 +657,19 @@ module mecc_tb;
     if (mecc_tb_log::failed >= 40) finish_run();
   endtask
 
+  // Register accesses cut by a core reset
+  bit       ready_watch = 1'b0;
+  longint   ready_high_edges [$];
+  realtime  reset_effect_time = 0.0;
+  realtime  reset_release_time = 0.0;
+  realtime  rx_header_time = 0.0;
+  realtime  response_header_time [int];
+
   always @(posedge clk) begin
     edge_count++;
     mecc_tb_log::cycle = edge_count;
+    if (ready_watch && host_cmd_ready) ready_high_edges.push_back(edge_count);
+    if (!rst_n && edge_count == reset_edge + 4) reset_effect_time = $realtime;
     if (!rst_n) begin
       host_cmd_offer <= 1'b0;
       host_rsp_accept <= 1'b0;
@@ -646,10 +681,11 @@ module mecc_tb;
       held_beat = 1'b0;
       rsp_seen = 1'b0;
       last_progress_edge = edge_count;
-      if (host_cmd_ready && edge_count - reset_edge > 4) check(1'b0, "host_cmd_ready is high during reset");
+      if (host_cmd_ready && edge_count - reset_edge > (test_mode ? 1 : 4)) check(1'b0, "host_cmd_ready is high during reset");
     end else begin
       check_holds();
       take_response();
+      check_media_read_order();
       take_media_write_beat();
       take_media_command();
       take_host_command();
@@ -685,6 +721,7 @@ module mecc_tb;
       check(data == mecc_tb_ring::request_data[seq], $sformatf("write response echoes %h, sent %h", data, mecc_tb_ring::request_data[seq]));
     mecc_tb_ring::response_data[seq] = data;
     mecc_tb_ring::response_done[seq] = 1'b1;
+    response_header_time[seq] = rx_header_time;
     if (mecc_tb_ring::request_header[seq][14] && mecc_tb_ring::request_header[seq][5:0] == CTRL && !mecc_tb_ring::request_data[seq][0])
       enable_allowed = 1'b0;
   endtask
@@ -694,6 +731,7 @@ module mecc_tb;
     ring_flits_out++;
     if (!rx_have_header) begin
       rx_header = flit;
+      rx_header_time = $realtime;
       rx_have_header = 1'b1;
       return;
     end
@@ -733,7 +771,7 @@ module mecc_tb;
       ring_in_offer <= 1'b0;
       ring_out_accept <= 1'b0;
       ring_out_was_valid = 1'b0;
-      if (ring_in_ready && ring_edge_count - ring_reset_edge > 3) check(1'b0, "ring_in_ready is high during ring reset");
+      if (ring_in_ready && ring_edge_count - ring_reset_edge > (test_mode ? 1 : 3)) check(1'b0, "ring_in_ready is high during ring reset");
     end else begin
       if (ring_out_valid && ring_out_was_valid) check(1'b0, "ring node offered flits in two consecutive cycles");
       ring_out_was_valid = ring_out_valid;
@@ -910,6 +948,7 @@ module mecc_tb;
     read_ready.delete();
     burst_active = 1'b0;
     write_ids.delete();
+    write_phys.delete();
     write_beats.delete();
     write_words.delete();
     landing_ids.delete();
@@ -926,6 +965,7 @@ module mecc_tb;
 
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
+    reset_release_time = $realtime;
   endtask
 
   task automatic ring_reset_pulse(int cycles);
@@ -1259,6 +1299,38 @@ module mecc_tb;
     check_counters();
   endtask
 
+  // Write W of a line is taken by the media at once, and media_wr_ready stays
+  // low for 30 cycles after its command. Read R of the line is offered with W
+  // (offset -1), the given number of cycles after W's media command, or after
+  // W's response.
+  task automatic read_behind_held_write(input int offset, input bit partial, input bit after_response,
+                                        inout int behind, inout int after);
+    logic [29:0] line = fresh_line();
+    int write_id;
+    int read_id = -1;
+    bit seen_behind = 1'b0;
+    write_id = post_write(line, partial ? mecc_tb_random::mask() : '1);
+    if (offset < 0) read_id = post_read(line);
+    media_wr_ready_mode = READY_LOW;
+    while (!mecc_tb_commands::cmds[write_id].write_sent) @(negedge clk);
+
+    for (int cycle = 0; cycle < 60; cycle++) begin
+      if (!after_response && cycle == offset) read_id = post_read(line);
+      if (cycle == 30) media_wr_ready_mode = READY_HIGH;
+      @(negedge clk);
+      if (read_id >= 0 && mecc_tb_commands::cmds[read_id].accepted && !mecc_tb_commands::cmds[write_id].write_done)
+        seen_behind = 1'b1;
+      if (after_response && read_id < 0 && mecc_tb_commands::cmds[write_id].responded) begin
+        wait_cycles(offset);
+        read_id = post_read(line);
+      end
+    end
+    wait_idle();
+    check(read_id >= 0 && mecc_tb_commands::cmds[read_id].responded, $sformatf("read behind the held write of %h not answered", line));
+    if (seen_behind) behind++;
+    if (read_id >= 0 && mecc_tb_commands::cmds[read_id].accept_edge > mecc_tb_commands::cmds[write_id].respond_edge) after++;
+  endtask
+
   // Same-line mixes, the three-entry merge case and a write behind a retried read
   task automatic run_hazards();
     logic [29:0] line_a, line_c, line_b;
@@ -1330,7 +1402,25 @@ module mecc_tb;
     expect_attempts(rb, 3);
     expect_status(rb, 0);
 
+    // Reads of a line whose write has its command taken and its beats held
+    media_delay_min = 4;
+    media_delay_max = 12;
+    begin
+      int behind = 0;
+      int after = 0;
+      for (int offset = -1; offset < 46; offset++) begin
+        read_behind_held_write(offset, offset % 3 == 1, 1'b0, behind, after);
+      end
+      for (int offset = 0; offset < 4; offset++) begin
+        read_behind_held_write(offset, offset == 2, 1'b1, behind, after);
+      end
+      $display("reads behind a held write: %0d taken while its beats waited, %0d taken after it responded", behind, after);
+      check(behind >= 20 && after >= 8, "too few reads met a write with held beats");
+    end
+
     // Random same-line mixes
+    media_delay_min = 0;
+    media_delay_max = 60;
     for (int n = 0; n < 3; n++) pool.push_back(fresh_line());
     for (int round = 0; round < 4; round++) begin
       post_mix(pool, 50, 0, 0);
@@ -1551,6 +1641,99 @@ module mecc_tb;
     check_idle_registers();
   endtask
 
+  // Firmware writes CTRL (ENABLE and RETRY_LIMIT 5), and rst_n falls delay
+  // cycles after the write's data flit is taken. If host_cmd_ready rose
+  // before the reset took effect, the core had carried out the write and
+  // raised its acknowledge, so the write must not be made again after the
+  // reset. Otherwise it may also be carried out once after the reset.
+  task automatic reset_across_enable(input int delay, output bit done_before, inout int window);
+    int seq;
+    logic [15:0] value;
+    bit ready_after = 1'b0;
+    enable_unknown = 1'b1;
+    ready_high_edges.delete();
+    ready_watch = 1'b1;
+    ring_request(1'b1, CTRL, 16'h000b, seq);
+    while (!mecc_tb_ring::request_sent[seq]) @(negedge clk);
+    wait_cycles(delay);
+    core_reset_pulse(8);
+    ring_wait(seq, value);
+    ring_read(CTRL, value);
+    wait_cycles(20);
+    ready_watch = 1'b0;
+
+    done_before = 1'b0;
+    foreach (ready_high_edges[i]) begin
+      if (ready_high_edges[i] <= reset_edge + 3) done_before = 1'b1;
+      else ready_after = 1'b1;
+    end
+    if (done_before) begin
+      check(value == 16'h0004, $sformatf("CTRL reads %h after a core reset %0d cycles after the write of ENABLE had been carried out",
+                                         value, delay));
+      check(!ready_after, $sformatf("host_cmd_ready high after a core reset that cleared ENABLE (delay %0d)", delay));
+
+      // The node sees core_ack three ring edges before the bench sees the response header
+      if (response_header_time[seq] - 30.0 > reset_effect_time) window++;
+    end else begin
+      check(value == 16'h0004 || value == 16'h000b, $sformatf("CTRL reads %h after a core reset met the write of ENABLE", value));
+      check(ready_after == value[0], $sformatf("host_cmd_ready %s after a core reset while CTRL reads %h",
+                                               ready_after ? "rose" : "stayed low", value));
+    end
+    if (value[0]) disable_engine();
+    enable_allowed = 1'b0;
+    enable_unknown = 1'b0;
+  endtask
+
+  // A MAP_DATA write to a nonzero region, cut by a core reset delay cycles
+  // after its data flit while reads are being issued. With started set, the
+  // core took the request before the reset, so the write must land at the
+  // index it was given. Otherwise it may instead be carried out after the
+  // reset at index 0.
+  task automatic reset_across_map_write(input int delay, input bit started, input logic [15:0] entry_zero,
+                                        input logic [29:0] pool [$], inout int waited);
+    logic [9:0] index;
+    logic [15:0] old_value = 16'(mecc_tb_random::next());
+    logic [15:0] new_value = 16'(mecc_tb_random::next());
+    logic [15:0] value;
+    logic [15:0] zero_value;
+    int seq;
+    bit in_use;
+    do begin
+      index = 10'(mecc_tb_random::range(1, 1023));
+      in_use = 1'b0;
+      foreach (regions[i]) if (int'(index) == regions[i]) in_use = 1'b1;
+    end while (in_use);
+    ring_write(MAP_INDEX, {6'd0, index});
+    ring_write(MAP_DATA, old_value);
+    enable_engine(2);
+
+    ring_request(1'b1, MAP_DATA, new_value, seq);
+    while (!mecc_tb_ring::request_sent[seq]) @(negedge clk);
+    for (int n = 0; n < 40; n++) void'(post_read(pool[n % pool.size()]));
+    wait_cycles(delay);
+    core_reset_pulse(40);
+    ring_wait(seq, value);
+
+    // An access finished before the reset is seen by the node long before rst_n rises
+    if (started && response_header_time[seq] - 30.0 > reset_release_time) waited++;
+
+    expect_register(MAP_INDEX, 16'h0000, "MAP_INDEX after a core reset cut a MAP_DATA write");
+    ring_write(MAP_INDEX, {6'd0, index});
+    ring_read(MAP_DATA, value);
+    ring_write(MAP_INDEX, 16'h0000);
+    ring_read(MAP_DATA, zero_value);
+    if (started) begin
+      check(value == new_value && zero_value == entry_zero,
+            $sformatf("MAP[%0d] %h (wrote %h) and MAP[0] %h (was %h) after a core reset %0d cycles into the write",
+                      index, value, new_value, zero_value, entry_zero, delay));
+    end else begin
+      check((value == new_value && zero_value == entry_zero) || (value == old_value && zero_value == new_value),
+            $sformatf("MAP[%0d] %h (was %h, wrote %h) and MAP[0] %h (was %h) after a core reset %0d cycles into the write",
+                      index, value, old_value, new_value, zero_value, entry_zero, delay));
+    end
+    if (zero_value != entry_zero) ring_write(MAP_DATA, entry_zero);
+  endtask
+
   // rst_n alone in mid-traffic
   task automatic run_core_reset();
     logic [29:0] pool [$];
@@ -1609,6 +1792,42 @@ module mecc_tb;
       wait_idle();
       check_counters();
     end
+
+    // Register writes cut by a core reset, swept over the crossing
+    begin
+      logic [15:0] entry_zero = 16'(mecc_tb_random::next());
+      bit started;
+      int window = 0;
+      int waited = 0;
+      int first_started = -1;
+      wait_idle();
+      ring_write(MAP_INDEX, 16'h0000);
+      ring_write(MAP_DATA, entry_zero);
+      disable_engine();
+      for (int delay = RESET_SWEEP_FIRST; delay <= RESET_SWEEP_LAST; delay++) begin
+        reset_across_enable(delay, started, window);
+        if (started && first_started < 0) first_started = delay;
+        reset_across_map_write(delay, started, entry_zero, pool, waited);
+      end
+      $display("core reset across a register write: carried out before the reset from delay %0d, %0d resets between core_ack and the node seeing it",
+               first_started, window);
+      $display("core reset across a MAP_DATA write: %0d resets while it waited for the remap", waited);
+      check(first_started > RESET_SWEEP_FIRST, "the reset sweep starts too late to meet a register write before the core takes it");
+      check(window > 0, "no core reset fell between core_ack and the node seeing it");
+      check(waited > 0, "no core reset fell while a MAP_DATA write waited for the remap");
+      enable_engine(2);
+    end
+
+    // In test mode rst_n reaches the core without its synchronizer
+    post_mix(pool, 100, 0, 0);
+    wait_cycles(150);
+    test_mode = 1'b1;
+    core_reset_pulse(6);
+    @(negedge clk);
+    test_mode = 1'b0;
+    expect_register(CTRL, 16'h0004, "CTRL after a core reset in test mode");
+    expect_register(FREE_ENTRIES, 16'd64, "FREE_ENTRIES after a core reset in test mode");
+    enable_engine(2);
     ring_write(DIE_FAIL, 16'h0000);
     read_back_all();
   endtask
@@ -1672,6 +1891,46 @@ module mecc_tb;
     ring_reset_pulse(4);
     expect_register(CTRL, 16'h0007, "CTRL after ring resets");
     expect_register(DIE_FAIL, 16'h0040, "DIE_FAIL after ring resets");
+
+    // Streaming media writes hold a WEAR_DATA write off the WEAR port, and a
+    // ring reset drops it. Physical region 5 carries no traffic in this run.
+    begin
+      int carried = 0;
+      for (int delay = 0; delay < 4; delay++) begin
+        logic [15:0] old_value = 16'(mecc_tb_random::next());
+        logic [15:0] new_value = 16'(mecc_tb_random::next());
+        wait_idle();
+        ring_write(WEAR_INDEX, 16'd5);
+        ring_write(WEAR_DATA, old_value);
+        begin
+          int stream_start = media_writes_total;
+          for (int n = 0; n < 80; n++) void'(post_write(fresh_line(), '1));
+          while (media_writes_total < stream_start + 8) @(negedge clk);
+        end
+        ring_request(1'b1, WEAR_DATA, new_value, seq);
+        while (!mecc_tb_ring::request_sent[seq]) @(negedge ring_clk);
+        repeat (delay) @(negedge ring_clk);
+        ring_reset_pulse(3);
+        ring_request(1'b0, WEAR_INDEX, 16'd0, after);
+        ring_wait(after, value);
+        check(value == 16'h0005, $sformatf("WEAR_INDEX reads %h after a ring reset cut a WEAR_DATA write", value));
+        wait_idle();
+        ring_write(WEAR_INDEX, 16'd5);
+        ring_read(WEAR_DATA, value);
+        check(value == new_value || value == old_value,
+              $sformatf("WEAR[5] %h after a ring reset cut its write of %h (was %h)", value, new_value, old_value));
+        if (value == new_value) carried++;
+      end
+      $display("WEAR_DATA writes cut by a ring reset: %0d of 4 carried out", carried);
+    end
+
+    // In test mode ring_rst_n reaches the node without its synchronizer
+    forward_some(2);
+    test_mode = 1'b1;
+    ring_reset_pulse(2);
+    @(negedge ring_clk);
+    test_mode = 1'b0;
+    expect_register(CTRL, 16'h0007, "CTRL after a ring reset in test mode");
     wait_idle();
     check_counters();
     read_back_all();

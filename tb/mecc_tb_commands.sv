@@ -29,6 +29,7 @@ class mecc_tb_commands;
       longint        last_beat_edge;
       bit            oldest_at_landing;
       longint        accept_edge;
+      longint        respond_edge;
     } command_t;
 
   static command_t cmds [MAX_COMMANDS];
