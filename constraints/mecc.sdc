@@ -92,6 +92,17 @@ set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
+# Reset bypass
+# In test mode the reset ports reach every reset flop through the bypass
+# mux and stay still while the shift clock runs, so this path is bounded to
+# one shift period. The functional path ends at the synchronizers' first
+# stages and keeps the one-period bound above.
+if {$mode ne "func"} {
+  set reset_first_stages [get_pins {u_core_reset_sync/u_sync/first_stage*/D u_ring_reset_sync/u_sync/first_stage*/D}]
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+  set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $reset_first_stages
+}
+
 # Ring crossing
 # The ring node and the registers exchange a request and an acknowledge
 # through two-flop synchronizers, and the address and data beside them are

@@ -42,6 +42,8 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export POST_SYNTH_TCL = $(MECC_FLOW)/post_synth.tcl
 export MECC_CLOCK_GATE_MIN_FLOPS = 4
+export MECC_CLOCK_GATE_MAX_FLOPS = 32
+export MECC_UNGATED_REGISTERS ?=
 
 # Floorplan
 export MECC_CORE_UTILIZATION = 54
@@ -64,7 +66,9 @@ export POST_PDN_TCL = $(MECC_FLOW)/layer_rc.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
+export MAX_CLK_ROUTING_LAYER = M6
+export FASTROUTE_TCL = $(MECC_FLOW)/fastroute.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
@@ -84,6 +88,13 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(MECC_FLOW)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MECC_FLOW)/post_cts.tcl
+
+# Routing
+# Timing is repaired after the tree, on placement parasitics. Global route
+# only routes, which keeps a pass to GDS within a few hours, and the
+# repair on routed parasitics is an ECO stage of its own.
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(MECC_FLOW)/layer_rc.tcl

@@ -1,5 +1,23 @@
-# Clock wires on M5
+# Clock wires on M5, SRAM clock pins off the tree
 
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
 # on M5 and M6 at about 19, so the tree builder is given M5's values.
 set_wire_rc -clock -layer M5
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the flops, which costs hold buffers at every SRAM input. We
+# take their clock pins off before the tree and hang them on the register
+# tree afterwards (post_cts.tcl).
+set ::mecc_sram_clock {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  lappend ::mecc_sram_clock [list [$inst getName] [$net getName]]
+  $pin disconnect
+}
+puts "SRAM clock pins taken off the tree: [llength $::mecc_sram_clock]"
+
+source $::env(MECC_ROOT)/flow/icg_split.tcl

@@ -5,6 +5,8 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(MECC_ROOT)/build/flow
 FLOW_CONFIG ?= $(MECC_ROOT)/flow/config.mk
 POSITIONS_PER_CYCLE ?= 5
+FLOW_VARIANT ?= base
+FLOW_THREADS ?= 8
 
 # The platform resets DONT_USE_CELLS inside its own config, so the list is
 # given on make's command line. DFFHQx4 has no scan twin, and the scan flops
@@ -14,14 +16,15 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_WORK) \
-  NUM_CORES=8 \
+  NUM_CORES=$(FLOW_THREADS) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
   POSITIONS_PER_CYCLE=$(POSITIONS_PER_CYCLE) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mecc/base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mecc/$(FLOW_VARIANT)
 FLOW_CHECK_SETTINGS ?= $(FLOW_CONFIG)
 
-.PHONY: synth floorplan place place-report cts route final flow-clean floorplan-check
+.PHONY: synth floorplan place place-report cts route final flow-step flow-clean floorplan-check
 
 synth:
 	$(ORFS) synth
@@ -40,6 +43,10 @@ route: cts
 
 final: route
 	$(ORFS) finish
+
+# One ORFS step without its dependencies, to restart from a saved stage
+flow-step:
+	$(ORFS) $(FLOW_STEP)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/asap7/mecc $(FLOW_WORK)/logs/asap7/mecc \

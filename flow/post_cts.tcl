@@ -1,15 +1,102 @@
-# Constraints again on the built tree, then repair
+# SRAM clock pins on the register tree, constraints again, then repair
+
+# Each SRAM clock pin gets a buffer of its own, driven by the parent net of
+# the nearest leaf buffer that drives flops, so the SRAM is clocked at the
+# same depth as the registers around it and carries no early offset. Only
+# leaves that reach the clock port through buffers alone qualify, since a
+# leaf behind a clock gate stops when its enable is low.
+proc mecc_clock_root {net} {
+  while {1} {
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        return [$port getName]
+      }
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [mecc_clock_root $net] ne "clk"} {
+    continue
+  }
+  set flops 0
+  foreach sink [$net getITerms] {
+    set master [[$sink getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      incr flops
+    }
+  }
+  if {$flops > 0} {
+    lappend leaves [list $inst {*}[$inst getLocation]]
+  }
+}
+puts "Register leaves on clk: [llength $leaves]"
+
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach entry $::mecc_sram_clock {
+  lassign $entry inst_name net_name
+  set sram [$block findInst $inst_name]
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_inst leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf_inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf found for $inst_name"
+  }
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
+  set net [odb::dbNet_create $block "clknet_sram_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM clock: %s from %s, parent of %s" $inst_name [$parent getName] [$best getName]]
+  incr index
+}
+global_connect
+detailed_placement
 
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only now, so both constraint files are read again.
 set ::clock_tree_built 1
 read_sdc $::env(MECC_ROOT)/constraints/mecc.sdc
 read_sdc $::env(MECC_SCAN_SDC)
+set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+report_tns

@@ -29,6 +29,13 @@ opt -purge
 # A gate is inferred only for a group of at least MECC_CLOCK_GATE_MIN_FLOPS
 # flops, because a smaller group saves less clock power than the ICG costs
 # in area. SE is tied low here and joined to scan_en after the floorplan.
+# Registers named in MECC_UNGATED_REGISTERS (module:wire pattern) keep a mux
+# enable instead, because their enables arrive too late in the cycle for a
+# gate that is clocked ahead of its flops.
+foreach entry $::env(MECC_UNGATED_REGISTERS) {
+  lassign [split $entry :] module wires
+  dffunmap -ce-only {*}[list $module/w:$wires %ci1 $module/t:\$_*DFFE* %i]
+}
 clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE \
   -min_net_size $::env(MECC_CLOCK_GATE_MIN_FLOPS)
 
