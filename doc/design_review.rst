@@ -125,3 +125,32 @@ it. A cover marked open has not been run yet.
        with hold buffers.
      - Clock-tree report of SRAM clock arrival at both corners (open until
        the first clock tree)
+   * - DR-13
+     - A write W of line X has its media command taken while
+       ``media_wr_ready`` stays low for 30 cycles, and a read R of X follows.
+       If a write counted as sent once its command was taken, R's media
+       command would leave before W's beats, and a media side that serves R
+       first returns the old line with clean syndromes.
+     - high
+     - A write counts as sent only once its command and its fourth beat are
+       taken, and the tracker holds both a later same-line read and W's own
+       response until then. The specification states that the media side
+       applies a write once its command and four beats are taken, and may
+       reorder anything else. This was already the design's rule.
+     - Bench run ``hazards`` (reads behind a write with held beats, and the
+       media-port order check)
+   * - DR-14
+     - Firmware writes CTRL with ENABLE set. The registers carry it out and
+       raise ``core_ack``, and a core reset comes before the ring node has
+       seen the acknowledge. If the reset cleared ``core_ack``, the node's
+       request, still high, would be carried out again after the reset and
+       enable the engine before firmware has set it up again. The same holds
+       for a MAP_DATA or WEAR_DATA write cut while it waits for the remap,
+       which was repeated after the reset at index 0.
+     - high
+     - A core reset keeps ``core_ack`` while the request stays high, so an
+       answered access is never made again. A table access cut by the reset
+       keeps its request and restarts from the index and data taken at its
+       start.
+     - Bench run ``core_reset`` (register writes cut by a core reset, swept
+       over the reset's position)

@@ -340,6 +340,18 @@ of their 50 ps hold time. The offset is set against hold at the fast corner
 (about 25 ps there, about 48 ps at the slow corner) and the rest is closed with
 hold buffers.
 
+As built, the flow's tree builder makes the tree after three steps of our own.
+Before the tree, the SRAM clock pins are disconnected, and every clock gate
+with more than 32 flops is cloned into groups of at most 32, cut by location,
+each gate placed at the centre of its group. A gate that drives hundreds of
+flops otherwise gets several buffer levels below it, which clocks the gate far
+ahead of its flops and takes that time from its enable path. After the tree,
+each SRAM clock pin gets a BUFx4 of its own, placed at the pin and driven by
+the parent net of the nearest leaf buffer of the ungated register tree. The
+SRAMs are then clocked at the depth of the flops around them, with no early
+offset, and their hold is closed with buffers. The tree is routed on M5 and
+M6. The probes behind these choices are in runs/06-clock-tree-probes.rst.
+
 Timing budgets
 --------------
 
