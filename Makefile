@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/mecc.toml
 RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 MODELS := model/sram/fakeram7_64x256.sv model/sram/fakeram_256x64.sv
 
-.PHONY: all lint bench picture mutants coverage model unit ci early check-floorplan signoff record clean
+.PHONY: all lint bench picture mutants coverage model unit ci early check-floorplan checks checks-negative signoff record clean
 
 all: lint bench
 
@@ -60,11 +60,23 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Own checks of what sign-off does not measure, and their failing cases
+checks: final
+	bash checks/run.sh
+
+checks-negative: final
+	bash checks/negative.sh
+
+# The whole sign-off run on the final database, then the own checks. Both
+# always run, and the target fails if either does.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/mecc || status=1; \
+	bash checks/run.sh || status=1; \
+	exit $$status
 
 record: final
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record --out build/signoff/mecc
 
 clean:
-	rm -rf build/flow build/signoff build/unit build/murphi
+	rm -rf build/flow build/signoff build/unit build/murphi build/checks

@@ -1,0 +1,329 @@
+Greenfly-MECC own checks
+========================
+
+``signoff`` judges timing, layout and function of ``mecc``, but it does not
+shift the scan chains, look for unknown outputs after reset, or measure a few
+of the specification's targets. The scripts in ``checks/`` cover these six
+items. Each prints one result line with its figure, exits non-zero on a miss,
+and fails when it cannot run: a missing tool, file or Liberty list, an
+unparsed netlist line, a crash or a time-out all count as a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Script
+     - Target
+   * - ``scan``
+     - ``scan_shift.sh``, ``scan_chains.py``, ``scan_shift_tb.sv``
+     - A pattern shifted through every chain reaches ``scan_out`` with the
+       chain's length and polarity
+   * - ``reset``
+     - ``reset_sim.sh``, ``reset_tb.sv``
+     - No control output is unknown once both resets have acted
+   * - ``slvt``
+     - ``slvt_share.tcl``
+     - SLVT on at most 35% of the standard cells
+   * - ``outline``
+     - ``outline.tcl``
+     - Core 1.5 tall to 1 wide, starting utilization 54%
+   * - ``clock``
+     - ``clock_tree.tcl``
+     - Insertion delay at most 350 ps to every sink and skew at most 80 ps,
+       per clock, at SS with OCV
+   * - ``sram``
+     - ``sram_hold.tcl``
+     - Hold slack of at least 0 at every SRAM input at FF
+
+Running
+-------
+
+``checks/run.sh`` runs the checks named on its command line, or all six, and
+ends with a count. Each check's log goes to ``build/checks/NAME.log``::
+
+  checks/run.sh
+  checks/run.sh scan reset
+  CHECK_ODB=build/flow/results/asap7/mecc/base/4_1_cts.odb checks/run.sh clock sram
+
+By default every check reads the base run's final database. These variables
+choose other inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Read by
+   * - ``CHECK_ODB``
+     - ``6_final.odb`` of the base run (empty for none)
+     - scan, reset (netlist), slvt, clock, sram
+   * - ``CHECK_FLOORPLAN_ODB``
+     - ``2_1_floorplan.odb``
+     - outline
+   * - ``CHECK_FINAL_ODB``
+     - ``CHECK_ODB``
+     - outline
+   * - ``CHECK_SPEF_SLOW``, ``CHECK_SPEF_FAST``
+     - the SPEF beside ``CHECK_ODB`` with the same name, if there is one
+     - clock, sram
+   * - ``CHECK_SDC``
+     - ``constraints/mecc.sdc`` and ``constraints/mecc_scan.sdc``
+     - clock, sram
+   * - ``CHECK_CLOCKS``
+     - ``propagated`` (``ideal`` runs the script and judges nothing)
+     - clock, sram
+   * - ``CHECK_RTL``
+     - the files of ``design.json``
+     - reset
+   * - ``CHECK_DIR``
+     - ``build/checks``
+     - every check
+
+The Liberty lists are the flow's own ``SLOW_LIB_FILES`` and
+``FAST_LIB_FILES``, read from ``flow/config.mk`` through the ORFS ``print-``
+target. They hold the platform's WC or BC NLDM files for LVT, RVT and SLVT and
+the two fakeram views.
+
+Scan shift
+----------
+
+``write_netlist.tcl`` writes the database's netlist without the cells that
+have no signal pin, and yosys turns the slow Liberty files into cell models
+(``read_liberty``). That leaves out the clock gate, so ``netlist.sh`` writes
+a model for each ICG master in the netlist: a latch open while ``CLK`` is low,
+holding ``ENA | SE``, and an AND with ``CLK``. The SRAMs are the project's own
+models (``model/sram``).
+
+``scan_chains.py`` then follows each chain from ``scan_in[c]`` through
+buffers, inverters and lockup latches, from ``SI`` to ``QN`` of each scan
+flop, to ``scan_out[c]``. It fails when a net reaches more or less than one
+scan input or output, when a flop is met twice, when a chain is clocked by
+anything but its own clock (``clk`` for chains 0 to 6, ``ring_clk`` for chain
+7), and when any scan flop is left off the chains. Every SDFH stage inverts,
+so a chain's polarity is the parity of its flops plus its inverters.
+
+The testbench holds ``test_mode`` and ``scan_en`` at 1, the resets inactive
+and every other input at 0, and shifts all eight chains at 100 MHz on both
+clocks for the longest chain plus 256 cycles. Every flop starts unknown, so
+``scan_out[c]`` must be X for the first ``length - 1`` cycles and then repeat
+the input ``length - 1`` cycles later, inverted when the chain's polarity
+says so. A chain that is one flop short or long therefore fails at its first
+bit, and a wrong polarity fails at every bit. The pattern changes in about
+one cycle of sixteen, and the compared part of each chain must hold at least
+four changes. A fully random pattern gave the same answer but took Icarus
+more than twice as long. The check takes about 20 s to compile and three
+minutes of CPU in ``vvp``.
+
+The check shifts only. It does not capture, so it says nothing about the
+functional paths in test mode, and it runs without delays, so shift timing is
+left to sign-off's ``shift`` mode.
+
+Reset
+-----
+
+``reset_tb.sv`` starts with every flop and memory unknown, as Icarus does
+without initial values. It drives every input to a defined value
+(``test_mode``, ``scan_en``, valids and data at 0, readies at 1,
+``ring_node_id`` at 1), holds ``rst_n`` and ``ring_rst_n`` low for 100 ns
+(10 ring cycles, 90 core cycles) with both clocks running, releases both,
+and runs 30 ring cycles more. From the fifth rising edge of each clock to the
+end, it samples that clock's control outputs at every falling edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Control outputs
+   * - ``clk``
+     - ``host_cmd_ready``, ``host_rsp_valid``, ``media_cmd_valid``,
+       ``media_wr_valid``, ``scan_out[6:0]``
+   * - ``ring_clk``
+     - ``ring_in_ready``, ``ring_out_valid``, ``scan_out[7]``
+
+The other outputs (``host_rsp_write``, ``host_rsp_status``, the command
+fields and the data buses) qualify a transfer and matter only while its valid
+is high. The log counts their unknown bits at the end, and nothing is judged
+on them. The registers are reset from the fourth edge after the reset is
+asserted (Greenfly-MECC interface, section Clocks and resets), so the outputs
+are judged from the fifth.
+
+``reset_sim.sh`` runs the testbench on the RTL, compiled as it is by Icarus,
+and on the netlist of ``CHECK_ODB`` with the models of the scan check. In the
+RTL ``scan_out`` is a constant, so only the netlist shows what the chains'
+last flops hold. The RTL run inherits the X-optimism of ``if`` and ``case``,
+and the netlist run is the stricter of the two. Test mode is not simulated.
+
+SLVT share
+----------
+
+``slvt_share.tcl`` counts the instances whose master ends in ``_SL`` over
+every standard-cell instance with a signal pin. SRAM macros, taps, fillers
+and decaps are not counted, which gives the higher of the two shares. The
+result line gives the share with the physical cells counted as well.
+
+Outline and utilization
+-----------------------
+
+``outline.tcl`` reads the core from the floorplan database and takes its
+aspect as height over width, as the floorplan notes do (Greenfly-MECC
+floorplan, section Outline). The limit is 1.5 +/- 0.01, because rounding the
+core to sites and rows moves it by less than 0.002. The starting utilization
+is the area of every cell with a signal pin, macros included, over the core
+area, and must be 54% +/- 1. The flops are counted at their scan size there,
+since the scan swap runs at the end of the floorplan step. The final
+utilization is computed the same way from ``CHECK_FINAL_ODB`` and printed.
+
+Clock tree
+----------
+
+``clock_tree.tcl`` and ``sram_hold.tcl`` share ``timing_setup.tcl``, which
+loads one corner's Liberty, the database and the committed constraints in the
+``func`` mode with the tree marked as built, so clocks are propagated and the
+SDC's 5% derates (10% on the SRAMs) apply. Parasitics come from SPEF when
+there is one. Otherwise they are estimated from placement with the
+platform's layer values and the clock wires on M5, as the tree builder sees
+them.
+
+The sinks are every flop clock pin, every clock-gate clock pin and every SRAM
+clock pin, each with exactly one clock. For each clock, the script takes the
+late arrival of the rising edge (``arrival_max_rise``) and the early arrival
+(``arrival_min_rise``) at each sink. The insertion delay is the latest late
+arrival, and the skew is the latest late arrival less the earliest early
+arrival. That skew includes the OCV derate over the whole tree and takes no
+credit for the common path, so it bounds the skew of any pair from above.
+The table also gives, per kind of sink, the spread of the late arrivals
+alone. The limits are judged at SS, and FF is printed.
+
+SRAM hold
+---------
+
+``sram_hold.tcl`` reads the hold slack (``slack_min``) at every input of
+every macro but its clock: address, data, write enable and chip select, as
+the fakeram Liberty gives them. It prints the worst slack and its pin for
+each macro and judges hold at FF against 0. An input with no hold check
+fails the check, unless a tie cell drives it (the unused data bits of RAW2).
+The table also gives each SRAM's clock arrival against the mean arrival of
+the ``clk`` flops, both taken midway between early and late, at SS and at FF.
+The fakeram Liberty is typical only, so these figures are estimates.
+Sign-off times hold at these pins too, on the final layout only. The script
+gives the margin of each macro and runs on any database after the tree.
+
+Failing cases
+-------------
+
+``checks/negative.sh`` builds each case in ``build/checks/negative`` and runs
+its check on it. It passes only when every check fails with the expected
+miss. It takes the same ``CHECK_ODB``, and ``CHECK_SYNTH_ODB`` for the
+outline case, and can be limited to some checks by name
+(``checks/negative.sh scan reset``). The clock and SRAM cases need a database
+with a clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (``tests/cases``)
+     - Input
+     - Expected miss
+   * - ``check_scan_se_low.tcl``
+     - The 900th flop of chain 3 with ``SE`` tied low
+     - the shifted pattern did not arrive
+   * - ``check_reset_valid_unreset.sv``
+     - A stand-in ``mecc`` whose ``host_rsp_valid`` no reset reaches
+     - a control output is unknown after reset in the RTL
+   * - ``check_slvt_all.tcl``
+     - Every cell with an SLVT twin swapped to it
+     - SLVT share over 35%
+   * - ``check_outline_square.tcl``
+     - The synthesized netlist on a square core at 54%
+     - core aspect
+   * - ``check_clock_sram_on_root.tcl``
+     - RR0's clock pin moved onto the net of the ``clk`` port
+     - ``clk`` skew over 80 ps
+   * - ``check_sram_clock_late.tcl``
+     - WM0 clocked through ten more BUFx2 cells
+     - hold slack below 0
+
+Results
+-------
+
+The scan, reset, SLVT and outline checks last ran on the base flow's placed
+database (``3_place.odb``, chains stitched) of the working tree after run 05,
+with its own floorplan database (core 176.85 x 265.41 um). The flow had not
+yet written a database with a clock tree, so the clock and SRAM checks ran on
+a tree that we built from the same placed database with the flow's tree
+settings (``flow/cts_setup.tcl``, the buffer list, the SRAM clock hookup of
+``flow/post_cts.tcl``) and no timing repair. Those two rows show that the
+scripts work. They are not the design's figures, and must be run again on
+``4_1_cts.odb`` and ``6_final.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Database
+     - Result
+     - Figures
+   * - scan
+     - ``3_place.odb``
+     - pass
+     - 8 chains, 12,935 flops (chains 0 to 6: 1,831 or 1,832 flops on
+       ``clk``, chain 7: 114 on ``ring_clk``), chains 0, 2 and 4 inverted,
+       3,777 bits compared, 0 errors
+   * - reset, RTL
+     - ``design.json`` files
+     - pass
+     - 0 unknown in 355 core and 35 ring samples of 14 outputs
+   * - reset, netlist
+     - ``3_place.odb``
+     - fail
+     - ``scan_out[6:0]`` unknown in every sample, through the reset and
+       after it (2,485 unknown samples). The other 7 outputs are known.
+   * - slvt
+     - ``3_place.odb``
+     - pass
+     - 22,366 of 88,530 cells, 25.3% (23.4% with 7,243 taps and fillers)
+   * - outline
+     - ``2_1_floorplan.odb``, ``3_place.odb``
+     - pass
+     - 176.850 x 265.410 um, aspect 1.501, starting utilization 54.0%,
+       53.9% after placement
+   * - clock
+     - trial tree
+     - fail
+     - ``clk``: 13,473 sinks, insertion 576.3 ps (WM1's clock pin), skew
+       282.6 ps. ``ring_clk``: 120 sinks, insertion 184.4 ps, skew 93.1 ps
+   * - sram
+     - trial tree
+     - fail
+     - worst hold slack at FF -119.4 ps (WM1 ``wd_in[126]``), every macro
+       below 0. SRAM clock pins -9 to 49 ps from the flops' mean at FF, and
+       -6 to 81 ps at SS
+
+In the placed netlist, chains 0 to 6 end on flops of ``u_bm`` (``theta`` and
+``staged_syndromes`` bits) that no reset clears, so their ``scan_out`` stays
+unknown in functional mode. Chain 7 ends on ``u_ring/ring_req``, which the
+ring reset clears, and ``scan_out[7]`` is known. Ending each core chain on a
+flop that the core reset clears would make the netlist pass.
+
+Every failing case failed as expected: the scan, reset, SLVT and outline
+cases from the placed database above, and the clock and SRAM cases from the
+trial tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Miss seen
+   * - ``check_scan_se_low.tcl``
+     - chain 3 gave a known bit 1,552 cycles in, where X was expected, and
+       393 of its samples were wrong
+   * - ``check_reset_valid_unreset.sv``
+     - ``host_rsp_valid`` unknown in all 355 core samples
+   * - ``check_slvt_all.tcl``
+     - SLVT share 100.0%
+   * - ``check_outline_square.tcl``
+     - core aspect 0.999
+   * - ``check_clock_sram_on_root.tcl``
+     - ``clk`` skew 512.9 ps from RR0's clock pin (158.7 ps early)
+   * - ``check_sram_clock_late.tcl``
+     - WM0 hold slack -515.0 ps, all 264 inputs below 0

@@ -1,0 +1,26 @@
+# SRAM hold check input: one SRAM clocked through forty more buffers
+
+read_db $::env(CASE_SOURCE_ODB)
+set block [ord::get_db_block]
+set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![string match *u_wm0/* [$inst getName]] || ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  lassign [$pin getAvgXY] found x y
+  $pin disconnect
+  for {set index 0} {$index < 40} {incr index} {
+    set delay [odb::dbInst_create $block $buffer case_clock_delay_$index]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $net
+    set net [odb::dbNet_create $block case_clock_delay_net_$index]
+    $net setSigType CLOCK
+    [$delay findITerm Y] connect $net
+  }
+  $pin connect $net
+  puts "[$inst getName] clocked through forty more buffers"
+}
+write_db $::env(CASE_ODB)
