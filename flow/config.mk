@@ -77,10 +77,11 @@ export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MECC_FLOW)/scan_stitch.tcl
-# Hold is repaired to 20 ps because the flow times both corners in one
-# session while sign-off times each alone, and flat timing at the channel top
-# reads hold a few picoseconds worse.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 5 ps because the flow times both corners in one session
+# while sign-off times each alone. A margin of 20 ps put 13,544 endpoints
+# below it after the tree, most of them only inside the margin, and the
+# repair would have taken hours and thousands of buffers.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
@@ -88,6 +89,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(MECC_FLOW)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MECC_FLOW)/post_cts.tcl
+export MECC_POST_CTS_REPAIR ?= 1
 
 # Routing
 # Timing is repaired after the tree, on placement parasitics. Global route

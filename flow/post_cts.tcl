@@ -93,7 +93,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-repair_timing_helper
+
+# MECC_POST_CTS_REPAIR = 0 leaves timing as the tree left it, for a pass that
+# only has to reach GDS.
+if {$::env(MECC_POST_CTS_REPAIR)} {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
