@@ -13,6 +13,7 @@ BUFFERS = re.compile(r"^(BUF|HB)")
 INVERTERS = re.compile(r"^INV")
 SCAN_FLOPS = re.compile(r"^SDFH")
 LOCKUPS = re.compile(r"^(DLL|DHL)")
+SCAN_OUT_GATES = re.compile(r"^AND2")
 CLOCK_GATES = re.compile(r"^ICG")
 
 TOKENS = re.compile(r"\\\S+|[.(){},]|[^\s.(){},\\]+")
@@ -152,7 +153,8 @@ def clock_source(netlist, net, depth=0):
 
 def next_stage(netlist, net, chain):
     """Scan inputs and scan outputs reached from a net through buffers,
-    inverters and lockup latches, with the inversions on the way."""
+    inverters, lockup latches and AND gates with scan_en, with the
+    inversions on the way."""
     reached = []
     lockups = 0
     pending = [(netlist.find(net), 0)]
@@ -174,6 +176,10 @@ def next_stage(netlist, net, chain):
             elif LOCKUPS.match(cell) and pin == "D" and "Q" in pins:
                 lockups += 1
                 pending.append((netlist.find(pins["Q"]), inversions))
+            elif SCAN_OUT_GATES.match(cell) and pin in ("A", "B") and "Y" in pins:
+                other = pins["B" if pin == "A" else "A"]
+                if clock_source(netlist, other) == "scan_en":
+                    pending.append((netlist.find(pins["Y"]), inversions))
             elif SCAN_FLOPS.match(cell) and pin == "SI":
                 reached.append(("flop", name, inversions))
     if len(reached) != 1:

@@ -96,7 +96,8 @@ models (``model/sram``).
 
 ``scan_chains.py`` then follows each chain from ``scan_in[c]`` through
 buffers, inverters and lockup latches, from ``SI`` to ``QN`` of each scan
-flop, to ``scan_out[c]``. It fails when a net reaches more or less than one
+flop, to ``scan_out[c]``, and through the AND gate with ``scan_en`` that
+holds each scan output low in functional mode. It fails when a net reaches more or less than one
 scan input or output, when a flop is met twice, when a chain is clocked by
 anything but its own clock (``clk`` for chains 0 to 6, ``ring_clk`` for chain
 7), and when any scan flop is left off the chains. Every SDFH stage inverts,

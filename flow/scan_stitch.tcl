@@ -78,8 +78,19 @@ proc scan_in_net {block name} {
 }
 
 # Joins a chain's last QN to a scan output, through its port buffer if there
-# is one, and removes the tie cell that held the output low.
+# is one, and removes the tie cell that held the output low. The QN passes an
+# AND with scan_en first, because the last flop of a chain need not be reset
+# and the output would otherwise be unknown after reset in functional mode.
 proc drive_scan_out {block name net} {
+  set last [[$net getFirstOutput] getInst]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "${name}_gate"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set net [odb::dbNet_create $block "${name}_gated"]
+  [$gate findITerm Y] connect $net
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+
   set bterm [$block findBTerm $name]
   set port_net [$bterm getNet]
   set driver ""
@@ -163,3 +174,4 @@ foreach order $chains {
   puts "Scan chain $chain: [llength $order] flops, last [[lindex $order end] getName]"
   incr chain
 }
+global_connect
