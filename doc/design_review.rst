@@ -123,8 +123,10 @@ it. A cover marked open has not been run yet.
      - low
      - The offset is set against hold at the fast corner, and the rest closed
        with hold buffers.
-     - Clock-tree report of SRAM clock arrival at both corners (open until
-       the first clock tree)
+     - ``checks/run.sh sram`` (SRAM clock arrival and hold at both
+       corners). On the first tree (runs/07-first-full-pass.rst) the SRAMs
+       were clocked 8.8 ps early to 49.5 ps late at FF and hold was -119.5 ps
+       before repair, so the item is open
    * - DR-13
      - A write W of line X has its media command taken while
        ``media_wr_ready`` stays low for 30 cycles, and a read R of X follows.

@@ -455,6 +455,19 @@ predecessor flags, and the solver's arrays need 33 cells because erasures take
 the locator to degree 16. The cell count therefore stays above the estimate,
 and the difference is listed as open.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 59b1542. All twelve bench runs together cover
+100% of the lines and branches that count, with two exclusions in the ring
+node (a wait for the synchronized acknowledge that cannot be reached at the
+specified clock ratio, and the unused state codes), and 99.8% of lines and
+99.6% of branches without them. From here on an RTL change needs a reason from
+a report, a review or a failing test, and the coverage check runs in CI. The
+timing misses of the first full pass (runs/07-first-full-pass.rst) are taken
+in the flow first: clock gates kept off registers whose enables arrive late,
+hold margins, and repair on routed parasitics.
+
 Later change
 ------------
 

@@ -90,6 +90,9 @@ export PRE_CTS_TCL = $(MECC_FLOW)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MECC_FLOW)/post_cts.tcl
 export MECC_POST_CTS_REPAIR ?= 1
+# Run 07 hung the SRAM clocks one level above a leaf and measured them 12 to
+# 50 ps after the flops' mean at FF, so they now hang two levels above.
+export MECC_SRAM_CLOCK_LEVELS = 2
 
 # Routing
 # Timing is repaired after the tree, on placement parasitics. Global route

@@ -7,6 +7,7 @@ FLOW_CONFIG ?= $(MECC_ROOT)/flow/config.mk
 POSITIONS_PER_CYCLE ?= 5
 FLOW_VARIANT ?= base
 FLOW_THREADS ?= 8
+ROUTE_THREADS ?= 14
 
 # The platform resets DONT_USE_CELLS inside its own config, so the list is
 # given on make's command line. DFFHQx4 has no scan twin, and the scan flops
@@ -38,8 +39,10 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
+# Detailed routing is most of a pass and scales with threads, so it gets a
+# thread count of its own, pinned like the rest.
 route: cts
-	$(ORFS) route
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) route
 
 final: route
 	$(ORFS) finish

@@ -1,8 +1,9 @@
 # SRAM clock pins on the register tree, constraints again, then repair
 
-# Each SRAM clock pin gets a buffer of its own, driven by the parent net of
-# the nearest leaf buffer that drives flops, so the SRAM is clocked at the
-# same depth as the registers around it and carries no early offset. Only
+# Each SRAM clock pin gets a buffer of its own, driven MECC_SRAM_CLOCK_LEVELS
+# tree levels above the nearest leaf buffer that drives flops. One level puts
+# the SRAM at the depth of the registers around it, and each further level
+# clocks it about one buffer earlier, which pays part of its hold time. Only
 # leaves that reach the clock port through buffers alone qualify, since a
 # leaf behind a clock gate stops when its enable is low.
 proc mecc_clock_root {net} {
@@ -69,6 +70,13 @@ foreach entry $::mecc_sram_clock {
     error "no register leaf found for $inst_name"
   }
   set parent [[$best findITerm A] getNet]
+  for {set level 1} {$level < $::env(MECC_SRAM_CLOCK_LEVELS)} {incr level} {
+    set output [$parent getFirstOutput]
+    if {$output eq "NULL" || ![regexp {^(clkbuf|delaybuf)_} [[$output getInst] getName]]} {
+      break
+    }
+    set parent [[[$output getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
   set net [odb::dbNet_create $block "clknet_sram_$index"]
   $net setSigType CLOCK
@@ -77,7 +85,7 @@ foreach entry $::mecc_sram_clock {
   $pin connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "SRAM clock: %s from %s, parent of %s" $inst_name [$parent getName] [$best getName]]
+  puts [format "SRAM clock: %s from %s, above %s" $inst_name [$parent getName] [$best getName]]
   incr index
 }
 global_connect

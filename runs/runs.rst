@@ -2,8 +2,8 @@ Runs
 ====
 
 Every physical run of ``mecc``, newest last. Slack is at the slow corner with
-ideal clocks before the tree, hold at the fast corner. A dash means the stage
-that gives the figure was not reached.
+ideal clocks before the tree and propagated clocks after it, hold at the fast
+corner. A dash means the stage that gives the figure was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +53,24 @@ that gives the figure was not reached.
      - not read
      - -
      - 12,954.3
+   * - 06 clock tree probes on run 05
+     - f266744
+     - clock tree, scratch sessions
+     - -238.7 to -296.2 (propagated)
+     - not read
+     - -171.3 (propagated)
+     - -
+     - -
+     - not read
+   * - 07 first full pass
+     - 59b1542
+     - global route
+     - -274.2 (propagated)
+     - not read
+     - -151.3 (propagated)
+     - none
+     - -
+     - not read
 
 Run 03 is the first mutant run and has no physical figures. Each run that
 decided something has its record beside this table.
