@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/mecc.toml
 RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 MODELS := model/sram/fakeram7_64x256.sv model/sram/fakeram_256x64.sv
 
-.PHONY: all lint bench picture mutants coverage model unit ci early check-floorplan checks checks-negative signoff record clean
+.PHONY: all lint bench picture picture-routed mutants coverage model unit ci early check-floorplan checks checks-negative signoff record clean
 
 all: lint bench
 
@@ -43,6 +43,10 @@ picture: place
 	PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_DEF=build/picture/placed.def \
 	  openroad -no_splash -exit flow/write_def.tcl
 	python3 flow/layout_image.py build/picture/placed.def doc/images/placed.png
+
+# Routed picture for the README
+picture-routed: final
+	$(or $(PYTHON_EXE),python3) flow/routed_image.py $(FLOW_RESULTS)/6_final.gds doc/images/routed.png
 
 check-floorplan: place
 	$(MAKE) floorplan-check

@@ -182,7 +182,16 @@ foreach bterm [$block getBTerms] {
 
 # Scan chains
 # A chain is followed from its scan input through buffers, SI to QN, to its
-# scan output. Every flop must be on exactly one chain, with one clock.
+# scan output, which it reaches through an AND with scan_en. Every flop must
+# be on exactly one chain, with one clock.
+proc scan_out_gate {inst iterm} {
+  if {![regexp {^AND2} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+  return [expr {[clock_source [[$inst findITerm $other] getNet]] eq "scan_en"}]
+}
+
 proc loads_through_buffers {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -190,7 +199,7 @@ proc loads_through_buffers {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {[regexp {^BUF} [[$inst getMaster] getName]] || [scan_out_gate $inst $iterm]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend loads {*}[loads_through_buffers [$output getNet]]
