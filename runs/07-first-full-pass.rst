@@ -2,7 +2,8 @@ First full pass to routing
 ==========================
 
 The frozen RTL (commit 59b1542) taken through synthesis, placement, the clock
-tree and routing in one go, to find the remaining work. Placement used the
+tree and global routing in one go, to find the remaining work. Detailed
+routing failed (below). Placement used the
 flow of commit 9c9a524; the tree was built with the flow of commit b7448c3
 and ``MECC_POST_CTS_REPAIR=0``, so no timing repair was made after placement.
 Global route ran without repair (``SKIP_INCREMENTAL_REPAIR = 1``). Commands:
@@ -63,6 +64,27 @@ Global route ran without repair (``SKIP_INCREMENTAL_REPAIR = 1``). Commands:
      - no overflow on any layer, 1,045,571 um, M2 38.5% and M3 45.9% used
      - 5_1_grt.log
 
+Detailed routing stopped after 19 minutes, in its first iteration, on nets
+into the pins of the three RAW SRAMs and the WEAR table:
+
+::
+
+    [WARNING DRT-0419] No routing tracks pass through the center of Term u_line_store/u_raw0/u_macro/rd_out[6]
+    [ERROR DRT-0255] Maze Route cannot find path of net u_remap/wear_rdata\[57\] in worker of routeBox ( 151620 231420 ) ( 155610 235410 ).
+    Error: detail_route.tcl, 54 DRT-0255
+
+All 22 failing nets end on the pin edges of those four macros. The SRAM pins
+are M4 stripes on the 48 nm M4 pitch, and a pin lies on a track only when the
+macro's origin is a multiple of 48 nm. The floorplan snapped the origins to
+the 270 nm rows alone, so eight of the nine macros had every pin between two
+tracks; only ``u_rr0`` happened to sit on the grid. The floorplan now snaps
+macro origins in y to 2.16 um, the least common multiple of the row height and
+the M4 pitch, rounding away from the neighbouring macro so that no gap
+narrows. A floorplan made with the fix has all 3,925 SRAM signal pins on M4
+tracks, against 3,404 off the tracks in this run, and passes the macro part
+of the floorplan check. The pass could not be routed again within this
+working session, so no GDS exists yet.
+
 The clock targets are missed by a wide margin. The tree is the one of the
 cloned-gate probe in runs/06-clock-tree-probes.rst. The flops sit 422 to 532 ps
 from the clock port at SS, against 350 ps, because the port's own driver, five
@@ -102,6 +124,6 @@ Changes for the next pass, all in the flow and none in the RTL:
 * The clock port's driver into a short wire, and fewer levels in the top
   tree, against the insertion target.
 
-Not run in this pass: timing repair after the tree and on routed parasitics,
-the whole sign-off run, and the scan, reset and outline checks on the routed
-database.
+Not run in this pass: detailed routing to the end, fill and GDS, timing repair
+after the tree and on routed parasitics, the whole sign-off run, and the scan,
+reset and outline checks on a routed database.

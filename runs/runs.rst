@@ -64,7 +64,7 @@ corner. A dash means the stage that gives the figure was not reached.
      - not read
    * - 07 first full pass
      - 59b1542
-     - global route
+     - global route; detailed route stopped (DRT-0255 at SRAM pins)
      - -274.2 (propagated)
      - not read
      - -151.3 (propagated)
