@@ -13,10 +13,12 @@ ASAP7 for a 900 MHz core clock with nine SRAM macros.
 **Status: not signed off.** The RTL is frozen at commit 59b1542 (see below).
 The first full pass (runs/07-first-full-pass.rst) placed the design, built
 the clock tree without timing repair and routed it globally with no overflow.
-Setup after the tree is -274 ps and SRAM hold -120 ps before any repair, and
-the clock insertion and skew targets are missed. The whole sign-off run has
-not been made yet, so most sign-off checks have no figure. Every known miss
-stands in signoff/pending.
+Detailed routing then stopped on SRAM pins that lay between M4 tracks, which
+the floorplan now avoids. Setup after the tree is -274 ps and SRAM hold
+-120 ps before any repair, and the clock insertion and skew targets are
+missed. No GDS exists yet and the whole sign-off run has not been made, so
+most sign-off checks have no figure. Every known miss stands in
+signoff/pending.
 
 ## RTL freeze
 
@@ -46,6 +48,7 @@ change needs a reason from a report, a review or a failing test.
 | Clock skew | 80 ps | 162.2 ps over the flops at SS with OCV; open | runs/07-first-full-pass.rst |
 | SRAM hold (DR-12) | at least 0 at FF | -119.5 ps before repair; open | runs/07-first-full-pass.rst |
 | Global route | no overflow | none | runs/07-first-full-pass.rst |
+| Detailed route | no violation | stopped on SRAM pin access (DRT-0255); floorplan fixed | runs/07-first-full-pass.rst |
 | Static IR drop | 2% per rail | not run yet | |
 | Sign-off | SIGNOFF PASS | not run yet | |
 
