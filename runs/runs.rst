@@ -71,6 +71,15 @@ corner. A dash means the stage that gives the figure was not reached.
      - none
      - -
      - not read
+   * - 08 placement with the run-07 fixes, tree probe
+     - 59b1542
+     - detailed placement; tree without repair in a probe
+     - -303.6 (propagated, probe)
+     - not read
+     - -92.2 (propagated, probe)
+     - -
+     - -
+     - not read
 
 Run 03 is the first mutant run and has no physical figures. Each run that
 decided something has its record beside this table.

@@ -13,8 +13,9 @@ ASAP7 for a 900 MHz core clock with nine SRAM macros.
 **Status: not signed off.** The RTL is frozen at commit 59b1542 (see below).
 The first full pass (runs/07-first-full-pass.rst) placed the design, built
 the clock tree without timing repair and routed it globally with no overflow.
-Detailed routing then stopped on SRAM pins that lay between M4 tracks, which
-the floorplan now avoids. Setup after the tree is -274 ps and SRAM hold
+Detailed routing then stopped on SRAM pins that lay between M4 tracks. The
+design has been placed again with that and the other fixes
+(runs/08-placement-fixes.rst), which is where the next pass starts. Setup after the tree is -274 ps and SRAM hold
 -120 ps before any repair, and the clock insertion and skew targets are
 missed. No GDS exists yet and the whole sign-off run has not been made, so
 most sign-off checks have no figure. Every known miss stands in
@@ -41,12 +42,13 @@ change needs a reason from a report, a review or a failing test.
 | Cell count | about 50,000 (estimate) | 89,517 synthesized at P = 5; open | runs/07-first-full-pass.rst |
 | Setup at SS after placement | within 5% of 1.111 ns (-56 ps) | -44.6 ps, TNS -1,380.7 ps | runs/05-placement-p5-issue-pick.rst |
 | Setup at SS after the tree | 0 | -274.2 ps before repair; open | runs/07-first-full-pass.rst |
-| Outline | 1.5 tall to 1 wide, 54% start | 176.85 x 265.41 um, 54.0% | `checks/run.sh outline`, doc/checks.rst |
+| Outline | 1.5 tall to 1 wide, 54% start | 176.85 x 265.41 um, 54.0% | runs/08-placement-fixes.rst |
 | SLVT share | at most 35% of cells | 24.5% after the tree | runs/07-first-full-pass.rst |
-| Scan | every flop on a chain of one clock | 8 chains, 12,935 flops, shift passes | `checks/run.sh scan`, doc/checks.rst |
-| Clock insertion | 350 ps to every sink | 532.0 ps (flops), 576.4 ps (SRAMs) at SS; open | runs/07-first-full-pass.rst |
-| Clock skew | 80 ps | 162.2 ps over the flops at SS with OCV; open | runs/07-first-full-pass.rst |
-| SRAM hold (DR-12) | at least 0 at FF | -119.5 ps before repair; open | runs/07-first-full-pass.rst |
+| Scan | every flop on a chain of one clock | 8 chains, 12,935 flops, shift passes | runs/08-placement-fixes.rst |
+| Clock insertion | 350 ps to every sink | 540.6 ps (flops), 513.0 ps (SRAMs) at SS; open | runs/08-placement-fixes.rst |
+| Clock skew | 80 ps | 165.2 ps over the flops at SS with OCV; open | runs/08-placement-fixes.rst |
+| SRAM hold (DR-12) | at least 0 at FF | -73.4 ps before repair; open | runs/08-placement-fixes.rst |
+| No unknown control output after reset | Icarus, four-state | passed on RTL and placed netlist | runs/08-placement-fixes.rst |
 | Global route | no overflow | none | runs/07-first-full-pass.rst |
 | Detailed route | no violation | stopped on SRAM pin access (DRT-0255); floorplan fixed | runs/07-first-full-pass.rst |
 | Static IR drop | 2% per rail | not run yet | |
