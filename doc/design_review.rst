@@ -115,8 +115,11 @@ it. A cover marked open has not been run yet.
      - The estimate counts every flop, the SRAM port registers included, and
        the trial synthesis sets the outline.
      - Trial synthesis report per unit (runs/01-trial-synthesis.rst). The
-       count came out at 94,225 cells at P = 10, far above the estimate, and
-       is listed as open
+       count came out at 94,225 cells at P = 10 and 89,508 at P = 5 (run 10).
+       About 50,000 is the specification's estimate, not a limit. The
+       tracker's same-line chain and the solver's 33-cell arrays carry
+       function, so the plan's size is corrected to the measured count and
+       the item is closed
    * - DR-12
      - An SRAM clock offset of 40 ps built at the slow corner is about 21 ps at
        the fast corner, leaving about 3 ps of hold at the SRAM inputs.
@@ -158,3 +161,83 @@ it. A cover marked open has not been run yet.
        start.
      - Bench run ``core_reset`` (register writes cut by a core reset, swept
        over the reset's position)
+
+The rows below review the write-reserve ECO in the same way, against the
+plan's section Revisions and the write-reserve ECO and the interface
+specification's section Write reserve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - The equiv check compares the next state of ``host_cmd_ready`` for
+       every register value, reachable or not. With ``free_count`` at 127, a
+       retirement, no accept, the field at 0 and ``host_cmd_ready`` high, the
+       planned RTL wraps the 7-bit ``free_next`` to 0 and gives
+       ``cmd_open_next`` = 0. The planned netlist takes its greater-or-equal
+       compare and gives 1, so the register does not prove equal.
+     - medium
+     - The patched RTL states ``cmd_open_next`` in the netlist's own form,
+       three compares of ``free_count`` against ``write_reserve_next``
+       chosen by ``cmd_accept`` and ``retire``. The two forms differ only
+       above 64 free entries, so the field-0 argument still holds.
+     - The patched RTL (eco/rtl.patch) and the cycle model use this form, and
+       they match in all eight runs of ``tests/model/run.sh`` on the patched
+       copy. The twelve ECO bench runs pass. Sign-off groups equiv and rtl on
+       the ECO database (planned)
+   * - DR-16
+     - The plan times the promise compares as logic from flops, but
+       ``write_reserve_next`` is the D net of the new flops, behind the load
+       mux and the synchronous reset gate, and on run 10 it arrives after
+       ``cmd_accept``. ``u_regs/control[1]`` has +500.8 ps at D from
+       ``u_core_reset_sync/reset_delayed``, an arrival of about 845 ps
+       against about 790 ps for ``cmd_accept``. Adding the plan's
+       150 ps for the compares, 40 ps for the mux and the 180 ps from
+       ``place8465`` to ``host_cmd_ready`` leaves about +135 ps at SS
+       (1,111 ps period, 33 ps uncertainty, 5% derate). The change fits, but
+       this is its worst new path and the timing table leaves it out.
+     - low
+     - ``write_reserve_next`` is taken from the load mux ahead of the reset
+       gate. ``host_cmd_ready`` is cleared by the same ``core_reset`` in
+       every cycle in which that gate acts, so the promise is never used
+       then and the reset tree leaves the loop. The path from
+       ``u_regs/u_request_sync/q`` and the ring request fields through the
+       load mux into ``host_cmd_ready`` is added to the timing table.
+     - Bench runs ``core_reset`` (the field set before each core reset in
+       mid-traffic) and ``full,reserve`` (a rise of the field swept over the
+       promise, which fails when the promise takes the field's current
+       value). ECO timing on the extracted ECO database, this path reported
+       at SS (planned)
+   * - DR-17
+     - The plan lets the ECO revision keep run 10's misses (setup -60.1 ps
+       at SS, hold -11.7 ps at FF) and takes its cell names, leaf loads and
+       slacks from run 10. The ECO revision then fails its own sign-off on
+       slack. Clearing those misses inside the ECO cannot fit in 300 cells,
+       because the timing repair tried on run 10 changed 2,204 cells.
+     - medium
+     - The reserve ECO starts from the base revision's final database, after
+       the base has closed timing, so the 300 cells count only the reserve.
+       Its script finds the cells by query on that database (the driver of
+       the free-count input of the final ``cmd_open_next`` gate, and the
+       leaves and scan neighbours of ``control[3:0]``). The timing and
+       placement figures are taken again there.
+     - Sign-off run of the ECO configuration with ``[frozen]`` starting from
+       the base revision's final database, and the target on cells added
+       plus moved (planned)
+   * - DR-18
+     - Rewiring the free-count input of ``u_tracker/_62541_`` leaves the
+       base's ``free_next != 0`` cone without loads. On run 10 that is about
+       ten cells (``u_tracker/_62531_`` to ``_62539_`` and ``place8465``).
+       The plan neither removes nor lists them, so the ECO netlist would
+       carry gates that serve no function.
+     - low
+     - The ECO script removes the unloaded cone, and the ``[frozen]`` reason
+       names the removals. Removed cells are not part of the 300 added or
+       moved.
+     - ``cells_removed`` figure of the ECO's frozen check (planned)

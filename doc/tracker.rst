@@ -248,6 +248,30 @@ queue pointers and count, and the response state. The other entry fields are
 written at accept and keep whatever they held. The media
 controller is reset with the core, so no tag is outstanding afterwards.
 
+Search depth
+------------
+
+Run 10 missed setup at SS on tracker paths that run through a search over
+the 64 entries into a neighbouring unit: the issue pick into the remap's
+address registers and the encoder's fetch registers, the same-line search
+from ``cmd_addr`` into ``prev`` and the wait bits, and the response candidate
+from ``head`` through the RR priority into the host interface and the
+decoder. We rebuilt these searches without moving a cycle.
+
+- The two issue picks are kept as one-hot vectors, found by a prefix OR six
+  levels deep. The chosen entry's address, kind and number are read from the
+  one-hot pick by AND-OR, where a mux on an encoded index used to follow the
+  search.
+- The youngest same-line match is found by a tree of pairs instead of a chain
+  of 64 steps.
+- The candidate's flags and status are read at the head and at the entry
+  after it, through one-hot marks taken from ``from_head``, and ``retire``
+  chooses between the two at the end. The mask queue's fill for
+  ``cmd_open_next`` is decoded with the RR grant as the last input.
+
+The accept decision itself is unchanged and still starts from registers, so
+the write reserve of the ECO keeps the slack it was planned with.
+
 Neighbouring units
 ------------------
 

@@ -13,6 +13,16 @@ foreach cell $::env(DONT_USE_CELLS) {
   lappend dont_use_args -dont_use $cell
 }
 
+# Flop arrays
+# Unpacked arrays are mapped to one flop word per entry before coarse
+# synthesis. The memory passes in synth would merge the per-entry ports of an
+# array into wide ports and refold it, so that the tracker's 64 x 6 prev
+# became two 192-bit words and a flop named prev[1][0] held entry 32.
+# Registers at a read port stay out of the array (-nordff), because
+# mapping rebuilds them as unnamed copies beside the RTL's own.
+yosys proc
+memory -nordff -nowiden
+
 # Coarse synthesis, units kept
 synth -run :fine
 keep_hierarchy

@@ -115,7 +115,6 @@ module mecc_tracker (
   logic [5:0] respond;
   logic [1:0] read_pipe;
   logic       load_pending;
-  logic       respond_report;
   logic       respond_read_ready;
   logic       respond_write_ready;
   logic       respond_idle;
@@ -124,18 +123,68 @@ module mecc_tracker (
   assign head_next = head + 6'd1;
   assign respond = retire ? head_next : head;
   assign respond_idle = read_pipe == 2'b00;
-  assign respond_report = report_valid && report_entry == respond && (report_clean || report_fail);
-  assign respond_read_ready = valid[respond] && entry_read[respond] && (read_done[respond] || respond_report);
+
+  // Candidate flags
+  // Both possible candidates are read through one-hot marks and retire picks
+  // one of them at the end. Indexing by the incremented head put the adder and
+  // a 64-way mux in front of the RR priority.
+  logic [ENTRIES-1:0] head_mark;
+  logic [ENTRIES-1:0] next_mark;
+  logic [ENTRIES-1:0] read_waiting;
+  logic [ENTRIES-1:0] read_ready;
+  logic [ENTRIES-1:0] write_ready;
+  logic               head_read_waiting;
+  logic               head_read_ready;
+  logic               head_write_ready;
+  logic               next_read_waiting;
+  logic               next_read_ready;
+  logic               next_write_ready;
+  logic               head_report;
+  logic               next_report;
+  logic [1:0]         head_status;
+  logic [1:0]         next_status;
+
+  assign head_mark = from_head & ~(from_head << 1);
+  assign next_mark = {head_mark[ENTRIES-2:0], head_mark[ENTRIES-1]};
+
   // A dropped partial write still waits for its mask to reach RR, because a
   // late mask write would land in the RR word of the entry's next owner.
-  assign respond_write_ready = valid[respond] && !entry_read[respond] && write_done[respond] && (entry_full[respond] || mask_written[respond]);
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      read_waiting[e] = valid[e] && entry_read[e];
+      read_ready[e] = read_waiting[e] && read_done[e];
+      write_ready[e] = valid[e] && !entry_read[e] && write_done[e] && (entry_full[e] || mask_written[e]);
+    end
+  end
+
+  always_comb begin
+    head_status = '0;
+    next_status = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      head_status = head_status | (status[e] & {2{head_mark[e]}});
+      next_status = next_status | (status[e] & {2{next_mark[e]}});
+    end
+  end
+
+  assign head_read_waiting = |(head_mark & read_waiting);
+  assign head_read_ready = |(head_mark & read_ready);
+  assign head_write_ready = |(head_mark & write_ready);
+  assign next_read_waiting = |(next_mark & read_waiting);
+  assign next_read_ready = |(next_mark & read_ready);
+  assign next_write_ready = |(next_mark & write_ready);
+
+  assign head_report = report_valid && report_entry == head && (report_clean || report_fail);
+  assign next_report = report_valid && report_entry == head_next && (report_clean || report_fail);
+  assign respond_read_ready = retire ? next_read_ready || (next_read_waiting && next_report)
+                                     : head_read_ready || (head_read_waiting && head_report);
+  assign respond_write_ready = retire ? next_write_ready : head_write_ready;
 
   assign rr_head_valid = respond_idle && respond_read_ready;
   assign rr_head_entry = respond;
 
   assign rsp_load = read_pipe[1] || (respond_idle && respond_write_ready);
   assign rsp_load_write = !read_pipe[1];
-  assign rsp_load_status = status[read_pipe[1] ? head : respond];
+  assign rsp_load_status = read_pipe[1] || !retire ? head_status : next_status;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -147,8 +196,8 @@ module mecc_tracker (
     end
   end
 
-  assign event_corrected = retire && status[head] == STATUS_CORRECTED;
-  assign event_uncorrectable = retire && status[head] == STATUS_UNCORRECTABLE;
+  assign event_corrected = retire && head_status == STATUS_CORRECTED;
+  assign event_uncorrectable = retire && head_status == STATUS_UNCORRECTABLE;
 
   // Mask queue
   logic [2:0]  mask_count;
@@ -191,8 +240,43 @@ module mecc_tracker (
     end
   end
 
+  // Search helpers
+  // Both searches are trees six levels deep. Loops in which the last match
+  // wins were synthesized as chains of 64 steps.
+  function automatic logic [5:0] highest_set(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] hit;
+    logic [5:0]         index [ENTRIES];
+    hit = bits;
+    for (int e = 0; e < ENTRIES; e++) begin
+      index[e] = 6'(e);
+    end
+    for (int width = ENTRIES / 2; width >= 1; width = width / 2) begin
+      for (int pair = 0; pair < width; pair++) begin
+        index[pair] = hit[2 * pair + 1] ? index[2 * pair + 1] : index[2 * pair];
+        hit[pair] = hit[2 * pair + 1] || hit[2 * pair];
+      end
+    end
+    return index[0];
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] any_below(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0] seen;
+    seen = bits << 1;
+    for (int span = 1; span < ENTRIES; span = span * 2) begin
+      seen = seen | (seen << span);
+    end
+    return seen;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] oldest_set(input logic [ENTRIES-1:0] bits, input logic [ENTRIES-1:0] order);
+    logic [ENTRIES-1:0] ahead;
+    ahead = bits & order;
+    return |ahead ? ahead & ~any_below(ahead) : bits & ~any_below(bits);
+  endfunction
+
   // Accept, the first critical loop
   logic [6:0]         free_next;
+  logic               mask_full_next;
   logic [ENTRIES-1:0] match;
   logic [ENTRIES-1:0] match_below_tail;
   logic [5:0]         youngest_below;
@@ -203,7 +287,13 @@ module mecc_tracker (
   assign cmd_accept = cmd_valid && free_count != 7'd0 && (!cmd_partial || mask_count != 3'd4);
   assign cmd_entry = tail;
   assign free_next = free_count - {6'd0, cmd_accept} + {6'd0, retire};
-  assign cmd_open_next = free_next != 7'd0 && mask_count_next != 3'd4;
+
+  // The queue's fill after this cycle is decoded with the RR grant applied
+  // last, because the grant comes through the line store's priority late in
+  // the cycle.
+  assign mask_full_next = mask_pop ? mask_count == 3'd4 && mask_push
+                                   : (mask_count == 3'd4 && !mask_push) || (mask_count == 3'd3 && mask_push);
+  assign cmd_open_next = free_next != 7'd0 && !mask_full_next;
 
   // An entry retiring in this cycle is reused one cycle later, so it is never
   // recorded as the new entry's predecessor.
@@ -214,18 +304,8 @@ module mecc_tracker (
     end
   end
 
-  always_comb begin
-    youngest_below = '0;
-    youngest_any = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (match_below_tail[e]) begin
-        youngest_below = 6'(e);
-      end
-      if (match[e]) begin
-        youngest_any = 6'(e);
-      end
-    end
-  end
+  assign youngest_below = highest_set(match_below_tail);
+  assign youngest_any = highest_set(match);
 
   assign found = |match;
   assign found_entry = |match_below_tail ? youngest_below : youngest_any;
@@ -255,19 +335,17 @@ module mecc_tracker (
   // Media issue: the oldest eligible entry, a read or a write start. Two picks
   // are made from the flags alone, the oldest read and the oldest read or
   // write, and enc_ready and issue_ready only choose between them at the end,
-  // because both arrive late from their units.
+  // because both arrive late from their units. The picks stay one-hot, so the
+  // address and kind are taken by AND-OR rather than by a mux on an index.
   logic [ENTRIES-1:0] read_eligible;
   logic [ENTRIES-1:0] write_eligible;
   logic [ENTRIES-1:0] any_eligible;
-  logic [ENTRIES-1:0] read_from_head;
-  logic [ENTRIES-1:0] any_from_head;
-  logic [5:0]         oldest_read_from_head;
-  logic [5:0]         oldest_read_wrapped;
-  logic [5:0]         oldest_any_from_head;
-  logic [5:0]         oldest_any_wrapped;
-  logic [5:0]         oldest_read;
-  logic [5:0]         oldest_any;
+  logic [ENTRIES-1:0] entry_partial;
+  logic [ENTRIES-1:0] oldest_read;
+  logic [ENTRIES-1:0] oldest_any;
+  logic [ENTRIES-1:0] chosen_mark;
   logic [5:0]         chosen;
+  logic [29:0]        chosen_line;
   logic               issue_taken;
 
   always_comb begin
@@ -276,44 +354,32 @@ module mecc_tracker (
       write_eligible[e] = valid[e] && !entry_read[e] && !write_started[e] && !wait_write[e] && !wait_read[e]
                           && (entry_full[e] || (read_done[e] && status[e] != STATUS_UNCORRECTABLE && mask_written[e]));
       any_eligible[e] = read_eligible[e] || write_eligible[e];
-      read_from_head[e] = read_eligible[e] && from_head[e];
-      any_from_head[e] = any_eligible[e] && from_head[e];
+      entry_partial[e] = kind[e] == KIND_PARTIAL;
     end
   end
+
+  assign oldest_read = oldest_set(read_eligible, from_head);
+  assign oldest_any = oldest_set(any_eligible, from_head);
+  assign chosen_mark = enc_ready ? oldest_any : oldest_read;
 
   always_comb begin
-    oldest_read_from_head = '0;
-    oldest_read_wrapped = '0;
-    oldest_any_from_head = '0;
-    oldest_any_wrapped = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (read_from_head[e]) begin
-        oldest_read_from_head = 6'(e);
-      end
-      if (read_eligible[e]) begin
-        oldest_read_wrapped = 6'(e);
-      end
-      if (any_from_head[e]) begin
-        oldest_any_from_head = 6'(e);
-      end
-      if (any_eligible[e]) begin
-        oldest_any_wrapped = 6'(e);
-      end
+    chosen = '0;
+    chosen_line = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      chosen = chosen | (6'(e) & {6{chosen_mark[e]}});
+      chosen_line = chosen_line | (line[e] & {30{chosen_mark[e]}});
     end
   end
 
-  assign oldest_read = |read_from_head ? oldest_read_from_head : oldest_read_wrapped;
-  assign oldest_any = |any_from_head ? oldest_any_from_head : oldest_any_wrapped;
-  assign chosen = enc_ready ? oldest_any : oldest_read;
   assign issue_valid = issue_ready && (enc_ready ? |any_eligible : |read_eligible);
-  assign issue_write = enc_ready && !read_eligible[oldest_any];
+  assign issue_write = enc_ready && !(|(oldest_any & read_eligible));
   assign issue_entry = chosen;
-  assign issue_addr = line[chosen];
+  assign issue_addr = chosen_line;
   assign issue_taken = issue_valid;
 
   assign enc_start = issue_valid && issue_write;
   assign enc_entry = chosen;
-  assign enc_partial = kind[chosen] == KIND_PARTIAL;
+  assign enc_partial = |(chosen_mark & entry_partial);
 
   assign lookup_is_read = entry_read[lookup_tag];
 
@@ -376,7 +442,7 @@ module mecc_tracker (
           wait_read[e] <= 1'b0;
         end
 
-        if (issue_taken && chosen == 6'(e)) begin
+        if (issue_taken && chosen_mark[e]) begin
           if (issue_write) begin
             write_started[e] <= 1'b1;
           end else begin

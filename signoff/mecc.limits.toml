@@ -81,3 +81,10 @@ max = 4.0
 [[goal]]
 figure = "bench_clean_read_latency_cycles"
 max = 7
+
+# Outline at the specification's 54% starting utilization with the frozen RTL:
+# a 181.17 x 269.73 um die (48,867 um2), with 1% for changes that closure
+# may still need
+[[goal]]
+figure = "die_area_um2"
+max = 49400
