@@ -1,5 +1,6 @@
 # Scan chains stitched by location
 
+source $::env(MECC_ROOT)/flow/port_buffer.tcl
 set block [ord::get_db_block]
 
 # Clock port behind a clock pin, through clock gates and buffers
@@ -66,7 +67,7 @@ proc scan_in_net {block name} {
     [$block findBTerm $name] connect $net
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       foreach output [[$iterm getInst] getITerms] {
         if {[$output isOutputSignal]} {
           return [$output getNet]
@@ -77,10 +78,10 @@ proc scan_in_net {block name} {
   return $net
 }
 
-# Joins a chain's last QN to a scan output, through its port buffer if there
-# is one, and removes the tie cell that held the output low. The QN passes an
-# AND with scan_en first, because the last flop of a chain need not be reset
-# and the output would otherwise be unknown after reset in functional mode.
+# Joins a chain's last QN to a scan output through a port buffer, and removes
+# the tie cell that held the output low. The QN passes an AND with scan_en
+# first, because the last flop of a chain need not be reset and the output
+# would otherwise be unknown after reset in functional mode.
 proc drive_scan_out {block name net} {
   set last [[$net getFirstOutput] getInst]
 
@@ -114,6 +115,11 @@ proc drive_scan_out {block name net} {
     set tie $port_net
     $bterm disconnect
     $bterm connect $net
+
+    # The buffer must not be dont_touch. Placement repair buffers the long
+    # net from the gate to the port in front of it, and stopped with RSZ-3006
+    # when it was.
+    mecc_buffer_output_port $block $bterm BUFx2_ASAP7_75t_R
   }
   if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0} {
     set loads 0
@@ -178,4 +184,6 @@ foreach order $chains {
   puts "Scan chain $chain: [llength $order] flops, last [[lindex $order end] getName]"
   incr chain
 }
+
+source $::env(MECC_ROOT)/flow/scan_en_tree.tcl
 global_connect
