@@ -8,6 +8,10 @@ media as four 160-bit beats on the east edge, and checks and corrects the
 codewords that come back. Firmware reaches the configuration and status
 registers over a 16-bit register ring on the north edge.
 
+The engine is delivered in two revisions. The ECO revision adds a write
+reserve (section Write reserve) and is otherwise the base revision, so
+everything else on this page holds for both.
+
 Everything on this page is seen at the ports of ``mecc``. Cycle numbers refer
 to rising edges of ``clk`` unless the ring is named.
 
@@ -195,8 +199,9 @@ the old line, a correction if needed, a merge and a media write.
 ``host_cmd_ready`` is low while ``rst_n`` is asserted, while the ENABLE bit of
 CTRL is clear (it is cleared by every core reset), and whenever the engine
 cannot take another command, for example when all 64 tracker entries are in
-use. It is a register, so it falls one cycle after the condition arises, and a
-command taken in that cycle is carried out like any other. ENABLE only gates
+use or, in the ECO revision, when a held write meets the write reserve. It
+is a register, so it falls one cycle after the condition arises, and a command
+taken in that cycle is carried out like any other. ENABLE only gates
 the port: clearing it stops new commands, and every command already taken
 completes. While the tracker has room the engine takes one command in every
 cycle.
@@ -320,6 +325,73 @@ A line that needs correction holds the solver for 16 cycles and the corrector
 for a little over 80/P cycles (P = 5 positions per cycle, so 17 cycles a line),
 and so takes a few tens of cycles longer than a clean line.
 
+Write reserve
+-------------
+
+In the ECO revision, CTRL bits 6:4 hold WRITE_RESERVE (0 to 7), and the
+last WRITE_RESERVE free tracker entries are kept for reads. A command is
+accepted from the engine's input register, in the order taken, in a cycle
+that meets its rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Accepted in a cycle in which
+   * - Read
+     - at least one entry is free
+   * - Full write
+     - more entries are free than WRITE_RESERVE
+   * - Partial write
+     - more entries are free than WRITE_RESERVE, and its byte mask has
+       room as in the base revision
+
+The free count is the value that FREE_ENTRIES holds in that cycle. An entry
+that retires in the cycle counts as free from the next cycle on. The base
+revision accepts every command with at least one entry free. With
+WRITE_RESERVE at 0 the write rule becomes that same condition, so the ECO
+revision then behaves cycle for cycle as the base revision at every port.
+
+A write that does not meet its rule waits in the input register, and
+``host_cmd_ready`` stays low, so every command behind it waits in order,
+reads included. A read that is already held is accepted while one entry is
+free. ``host_cmd_ready`` is raised for a cycle in which a command is held
+only if that command will be accepted whatever it is, so while 1 to
+WRITE_RESERVE entries are free the port takes at most one command every two
+cycles. Because WRITE_RESERVE is at most 7, a waiting write is accepted at the
+latest once enough of the lines ahead of it have retired to leave 8 entries
+free.
+
+For example, with WRITE_RESERVE at 2 and 3 entries free, a write is accepted
+and leaves 2. The next write waits, and a read offered behind it waits too,
+although two entries are free. If the head retires in cycle c, the count is 3
+in c+1 and the waiting write is accepted in c+1.
+
+The field meets other requests in these cases:
+
+* A CTRL write takes effect for every accept decision from the cycle after
+  the registers carry it out. A waiting write is therefore accepted in the
+  cycle after a fall that lets it in, and a rise holds back every write
+  decided after it. A command already accepted is never affected. A command
+  taken at the port in the cycle after a rise is held like any other and is
+  never lost.
+* A partial write counts as one write. Its old-line read uses its own
+  entry.
+* A failed decode is read again in its own entry with the same tag (section
+  Correction). A reissue needs no free entry, and the field does not delay
+  it. The reserved entries serve host reads, among them the host's own
+  second read of a line reported uncorrectable.
+* A core reset alone clears WRITE_RESERVE with ENABLE, and the ring side
+  keeps no copy of it. A CTRL write answered just before the reset is not
+  made again (section Resets), so firmware writes the field again, best in
+  the CTRL write that sets ENABLE. The first command after the reset is
+  taken once ENABLE is set, with all 64 entries free, so it is accepted in
+  its first cycle whatever the field holds.
+* A ring reset alone leaves WRITE_RESERVE and host traffic as they were. A
+  CTRL write cut by the reset is made once or not at all, like any other
+  register write. The first command after the reset is decided under the
+  field as it stands, and the first ring read of CTRL returns it.
+
 Register ring
 -------------
 
@@ -360,9 +432,11 @@ do unlisted addresses.
    * -
      -
      - 6:4
-     - r
+     - rw
      - 0
-     - WRITE_RESERVE, reserved. Reads 0 and ignores writes.
+     - WRITE_RESERVE, ECO revision only. A host write is accepted only while
+       more tracker entries are free than this value. In the base revision
+       the field reads 0 and ignores writes.
    * - 0x01
      - DIE_FAIL
      - 9:0
@@ -558,8 +632,8 @@ No port takes a transfer while the logic behind it is in reset:
 ``host_cmd_ready`` and ``ring_in_ready`` are low, and media beats are ignored.
 
 A core reset alone (``rst_n``) drops every line in flight without a response,
-clears ENABLE, DIE_FAIL, the counters and the register indices, and sets
-RETRY_LIMIT to 2. It also resets the channel's media controller, so no media
+clears ENABLE, WRITE_RESERVE, DIE_FAIL, the counters and the register
+indices, and sets RETRY_LIMIT to 2. It also resets the channel's media controller, so no media
 command, beat or tag is outstanding when the core leaves reset. MAP and WEAR
 keep their contents. The ring keeps working.
 

@@ -463,8 +463,11 @@ and a dirty line holds the corrector for 17 cycles, one more than the solver.
 The tracker and the solver are well over the architecture's estimates. The
 tracker's same-line chain needs a 64-to-1 selection of each entry's
 predecessor flags, and the solver's arrays need 33 cells because erasures take
-the locator to degree 16. The cell count therefore stays above the estimate,
-and the difference is listed as open.
+the locator to degree 16. Both carry function, so the planned size is the
+measured count and not the specification's estimate of about 50,000 cells.
+The block is planned at about 89,500 cells (89,508 in the synthesis of run 10),
+and the outline is sized from that count at the specification's 54% starting
+utilization.
 
 RTL freeze
 ----------
@@ -479,11 +482,227 @@ timing misses of the first full pass (runs/07-first-full-pass.rst) are taken
 in the flow first: clock gates kept off registers whose enables arrive late,
 hold margins, and repair on routed parasitics.
 
-Later change
-------------
+Revisions and the write-reserve ECO
+-----------------------------------
 
-The write-reserve change adds a 3-bit field to CTRL (bits 6:4, reserved in the
-base) and accepts a host write only while the free-entry count exceeds it. The
-base keeps the free-entry count in a register beside the accept logic, keeps
-CTRL in one register group whose clock gate and scan chain the three new flops
-can join, and leaves free sites in the tracker's accept region.
+Two revisions are delivered. The base revision is the frozen RTL taken to
+GDS. The ECO revision adds the write reserve (interface specification,
+section Write reserve) as a script on the base revision's routed database,
+so that the base RTL and flow scripts stay as they are and ``make`` still
+rebuilds the base. The RTL, model and bench changes are a patch in eco/ that
+``make`` applies to a copy. The ECO revision has its own sign-off
+configuration with the same limits, a ``[frozen]`` table and its own
+targets.
+
+Where the field lives
+~~~~~~~~~~~~~~~~~~~~~
+
+CTRL lives in the ``clk`` domain. Its only copy is the ``control`` register
+of ``mecc_regs``, and the ring node keeps nothing of it but the request's
+write data, which it holds in ``ring_clk`` registers while ``ring_req`` is
+high. A CTRL write crosses as it does today: the registers see the request
+through the two-flop ``mecc_sync``, and in the cycle that they carry it out
+they load ``control`` from the held data (a qualified crossing). The three
+new flops are ``control[6:4]``, the core copy of WRITE_RESERVE, beside
+ENABLE and RETRY_LIMIT. They take the same load condition and the same
+synchronous core reset, to 0. No flop is added on the ring side.
+
+Logic added
+~~~~~~~~~~~
+
+The patched RTL changes three modules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+   * - ``mecc_regs``
+     - ``control`` grows to 7 bits, reset value 7'b0000100. CTRL reads
+       ``{9'd0, control}``. New outputs ``write_reserve`` (``control[6:4]``)
+       and ``write_reserve_next`` (the value that ``control[6:4]`` takes at
+       the next edge).
+   * - ``mecc_tracker``
+     - Two new inputs, the two fields above, and the two expressions below.
+   * - ``mecc``
+     - Wires between the two.
+
+The accept decision and the ready promise become:
+
+::
+
+    cmd_accept    = cmd_valid & (free_count != 0) & (!cmd_write | free_count > write_reserve)
+                    & (!cmd_partial | mask_count != 4)
+    cmd_open_next = (free_next > write_reserve_next) & (mask_count_next != 4)
+
+``free_count`` is the registered count of entries whose valid bit is clear
+(0 to 64), the value FREE_ENTRIES reads. A write is accepted only when it
+leaves at least WRITE_RESERVE entries free. ``cmd_open_next`` still assumes
+that the held command is a partial write, and now also that it is a write
+under the reserve. It must use the field's next value. With the field's
+current value, a CTRL write that raises the field in cycle t, while
+``free_next`` equals the new value, would let ``cmd_open_next`` promise
+cycle t+1 to a held write that the new field then refuses, and the host
+interface would take a new command over it. ``write_reserve_next`` is the D
+net of the three new flops, so the promise needs no flop of its own.
+
+With the field at 0, ``free_count > 0`` is the base's own first term and
+``free_next > 0`` is the base's ``free_next != 0``, so both expressions
+reduce to the base's and every cycle matches the base. The field has no
+other reader.
+
+In the netlist the change is these gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Function
+     - Cells (estimate)
+   * - Field flops
+     - Three SDFHx1 flops, each with a load mux and a reset gate on D, as
+       ``control[3:0]`` has
+     - 3 flops, 6
+   * - Read-back
+     - ``control[6:4]`` into the CTRL term of ``core_rdata[6:4]``
+     - 3 to 6
+   * - Write term of the accept
+     - ``!cmd_write | free_count[6:3] != 0 | free_count[2:0] > write_reserve``,
+       all from flops, joined to the early operands of ``cmd_accept`` (not to
+       the byte-mask branch, which is the late one)
+     - 8 to 10
+   * - Free term of the promise
+     - Three compares of ``free_count`` against ``write_reserve_next``
+       (greater, greater than the field plus one, and greater or equal),
+       chosen by ``cmd_accept`` and the retirement, which replace the base's
+       ``free_next != 0`` input of the final ``cmd_open_next`` gate
+     - 30 to 35
+   * - Total
+     -
+     - about 55 gates and 3 flops
+
+The three compares cover the three ways the count moves: unchanged (accept
+and retire, or neither), one less (accept only) and one more (retire only).
+The retirement and every compare input come from flops, so only
+``cmd_accept`` arrives late, and it passes one mux instead of the base's
+subtract and zero test. At field 0 the three compares give ``free_count != 0``,
+``free_count > 1`` and 1, which is ``free_next != 0`` again.
+
+Timing
+~~~~~~
+
+Figures for the accept loop on the sign-off database of run 10
+(runs/10-routed-pass.rst), func mode, SS, with its SPEF, from
+``report_checks`` on those files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Run 10 slack
+     - Effect of the ECO
+   * - Worst into ``host_cmd_ready`` (``u_tracker/head[1]`` through the RR
+       arbiter, the mask grant and ``mask_count_next``)
+     - +3.0 ps
+     - none, the mask branch is untouched
+   * - ``cmd_wmask`` through ``cmd_accept`` and ``free_next`` into
+       ``host_cmd_ready``
+     - +93.9 ps
+     - ``cmd_accept`` passes one mux instead of the zero test, estimated no
+       worse
+   * - ``free_count`` through ``free_next != 0`` into ``host_cmd_ready``
+     - +331.5 ps
+     - replaced by the compares, about 150 ps of logic from flops
+   * - ``cmd_wmask`` through ``cmd_accept`` into ``below_tail`` (the worst
+       fan-out of the accept)
+     - +86.4 ps
+     - none if the term joins the early operands, about 15 ps if it must
+       join the final gate
+   * - Into ``free_count``
+     - +232.2 ps
+     - as above
+   * - From ``u_regs/control``
+     - +255.8 ps or more
+     - the new flops load the compares only
+
+The crossing path from ``u_ring/ring_req_wdata[6:4]`` through the load mux
+into the promise compares and ``host_cmd_ready`` falls under the 1,111 ps
+maximum delay between the clocks, and we estimate it at about 500 ps. The
+data are held while the request is high and reach the compares only through
+the load mux, whose select is the synchronized request. The existing
+qualified crossing entry should therefore cover them, which the ECO's
+crossings check must confirm. The ECO revision keeps run 10's open
+misses elsewhere (setup -60.1 ps at SS on the tracker-to-encoder path).
+These figures are estimates until the ECO database is extracted and
+timed.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO may add or move no more than 300 cells, and the clock tree and all
+other placement stay frozen. On run 10's database ``control[3:0]`` sit at
+about (116, 250) um, on the ungated register tree, not behind a clock gate:
+``control[0]``, ``control[2]`` and ``control[3]`` on
+``clknet_leaf_38_clk_regs`` and ``control[1]`` on ``clknet_leaf_39_clk_regs``,
+each a BUFx16f leaf with 30 sinks. ``free_count[6:0]`` sit beside them on the
+same two leaves, and the final ``cmd_open_next`` gate
+(``u_tracker/_62541_``) and ``host_cmd_ready`` at about (87, 178) um.
+
+* ``control[4]`` and ``control[6]`` join leaf 38 and ``control[5]`` joins
+  leaf 39, so neither leaf buffer drives more than 32 sinks. No clock cell
+  is added, moved or resized.
+* The flops, the read-back and the compares are placed in free sites beside
+  ``control`` and ``free_count``. The three-way mux goes beside
+  ``u_tracker/_62541_``. Legalization may displace neighbours only within
+  the 300-cell budget, and repair is limited to the new nets.
+* The chain that holds ``control`` runs ``free_count[6]``, ``control[2]``,
+  ``control[0]``, ``control[1]``, ``control[3]``, ``wear_index[2]``. The new
+  flops go between ``control[3]`` and ``wear_index[2]``, in the order 4, 5,
+  6, so that chain grows by three flops and no other chain changes. SE is
+  taken from the ``scan_en`` net at ``control[3]``.
+
+The ``[frozen]`` table starts from the base revision's routed database and
+keeps the ports, pins, pin order, outline and clock tree. Its clock tree item
+compares sinks, so the three new sinks are listed as exceptions with this
+reason. The ECO's own targets hold cells added plus cells moved to 300.
+
+Verification
+~~~~~~~~~~~~
+
+The ECO database must be proved equivalent (sign-off groups equiv and rtl)
+to the patched RTL, and the patched model must match the patched RTL cycle
+for cycle. The bench cases planned for the ECO revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+   * - ``reserve``
+     - Field 0 to 7 with ``media_cmd_ready`` held low: writes stop at a free
+       count equal to the field, reads go on to 0, FREE_ENTRIES read back. A
+       write held at the port with reads behind it (order kept). The field
+       lowered and raised by ring writes while a write waits. A rise swept
+       over the cycles around the promise, with writes offered back to back
+       and the free count one above, equal to and one below the new value
+       (no command lost). Partial writes with a full mask queue and the
+       field set. Retries of failing decodes with the field at 7 and no
+       entry free.
+   * - ``ring``
+     - CTRL bits 6:4 read and written (ECO revision), and read as 0 with
+       writes ignored (base revision).
+   * - ``core_reset``, ``ring_reset``
+     - Field set to 5 before each reset alone. After a core reset it reads 0
+       and the first write after ENABLE is accepted at once. After a ring
+       reset it reads 5, and the first write obeys it.
+   * - Every base run
+     - On the ECO revision with the field at 0, each run must pass
+       unchanged, except that ``ring`` expects the field to be writable.
+   * - Both revisions in step
+     - The ``workload`` and ``backpressure`` stimulus applied to both
+       revisions at once with the field at 0, every output compared in
+       every cycle. This is a check of our own, so a case in tests/cases/
+       must make it fail once.
+
+Before any patch is written, this plan goes through the same review as the
+original plan.

@@ -198,7 +198,11 @@ from the start.
    * - ``partial``
      - Partial writes over clean and corrected old lines, two in a row on a
        line, read back byte by byte, then 48 partial writes offered one per
-       cycle while 12 held reads land four cycles apart.
+       cycle while 12 held reads land four cycles apart. Last, the media
+       answers every read at once and in order while ``host_rsp_ready`` is
+       held low for 300 cycles. Two reads and 62 commands (a read and two
+       partial writes in turn) are offered, and the tracker must fill to
+       64 lines. Then 120 more commands at full rate and a read-back.
      - DR-1, DR-8
    * - ``backpressure``
      - 400 mixed commands over 40 lines with random ready on
@@ -318,9 +322,9 @@ Every run ended with ``BENCH PASS``.
      - 432
      - 9,448
    * - ``partial``
-     - 2,791
-     - 226
-     - 2,770
+     - 8,121
+     - 679
+     - 4,773
    * - ``backpressure``
      - 7,936
      - 442
@@ -362,7 +366,7 @@ Every run ended with ``BENCH PASS``.
      - 5
      - bench check, ``workload``
    * - Simulation time of all twelve runs
-     - 5.1 s (limit 40 s)
+     - 2.9 s (limit 40 s)
      - bench check
    * - Reads taken behind a write with held beats, and after its response
      - 34 and 14
@@ -380,10 +384,10 @@ Every run ended with ``BENCH PASS``.
      - 4 of 4
      - bench check, ``ring_reset``
    * - Line coverage
-     - 99.81 % (1,031 of 1,033)
+     - 100 % (1,028 of 1,028)
      - coverage check
    * - Branch coverage
-     - 99.62 % (520 of 522)
+     - 100 % (519 of 519)
      - coverage check
    * - Mutants caught, all logic
      - 27 of 30 (bar 85 %)
@@ -392,50 +396,82 @@ Every run ended with ``BENCH PASS``.
      - 19 of 20 (bar 70 %)
      - mutants check
 
-The points that coverage leaves are the ``else`` of ``if (!ack)`` in the
-REQUEST_ISSUE state of ``mecc_ring`` and the ``default`` item of its request
-state machine. Neither can be reached, as explained under Not covered.
+The coverage check leaves out three points of ``mecc_ring`` by its
+exclusions, two at ``if (!ack)`` in the REQUEST_ISSUE state and one at the
+``default`` item of the request state machine. Neither can be reached, as
+explained under Not covered.
 
-Each new check was seen to fail once on a changed copy of the RTL built
-outside the repository: the media-port order check and the read data with
+The check that the tracker fills while responses are held in ``partial``
+failed as it should on a copy of the bench that left ``host_rsp_ready`` high
+there. Each new check before it was seen to fail once on a changed copy of
+the RTL built outside the repository: the media-port order check and the read data with
 ``writes_quiet`` taken from ``write_started`` instead of ``write_done`` in the
 tracker, the CTRL checks with ``core_ack`` cleared by a core reset, the MAP
 checks with the earlier ``mecc_regs``, in which a core reset drops a table
 request that waits for the remap, the WEAR_INDEX check with ``table_abandoned`` left out of
 ``table_answer``, and the test-mode checks with the reset bypass removed.
 
-Four mutants survive, and we found no stimulus that shows any of them at the
-ports.
+Four mutants survive. None of them changes a port in any run. We built a
+copy of the testbench that prints every host and media transfer with its
+cycle, outside the repository, on the mutant check's netlist, and the twelve
+runs gave the same transfers in the same cycles with each survivor as without
+one. Each survivor is out of reach of any stimulus, for the reason in the
+table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 40 52
+   :widths: 8 32 60
 
    * - Mutant
      - Change
-     - Why no run sees it
+     - Why no stimulus shows it
    * - 3
      - One partial product of the theta multiplier in solver cell 16 stuck
        at 0
-     - ``theta[16]`` was zero in all 15,776 solver steps of the ``errors``,
-       ``dies`` and ``retry`` runs. The locator reaches cell 17 only in the
-       last step, so the product is never used.
+     - ``theta[16]`` is zero in every step that uses it. A load puts zero in
+       cells 16 to 31, and a step computes cell i from cells i and i+1 and
+       the broadcast gamma and operand. By induction, cells 16 to 31-r of
+       both arrays are still zero before step r, which includes cell 16 up
+       to the last step (r = 15). A held last step changes nothing, and the
+       next load clears the cells again. The testbench sees only the ports,
+       and the mutant check runs it on a flattened netlist, so it cannot
+       assert on ``theta[16]`` itself. The decoder unit testbench compares
+       both arrays cell by cell after every step of its traced cases. In the
+       ``errors``, ``dies`` and ``retry`` runs, ``theta[16]`` was zero in all
+       15,776 solver steps.
    * - 24
-     - ``mask_written`` set by every cycle except the mask's own RR write
-     - A partial write's old line was never final before its mask was in RR,
-       in any of the twelve runs, with the mask queue full in ``partial``.
-       The merge reads RR only while the mask queue is empty, and a mask
-       waits a few cycles while the old line needs at least ten to land.
+     - ``mask_written`` set in every cycle except that of the mask's own RR
+       write
+     - The mutant would let a partial write start, or a dropped one respond,
+       before its mask is in RR. The mask always gets there first. Ahead of
+       a mask, RR serves only read landings (at most one in four cycles) and
+       head reads (at most one in three), so at least 5 of every 12 cycles
+       are free, and the last of four queued masks is written within 9
+       cycles of its accept. An old line was never final sooner than 13
+       cycles after its accept, even with the media answering at once. An
+       early write start would still merge the right mask, because the merge
+       reads RR only while the mask queue is empty. The last part of ``partial``
+       holds RR at that heaviest load with the mask queue full.
    * - 26
      - ``solved_ready`` stuck at 0 in the solver's ``output_free``
-     - The solver can finish a cycle later when the corrector takes the
-       previous solution in that cycle. The corrector then stays busy for
-       17 cycles, so the later finish is hidden. Dirty lines back to back
+     - The mutant holds the solver's last step one cycle longer when the
+       corrector takes the previous result in that same cycle. The corrector
+       has just started a line then, and at P = 5 it starts lines at least
+       17 cycles apart, so the delayed result still waits in the solver's
+       output register for more than ten cycles. Dirty lines back to back
        still take 17.000 cycles each in ``errors`` with this mutant.
    * - 92
      - The retry count loaded on a successful decode
-     - After a successful decode the entry never reads its retry count
-       again, and the next command in the entry clears it.
+     - A successful decode makes the line final. The entry never reads its
+       retry count again, and the next command in the entry clears it.
+
+We measured the margin of mutant 24 with a monitor on the tracker in another
+copy of the testbench, also built outside the repository. Over the twelve
+runs, a mask was in RR at most 7 cycles after its accept, and an old line was
+final at least 14 cycles after (both in ``partial``). Two reads followed by
+60 partial writes, with the media answering at once and responses held, gave
+6 and 13 cycles. The bound of 9 cycles comes from going through every order
+of landings and head reads that the rates above allow.
 
 Readings of the specification
 -----------------------------
@@ -502,3 +538,239 @@ Not covered
   and the registers drop ``core_ack`` within four ``clk`` cycles of seeing it
   fall, so at the specified clocks the wait is never taken.
 - DIE_FAIL changed while lines are in flight, and MAP changed in mid-run.
+
+ECO revision
+------------
+
+The ECO revision's testbench is the base testbench with the patch in eco/,
+which ``make eco-sources`` applies to a copy in build/eco together with the
+RTL and model patches. It runs the twelve base runs on the ECO RTL, some of
+them extended for the write reserve (interface specification, section Write
+reserve), and adds the run ``reserve``. The sign-off command takes at most
+twelve runs, so ``reserve`` follows ``full`` in one run,
+``+test=full,reserve``. The bench takes a comma-separated list of runs and
+runs them in turn.
+
+**Accept-loop monitor.** Every run of the ECO bench follows the command input
+register and the tracker's free count from the ports. A command taken at the
+port is held until it is accepted, each accept takes an entry, and an entry
+is freed in the cycle after its response is loaded into the response
+register. A command taken at the port also shows that the one before it has
+been accepted, so the count is exact again at every take. While WRITE_RESERVE
+and ENABLE are known (no CTRL write between its data flit and its response),
+the monitor predicts ``host_cmd_ready`` for every cycle from the accept rules
+and checks it. In every cycle in which the port is ready while a command is
+held, that command must meet its rule, so no write may be accepted while the
+free count is at or below the field. The mask queue cannot be seen at the
+ports, so with four or more partial writes open the monitor checks only that
+ready is low when it must be, and it may lose a held partial write until the
+next take. Firmware's CTRL writes in the bench carry the field, and a core
+reset clears it.
+
+Changes to the base runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Change in the ECO revision
+   * - ``workload``
+     - CTRL must read 0x0005 (WRITE_RESERVE 0) before the traffic, and the
+       throughput and latency checks of the base revision apply unchanged.
+   * - ``ring``
+     - A write of 0xFFFE to CTRL must read back 0x007E.
+   * - ``core_reset``
+     - The field is set to 5 in the first pass and to 7 in the second, by a
+       ring write in mid-traffic before each reset. CTRL must read 0x0004
+       after the reset. The command offered in the first cycle after the
+       reset is a full write, and the CTRL write that sets ENABLE sets
+       WRITE_RESERVE to 7. The write must still be taken within four cycles
+       of that write's response. Traffic then runs at field 6 and 0.
+   * - ``ring_reset``
+     - The field is 5 for the whole run, and CTRL must read 0x0057 after every
+       ring reset. One more case stalls the media command port and offers 61
+       writes. Exactly 60 are taken (59 accepted, one waiting), a ring reset
+       follows, and a read is offered in the first cycle after it. The first
+       ring read of CTRL must return 0x0057, FREE_ENTRIES must read 5, and
+       the read must not be taken while the write waits.
+
+Cases of ``reserve``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Stimulus and checks
+   * - Field held
+     - The media command port is stalled, so no line retires. With 70 full
+       writes at field 1 and 7 and 70 partial writes at field 4, exactly
+       65 minus the field are taken (one waits), FREE_ENTRIES reads the
+       field, and a read offered behind is not taken. With 62 writes and 5
+       reads at field 2, and 57 writes and 10 reads at field 7, the reads
+       go on to 0 free entries, 65 commands are taken, and a write offered
+       behind is not taken.
+   * - Field falls and rises
+     - At field 4, 60 writes are accepted and the next write and a read behind
+       it wait. A rise to 7 takes nothing in, and a fall to 2 lets the write,
+       the next write and the read in (63 taken, FREE_ENTRIES 1). Then the
+       example of the specification at field 2: 62 writes leave 2 entries
+       free, and the next write and a read behind it wait with FREE_ENTRIES
+       at 2. The media command port is then released at 10%, and the monitor
+       checks that the write is accepted in the cycle after the head
+       retires.
+   * - Rise swept over the promise
+     - The field rises from 0 to 6 while 70 writes arrive one per cycle. The
+       writes start 0 to 29 ``clk`` cycles after a ring edge, and the CTRL
+       write is sent four ring cycles after that edge. After each trial,
+       FREE_ENTRIES must be at most 6 and exactly 65 minus FREE_ENTRIES
+       commands must have been taken, and every command must be answered.
+       The run requires at least five different outcomes, 6 and 0 among
+       them.
+   * - Reissued decodes
+     - At RETRY_LIMIT 2 and field 7, 64 reads that never decode fill every
+       entry, followed by four writes (two of them partial) and a read. Every
+       read must take exactly three media reads and end with status 10, and
+       every write must be answered.
+   * - Field changed in traffic
+     - 500 mixed commands over 30 lines (reads, full and partial writes, 10%
+       with errors), with ``media_cmd_ready`` and ``host_rsp_ready`` high 35%
+       of the time, while a ring write sets the field to a random value every
+       20 to 200 cycles. Then a read-back, the counters and the idle
+       registers. The monitor must have seen a held write refused by the
+       reserve, a read accepted into a reserved entry, and a write accepted
+       with the free count exactly one above the field.
+
+ECO results
+~~~~~~~~~~~
+
+The figures below come from the sign-off command run on the patched copy,
+with a copy of the sign-off configuration that names the ECO design file:
+``--only lock,design,bench``, ``--only coverage`` and
+``--only lock,design,bench,mutants``. Every run ended with ``BENCH PASS``.
+The workload gave 4.000 cycles a line at both ports and a clean-read latency
+of 5 cycles, the base revision's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks passed
+     - Commands
+     - Core cycles
+   * - ``workload``
+     - 13,254
+     - 961
+     - 4,120
+   * - ``errors``
+     - 23,131
+     - 694
+     - 18,476
+   * - ``dies``
+     - 20,182
+     - 1,139
+     - 9,763
+   * - ``retry``
+     - 10,241
+     - 250
+     - 8,980
+   * - ``hazards``
+     - 16,928
+     - 432
+     - 9,448
+   * - ``partial``
+     - 11,093
+     - 679
+     - 4,773
+   * - ``backpressure``
+     - 13,091
+     - 442
+     - 6,883
+   * - ``ring``
+     - 12,521
+     - 409
+     - 25,740
+   * - ``core_reset``
+     - 12,979
+     - 2,168
+     - 50,400
+   * - ``ring_reset``
+     - 33,253
+     - 1,296
+     - 19,191
+   * - ``latency``
+     - 9,145
+     - 435
+     - 5,266
+   * - ``full,reserve``
+     - 103,548
+     - 4,247
+     - 47,252
+
+In ``full,reserve`` the monitor saw a held write refused by the reserve in
+3,979 cycles, 106 reads accepted into reserved entries and 623 writes
+accepted at one entry above the field. The rise sweep left 0, 1, 2, 3, 4 and
+6 entries free. A rise that lands with exactly 5 entries free did not occur.
+
+Coverage of the ECO RTL is 100% of lines (1,050 of 1,050) and 100% of
+branches (521 of 521), with the two exclusions of the base revision.
+
+The mutant check drew its 30 mutants over all modules and 20 in control logic
+from the ECO RTL. The benches caught 26 of 30 (86.7%, at least 85%) and 19 of
+20 (95%, at least 70%). No drawn mutant fell on a line of the ECO. Four of
+the five survivors are the base revision's (the theta product of solver cell
+16, ``mask_written``, ``solved_ready`` and the retry count after a good
+decode). The fifth is ``match[7]`` stuck at 1 in the tree that finds the
+youngest same-line entry, which comes from the tracker's timing changes and
+not from the ECO. We have not yet looked into it.
+
+We therefore also ran nine mutants of the ECO lines of our own, each on
+``full,reserve``, ``ring``, ``core_reset``, ``ring_reset`` and ``workload``,
+and every one failed at least one of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - Runs that failed
+   * - Write term of ``cmd_accept`` removed
+     - ``full,reserve``, ``core_reset``, ``ring_reset``
+   * - Write term compared with greater or equal
+     - ``full,reserve``, ``core_reset``, ``ring_reset``
+   * - Promise compare for an accept without the plus one
+     - all five
+   * - Promise compare for a retirement made strict
+     - ``full,reserve``, ``ring_reset``, ``workload``
+   * - Promise compare for an unchanged count made greater or equal
+     - all five
+   * - ``write_reserve_next`` taken from the register
+     - ``full,reserve``
+   * - CTRL read-back without bits 6:4
+     - ``ring``, ``ring_reset``
+   * - Core reset leaves bits 6:4
+     - ``core_reset``
+   * - Accept and retirement compares swapped in the promise
+     - all five
+
+The bench was seen to fail on the ECO RTL with the ready promise taken from
+the field's current value instead of its next value (the case
+``bench_reserve_promise_current.patch`` in tests/cases). In ``full,reserve``
+the rise sweep took a write over a held one ("65 writes taken and
+FREE_ENTRIES 1 after WRITE_RESERVE rose to 6") and the monitor reported writes
+accepted with 6 entries free at field 6. ``core_reset``, ``ring_reset`` and
+``backpressure`` passed on that copy.
+
+The cycle model with the ECO patch matched the patched RTL in every port and
+probe in all eight runs of ``MECC_TREE=build/eco bash tests/model/run.sh``,
+two of them with a core reset in mid-traffic. The harness of the ECO
+revision writes random WRITE_RESERVE values, and a held write was refused by
+the reserve in 646 to 2,050 cycles of each run. A copy of the model without
+the reserve rule failed the first of those runs (P = 5, seed 1), where
+``host_cmd_ready`` first differed in cycle 1,841.
+
+Not covered in the ECO revision: a CTRL write cut by a ring reset while it
+changes the field, the gate-level runs and equivalence (there is no ECO
+netlist yet), and a rise of the field landing with exactly one entry fewer
+free than the new value.

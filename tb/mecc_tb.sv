@@ -1331,6 +1331,55 @@ module mecc_tb;
     if (read_id >= 0 && mecc_tb_commands::cmds[read_id].accept_edge > mecc_tb_commands::cmds[write_id].respond_edge) after++;
   endtask
 
+  // Same-line chain across the wrap of the tracker
+  // The chain starts at entry first with a partial write whose old line is
+  // held, so nothing retires, and fills entries up to last with the same line.
+  // Other lines fill every entry after it, round to tail_entry, where one more
+  // command of the line arrives. It must wait for the whole chain.
+  task automatic wrapped_chain(input int first, input int last, input int tail_entry, input bit newest_write);
+    logic [29:0] line = fresh_line();
+    int probe;
+    int pads;
+    int held;
+    int newest;
+    int older;
+
+    // Move the head to entry first
+    wait_idle();
+    probe = post_read(fresh_line());
+    wait_idle();
+    pads = (first - mecc_tb_commands::cmds[probe].tag - 1 + 128) % 64;
+    for (int n = 0; n < pads; n++) void'(post_read(fresh_line()));
+    wait_idle();
+
+    held = make_write(line, mecc_tb_random::mask());
+    mecc_tb_commands::cmds[held].hold = 1'b1;
+    post(held);
+    for (int entry = first + 1; entry <= last; entry++) begin
+      case (mecc_tb_random::range(0, 2))
+        0: void'(post_read(line));
+        1: void'(post_write(line, '1));
+        default: void'(post_write(line, mecc_tb_random::mask()));
+      endcase
+    end
+    for (int entry = last + 1; entry < 64 + tail_entry; entry++) void'(post_read(fresh_line()));
+    newest = newest_write ? post_write(line, mecc_tb_random::percent(50) ? '1 : mecc_tb_random::mask()) : post_read(line);
+    void'(post_read(line));
+
+    wait_accepted(newest);
+    older = 0;
+    foreach (pending[i]) begin
+      if (pending[i] == newest) break;
+      older++;
+    end
+    check(mecc_tb_commands::cmds[held].tag == first && pending[0] == held && older == 64 - first + tail_entry,
+          $sformatf("chain head in entry %0d and %0d older lines, expected entry %0d and %0d",
+                    mecc_tb_commands::cmds[held].tag, older, first, 64 - first + tail_entry));
+    wait_cycles(40);
+    release_read(held, 0);
+    wait_idle();
+  endtask
+
   // Same-line mixes, the three-entry merge case and a write behind a retried read
   task automatic run_hazards();
     logic [29:0] line_a, line_c, line_b;
@@ -1418,6 +1467,17 @@ module mecc_tb;
       check(behind >= 20 && after >= 8, "too few reads met a write with held beats");
     end
 
+    // Chains that wrap round the tracker, most of them ending in entries 0 to 5
+    media_delay_min = 2;
+    media_delay_max = 16;
+    wrapped_chain(5, 5, 0, 1'b0);
+    wrapped_chain(1, 5, 0, 1'b0);
+    wrapped_chain(2, 5, 1, 1'b1);
+    wrapped_chain(3, 4, 2, 1'b1);
+    wrapped_chain(4, 4, 3, 1'b0);
+    wrapped_chain(4, 7, 3, 1'b0);
+    wrapped_chain(9, 40, 8, 1'b1);
+
     // Random same-line mixes
     media_delay_min = 0;
     media_delay_max = 60;
@@ -1468,6 +1528,31 @@ module mecc_tb;
     foreach (reads[n]) release_read(reads[n], 4 * n);
     wait_idle();
     $display("48 partial writes taken over %0d cycles", mecc_tb_commands::cmds[burst[47]].accept_edge - mecc_tb_commands::cmds[burst[0]].accept_edge + 1);
+    read_back_all();
+
+    // Masks under the heaviest RR load
+    // The media answers every read at once and in order, to bring old lines
+    // back as early as it can. While the response port is held for 300 cycles,
+    // the head reads RR again every third cycle, read lines land and partial
+    // writes keep the mask queue full.
+    media_delay_min = 0;
+    media_delay_max = 0;
+    media_random_order = 1'b0;
+    host_rsp_ready_mode = READY_LOW;
+    void'(post_read(fresh_line()));
+    void'(post_read(fresh_line()));
+    for (int n = 0; n < 62; n++) begin
+      if (n % 3 == 0) void'(post_read(fresh_line()));
+      else void'(post_write(fresh_line(), mecc_tb_random::mask()));
+    end
+    wait_cycles(300);
+    check(pending.size() >= 64, $sformatf("%0d lines taken with the response port held", pending.size()));
+    host_rsp_ready_mode = READY_HIGH;
+    for (int n = 0; n < 120; n++) begin
+      if (n % 3 == 0) void'(post_read(fresh_line()));
+      else void'(post_write(fresh_line(), mecc_tb_random::mask()));
+    end
+    wait_idle();
     read_back_all();
   endtask
 

@@ -10,7 +10,10 @@ reset_at=${RESET_AT:-1700}
 # Each run is P:seed, with a trailing r for a core reset in mid-traffic
 runs=${RUNS:-"5:1 5:2 5:3 5:4 5:5r 5:6r 10:1 10:3"}
 
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || exit 1
+# MECC_TREE names another copy of the sources to compare, such as the ECO
+# revision's patched copy (build/eco), whose design.json lists its own RTL
+tree=${MECC_TREE:-.}
+rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$tree/design.json") || exit 1
 mkdir -p "$build" || exit 1
 
 passed=0
@@ -34,14 +37,14 @@ for run in $runs; do
     echo "build: P = $positions"
     if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
         -GPOSITIONS_PER_CYCLE="$positions" --top-module model_harness -Mdir "$build/obj_p$positions" \
-        model/sram/fakeram7_64x256.sv model/sram/fakeram_256x64.sv $rtl tests/model/harness.sv \
+        "$tree/model/sram/fakeram7_64x256.sv" "$tree/model/sram/fakeram_256x64.sv" $rtl "$tree/tests/model/harness.sv" \
         > "$build/verilator_p$positions.log" 2>&1; then
       echo "build: P = $positions failed, see $build/verilator_p$positions.log"
     fi
   fi
 
   echo "run: P = $positions, seed $seed${plusargs:+, $plusargs}"
-  if [[ -x $harness ]] && python3 tests/model/compare.py --harness "$harness" --workdir "$build" \
+  if [[ -x $harness ]] && python3 "$tree/tests/model/compare.py" --harness "$harness" --workdir "$build" \
       --seeds "$seed" --cycles "$cycles" --positions "$positions" --plusargs "$plusargs"; then
     passed=$((passed + 1))
   else
