@@ -1,4 +1,4 @@
-# Clock insertion delay and skew over every sink of each clock
+# Clock insertion delay and skew over the sinks of each clock
 
 source [file join [file dirname [info script]] timing_setup.tcl]
 
@@ -6,7 +6,8 @@ set insertion_limit 350.0
 set skew_limit 80.0
 set judged [expr {$corner eq "slow" && $clocks eq "propagated"}]
 
-# Sinks: flop clock pins, clock-gate clock pins and SRAM clock pins
+# Sinks are flop and SRAM clock pins. A clock gate's clock pin is a node of
+# the tree, so it is listed apart and not judged.
 set sinks {}
 set unclocked {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -55,15 +56,16 @@ dict for {clock entries} $sinks {
       lappend misses "[get_full_name $pin]: no arrival ($early, $late)"
       continue
     }
-    foreach group [list $kind all] {
-      dict lappend by_kind $group [list $early $late [get_full_name $pin]]
+    dict lappend by_kind $kind [list $early $late [get_full_name $pin]]
+    if {$kind ne "gate"} {
+      dict lappend by_kind sinks [list $early $late [get_full_name $pin]]
     }
   }
-  if {![dict exists $by_kind all]} {
+  if {![dict exists $by_kind sinks]} {
     lappend misses "$clock: no sink has an arrival"
     continue
   }
-  foreach kind {flop gate sram all} {
+  foreach kind {flop sram sinks gate} {
     if {![dict exists $by_kind $kind]} {
       continue
     }
@@ -76,7 +78,7 @@ dict for {clock entries} $sinks {
   }
 
   # The latest and earliest sinks by name
-  set rows [dict get $by_kind all]
+  set rows [dict get $by_kind sinks]
   set latest [lindex [lsort -real -decreasing -index 1 $rows] 0]
   set earliest [lindex [lsort -real -index 0 $rows] 0]
   set insertion [lindex $latest 1]

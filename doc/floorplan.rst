@@ -226,20 +226,175 @@ Clocks
 
 ``clk`` enters at mid-height on the west edge, in the gap between WM0 and
 RR0, next to the tracker. ``ring_clk`` enters at the centre of the north
-edge, over the ring node. Both trees use LVT buffers (BUFx12, BUFx8, BUFx4)
-and are meant to run on M5 and M6. The tree builder estimates clock wires
-with M5's resistance, because the platform's default (51 ohm/um) is more
-than twice M5's. The targets are an insertion delay of at most 350 ps to every sink,
-SRAM clock pins included, and a skew of at most 80 ps.
+edge, over the ring node. The targets are an insertion delay of at most
+350 ps to every sink and a skew of at most 80 ps, both at SS with 5% OCV, and
+a clock slew of at most 60 ps at TT. The sinks are the flop and SRAM clock
+pins. A clock gate's clock pin is a node of the tree, not a sink.
 
-The SRAM clock pins are meant to hang on the register tree, clocked a little
-early inside the skew limit to pay part of their 50 ps hold time. That step
-is not scripted yet: the tree builder still puts the SRAM clock pins and the
-clock gates together on its macro tree.
+The tree is our own and is built before the flow's tree builder runs
+(``flow/cts_setup.tcl``). The builder is then given only the two port nets,
+each with a port buffer as its one load, so it adds nothing (``CTS-0041``).
+Every path from a port to a flop has the same stages:
 
-Clock gates are inferred in synthesis for every group of at least four flops
-that share an enable. Their test enable (``SE``) is joined to ``scan_en``, so
-every gate is open during shift.
+#. a BUFx16f beside the port (``MECC_CLOCK_PORT_BUFFER``), so that the
+   outside driver sees a short wire
+#. the root buffer, at the centre of its children's box
+#. levels of fanout 4, each cut from the level below by two halvings of equal
+   count across the longer side of the box, until at most four bottom
+   buffers are left to each node of the last level
+#. bottom buffers, each driving a cluster of at most 16 leaf drivers and
+   40 fF of pin and wire load (``MECC_CLOCK_BOTTOM_FANOUT``,
+   ``MECC_CLOCK_BOTTOM_LOAD``)
+#. leaf drivers, each driving a cluster of at most 16 flops and 16 fF
+   (``MECC_CLOCK_LEAF_SINKS``, ``MECC_CLOCK_LEAF_LOAD``)
+
+A leaf driver is either a clock gate or a leaf buffer. Each gate's flops are
+halved by location until every cluster meets both bounds, and the gate is
+cloned once for each cluster, with the clone placed at the cluster's
+centroid (``flow/clock_leaves.tcl``). Flops that hang on a port's own net get
+a leaf buffer for each cluster instead. The 16 fF bound also bounds the
+wire, at 0.17 fF/um on M5. ``repair_design`` then buffers the enables and
+test enables of the clones, before the top tree is built
+(``flow/clock_top.tcl``).
+
+Every driver in the tree is sized from straight-line fits of the LVT
+Liberty tables, delay at SS and output slew at TT against load at a 40 ps
+input slew, which stay within 2 ps of the tables (``flow/clock_procs.tcl``).
+Load is the pin capacitance plus the wire of a rectilinear spanning tree from
+the driver. Leaf drivers are sized to 40 ps (``MECC_CLOCK_LEAF_DELAY``), gates
+from ICGx1, ICGx2, ICGx3 and ICGx5 and leaf buffers from BUFx2 to BUFx6f,
+with the TT slew kept under 45 ps so that the wire to the flops leaves room
+under 60 ps. The ICGx6p67DC and ICGx8DC gates are not used, because their
+5.75 fF clock pin is almost three times that of the smaller gates and would
+load the bottom level unevenly. Each level of buffers above is sized to the
+delay of its slowest node, the Elmore delay of the node's longest branch on
+M5 included, so that a level adds as little skew of its own as the cell
+sizes allow.
+
+The budget below is what the sizing aimed at on the run-10 placement. The
+buffer levels are as the build prints them from the fits, and a level's
+spread is the range of its nodes' estimates. The port buffer, its wire and
+the leaf spread are worked from the same fits (the leaf over its loads of
+0.5 to 16 fF, 29 to 46 ps), and the port's own 10 ps is the timed arrival at
+the port buffer.
+
+.. list-table:: Clock path budget, ``clk``, nominal SS
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Count
+     - Delay (ps)
+     - Spread (ps)
+   * - Clock port and outside driver
+     -
+     -
+     - 10
+     - 0
+   * - Port buffer and 106 um to the root
+     - BUFx16f
+     - 1
+     - 34 + 23 wire
+     - 0
+   * - Root
+     - BUFx24
+     - 1
+     - 70
+     - 0
+   * - Level 1
+     - BUFx6f to BUFx24
+     - 4
+     - 50
+     - 3
+   * - Level 2
+     - BUFx6f to BUFx24
+     - 16
+     - 43
+     - 7
+   * - Level 3
+     - BUFx6f to BUFx24
+     - 64
+     - 35
+     - 3
+   * - Bottom
+     - BUFx6f to BUFx24
+     - 132
+     - 46
+     - 9
+   * - Leaf
+     - ICGx1 to ICGx5, BUFx2 to BUFx6f
+     - 1,342
+     - 40
+     - 16
+   * - Total
+     -
+     -
+     - 351
+     - 38
+
+With 5% OCV the latest flop comes to 1.05 x 351 = 369 ps. The clock check
+takes the latest late arrival against the earliest early one, so OCV adds
+10% of the insertion to the skew, which comes to about 38 + 35 = 73 ps. The
+structure therefore meets the skew limit on paper but not the insertion
+limit. Five levels of buffers and the leaf stage cost 35 to 70 ps each, and
+one level has to go. The clock slew stays under 60 ps at TT wherever the
+45 ps limit of the fits holds at the driver.
+
+Each SRAM clock pin gets a leaf buffer of its own at the pin, sized
+``MECC_SRAM_CLOCK_EARLY`` (15 ps) faster than the other leaf drivers, so
+that the SRAM is clocked a little ahead of the flops around it. The SRAM
+clock pin is 25 fF, and the fastest buffer within the slew limit at that
+load (BUFx12f) takes 34 ps, so the offset comes to about 6 ps. The plan's
+offset against hold at FF, about 25 ps there and 48 ps at SS, would not fit
+inside the 80 ps skew limit together with the spread above, so the rest of
+the SRAM hold is closed with hold buffers.
+
+Measured tree
+~~~~~~~~~~~~~
+
+The tree was built on the run-10 placement without timing repair
+(``make flow-step FLOW_STEP=do-cts MECC_POST_CTS_REPAIR=0``, 4 threads) and
+measured with ``checks/run.sh clock`` on placement parasitics. The step
+took 4 min 29 s, of which the tree and ``repair_design`` took 53 s. The
+clock slew was read at TT on the same database with placement parasitics,
+not by sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10 (routed)
+     - New tree (placement)
+   * - Leaf drivers on ``clk``
+     - 649 gates with up to 32 flops, and the builder's clusters
+     - 1,196 gates, 136 leaf buffers, 9 SRAM buffers
+   * - Insertion at SS, latest sink
+     - 366.0 ps
+     - 376.0 ps
+   * - Skew at SS with OCV, sinks
+     - 141.7 ps (flops)
+     - 93.3 ps
+   * - Insertion and skew at FF
+     - 243.9 ps, not read
+     - 239.1 ps, 60.8 ps
+   * - SRAM clock pins at SS, early to late
+     - 290.5 to 319.0 ps (late)
+     - 289.5 to 358.2 ps
+   * - Clock slew at TT, worst flop
+     - 144.1 ps (sign-off)
+     - 47.7 ps, no pin over 60 ps
+   * - ``ring_clk`` at SS, insertion and skew
+     - 137.6 ps (run 09)
+     - 127.3 ps, 28.5 ps
+
+At SS the bottom buffers' inputs spread over 18 ps (256.4 to 274.2 ps, late),
+and the leaf drivers' own delays over 26 to 50 ps, because a gate with one
+or two flops cannot be made as slow as 40 ps and because the bottom nets'
+slews differ. The SRAMs came 332.9 to 358.2 ps late at SS, inside the
+flops' 331.3 to 376.0 ps, so their offset does not show. The tree therefore
+misses both limits on placement parasitics. Smaller leaf clusters (12 fF and 36 ps) gave 374.9 ps and
+100.9 ps, and 66 bottom buffers under two levels gave 368.5 ps and 133.6 ps,
+because the root's four branches then differed by 26 ps.
 
 The port budgets count from the mean clock arrival at the registers, which
 exists only once the tree is built. The clock-tree stage therefore skips its

@@ -88,29 +88,26 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The tree is our own (flow/clock_leaves.tcl, flow/clock_top.tcl), built in
+# PRE_CTS_TCL and sized against the Liberty tables, as derived under Clocks
+# in the floorplan document. The tree builder then finds only the port nets,
+# each with a port buffer as its one load, and adds nothing.
 export PRE_CTS_TCL = $(MECC_FLOW)/cts_setup.tcl
+export CTS_ARGS = -clk_nets {clk ring_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MECC_FLOW)/post_cts.tcl
+export MECC_CLOCK_LEAF_SINKS ?= 16
+export MECC_CLOCK_LEAF_LOAD ?= 16
+export MECC_CLOCK_LEAF_DELAY ?= 40
+export MECC_CLOCK_BOTTOM_FANOUT ?= 16
+export MECC_CLOCK_BOTTOM_LOAD ?= 40
+export MECC_CLOCK_TOP_FANOUT ?= 4
+export MECC_CLOCK_TOP_HALVINGS ?= 2
+export MECC_SRAM_CLOCK_EARLY ?= 15
+export MECC_CLOCK_PORT_BUFFER = BUFx16f_ASAP7_75t_L
 export MECC_POST_CTS_REPAIR ?= 1
 export MECC_SETUP_REPAIR_ITERATIONS ?= 120
 export SKIP_LAST_GASP ?= 1
-# Root-only tree (runs/09-clock-tree-study.rst): the tree builder buffers the
-# two root nets only, each clock gate is sized to its flops and drives them
-# directly, the gates are clustered in eights within 40 um (the builder's
-# "macro" sinks) and the ungated flops in thirties within 60 um, and each
-# clock port gets a BUFx16f beside it after the tree (flow/post_cts.tcl).
-export MECC_CTS_ROOT_ONLY ?= 1
-export MECC_CLOCK_PORT_BUFFER = BUFx16f_ASAP7_75t_L
-ifeq ($(MECC_CTS_ROOT_ONLY),1)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {clk ring_clk} \
-  -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 40
-endif
-# Run 07 hung the SRAM clocks one level above a leaf and measured them 12 to
-# 50 ps after the flops' mean at FF, so they now hang two levels above.
-export MECC_SRAM_CLOCK_LEVELS = 2
 
 # Routing
 # Timing is repaired after the tree, on placement parasitics. Global route

@@ -1,4 +1,4 @@
-# Clock wires on M5, SRAM clock pins off the tree
+# Clock tree, built ahead of the flow's tree builder
 
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
 # on M5 and M6 at about 19, so the tree builder is given M5's values.
@@ -6,8 +6,8 @@ set_wire_rc -clock -layer M5
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the flops, which costs hold buffers at every SRAM input. We
-# take their clock pins off before the tree and hang them on the register
-# tree afterwards (post_cts.tcl).
+# take their clock pins off here and give each a leaf buffer of its own on
+# the register tree (clock_leaves.tcl).
 set ::mecc_sram_clock {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -20,7 +20,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $::mecc_sram_clock]"
 
-source $::env(MECC_ROOT)/flow/icg_split.tcl
-if {$::env(MECC_CTS_ROOT_ONLY)} {
-  source $::env(MECC_ROOT)/flow/icg_size.tcl
-}
+source $::env(MECC_ROOT)/flow/clock_leaves.tcl
+
+# Enables and test enables of the cloned gates
+estimate_parasitics -placement
+repair_design
+
+source $::env(MECC_ROOT)/flow/clock_top.tcl

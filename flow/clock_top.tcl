@@ -1,0 +1,155 @@
+# Top tree from each clock port to its leaf drivers
+
+source $::env(MECC_ROOT)/flow/clock_procs.tcl
+
+set block [ord::get_db_block]
+set top_fanout $::env(MECC_CLOCK_TOP_FANOUT)
+set halvings $::env(MECC_CLOCK_TOP_HALVINGS)
+set bottom_fanout $::env(MECC_CLOCK_BOTTOM_FANOUT)
+set bottom_load $::env(MECC_CLOCK_BOTTOM_LOAD)
+set top_masters {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# The buffers above the leaves may run slower edges than the leaf drivers,
+# since no flop sees them
+set slew_limit 50.0
+
+# One node: a buffer at the centre of its items' box that drives them on the
+# last level, and otherwise drives one node for each group below. Returns
+# the buffer as an item of its parent.
+proc mecc_clock_node {clock items levels level} {
+  set block [ord::get_db_block]
+  dict incr ::mecc_clock_count $level
+  set name "${clock}_${level}_[dict get $::mecc_clock_count $level]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] "clkbuf_$name"]
+  set net [odb::dbNet_create $block "clknet_$name"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+
+  if {[llength $levels] == 0} {
+    set loads $items
+  } else {
+    set loads {}
+    foreach group [mecc_clock_groups $items [lindex $levels 0]] {
+      if {[llength $group] > 0} {
+        lappend loads [mecc_clock_node $clock $group [lrange $levels 1 end] [expr {$level + 1}]]
+      }
+    }
+  }
+  foreach item $loads {
+    set pin [lindex $item 0]
+    $pin disconnect
+    $pin connect $net
+  }
+  lassign [mecc_clock_center $loads] x y
+  mecc_clock_place $buffer $x $y
+  dict lappend ::mecc_clock_nodes $level [list $buffer $loads]
+  return [list [$buffer findITerm A] $x $y 0.0]
+}
+
+set port_master [[ord::get_db] findMaster $::env(MECC_CLOCK_PORT_BUFFER)]
+set core [$block getCoreArea]
+foreach port_name {clk ring_clk} {
+  set port [$block findBTerm $port_name]
+  set root [$port getNet]
+
+  # Leaf drivers on the port's net
+  set items {}
+  foreach pin [$root getITerms] {
+    if {[$pin isInputSignal]} {
+      lassign [[$pin getInst] getLocation] x y
+      lappend items [list $pin $x $y [mecc_clock_input_cap [[[$pin getInst] getMaster] getName]]]
+    }
+  }
+
+  # Bottom level: leaf drivers clustered like the flops, so that no bottom
+  # buffer drives a long wire
+  set ::mecc_clock_count {}
+  set ::mecc_clock_nodes {}
+  set bottoms {}
+  set index 0
+  foreach cluster [mecc_clock_clusters $items $bottom_fanout $bottom_load] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] "clkbuf_${port_name}_bottom_$index"]
+    set net [odb::dbNet_create $block "clknet_${port_name}_bottom_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach item $cluster {
+      set pin [lindex $item 0]
+      $pin disconnect
+      $pin connect $net
+    }
+    lassign [mecc_clock_centroid $cluster] x y
+    mecc_clock_place $buffer $x $y
+    dict lappend ::mecc_clock_nodes bottom [list $buffer $cluster]
+    lappend bottoms [list [$buffer findITerm A] $x $y 0.0]
+    incr index
+  }
+
+  # Levels above, in halvings of the bottom buffers, with the last level
+  # taking what is left, so that every bottom buffer is equally deep
+  set steps 0
+  while {[llength $bottoms] > $top_fanout * (1 << $steps)} {
+    incr steps
+  }
+  set levels {}
+  while {$steps > $halvings + 1} {
+    lappend levels $halvings
+    incr steps -$halvings
+  }
+  if {$steps > 0} {
+    lappend levels $steps
+  }
+  puts "Clock $port_name: [llength $items] leaf drivers, [llength $bottoms] bottom buffers, halvings above them: $levels"
+  set top [[lindex [mecc_clock_node $port_name $bottoms $levels 0] 0] getInst]
+  dict set ::mecc_clock_nodes [expr {[llength $levels] + 1}] [dict get $::mecc_clock_nodes bottom]
+  dict unset ::mecc_clock_nodes bottom
+
+  # Sizing, deepest level first
+  # Every buffer of a level is sized to the delay of the level's slowest
+  # node, wire included, so that the level adds no skew of its own.
+  foreach level [lsort -integer -decreasing [dict keys $::mecc_clock_nodes]] {
+    set nodes {}
+    set target 0.0
+    foreach node [dict get $::mecc_clock_nodes $level] {
+      lassign $node buffer loads
+      set loads [lmap item $loads {
+        lreplace $item 3 3 [mecc_clock_input_cap [[[[lindex $item 0] getInst] getMaster] getName]]
+      }]
+      lassign [$buffer getLocation] x y
+      set load [mecc_clock_load $x $y $loads]
+      set wire [mecc_clock_wire_delay $x $y $loads]
+      set fastest [mecc_clock_fastest $top_masters $load $wire $slew_limit]
+      if {$fastest eq ""} {
+        set fastest [expr {[mecc_clock_delay BUFx24_ASAP7_75t_L $load] + $wire}]
+      }
+      set target [expr {max($target, $fastest)}]
+      lappend nodes [list $buffer $load $wire [llength $loads]]
+    }
+    set delays {}
+    foreach node $nodes {
+      lassign $node buffer load wire count
+      set master_name [mecc_clock_pick $top_masters $load $target $wire $slew_limit]
+      mecc_clock_swap $buffer $master_name
+      lappend delays [expr {[mecc_clock_delay $master_name $load] + $wire}]
+    }
+    puts [format "  level %d: %d buffers, target %.1f ps, estimated %.1f to %.1f ps" $level [llength $nodes] \
+      $target [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
+  }
+
+  # Port buffer beside the port, so that the outside driver sees only a
+  # short wire
+  set buffer [odb::dbInst_create $block $port_master "clkbuf_port_$port_name"]
+  set net [odb::dbNet_create $block "clknet_port_$port_name"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  [$top findITerm A] connect $net
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  mecc_clock_place $buffer $x $y
+  lassign [$top getLocation] top_x top_y
+  puts [format "Clock %s: port buffer %s, %.1f um from the root at (%.1f, %.1f)" $port_name \
+    [$port_master getName] [expr {(abs($top_x - $x) + abs($top_y - $y)) / 1000.0}] \
+    [expr {$top_x / 1000.0}] [expr {$top_y / 1000.0}]]
+}
+global_connect
