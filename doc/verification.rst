@@ -191,7 +191,8 @@ from the start.
      - The DR-4 case taken into the first three entries (P3 and R1 with one
        error, P2 clean, old lines landing back to back), a full write behind
        a held partial write of the same line, a write behind a read that
-       needs two retries, reads behind a write with held beats (below), and
+       needs two retries, reads behind a write with held beats (below),
+       seven same-line chains that wrap round the tracker (below), and
        random same-line mixes with delays of 0 to 60 cycles, then a
        read-back of every line.
      - DR-3, DR-4
@@ -260,6 +261,24 @@ write. R must be answered with W's line, and the media-port check above must
 hold. The run requires at least 20 reads taken while W's beats waited and at
 least 8 taken after W responded (34 and 14 in the run of the Results section).
 
+**Same-line chains across the wrap** (``hazards``). Tracker entries are
+taken in acceptance order round the 64 tags, and a new command of a line must
+wait for the youngest older command of that line even when the queue has
+wrapped and that command sits in a higher entry than the new one. Each chain
+puts a partial write P of a fresh line L in entry f, found from the tag of a
+probe read and reached with reads of other lines, and holds P's old line, so
+nothing retires. Entries f+1 to l take random reads, full writes and partial
+writes of L. The entries after l, round to entry t below f, take reads of
+other lines. Entry t then takes a read or a write of L, and one more read of L
+follows. After 40 cycles P's old line is released. The media-port order
+checks and the read data must hold, and the run checks that P had tag f and
+that the command in entry t was taken with 64 - f + t older lines in flight.
+The seven chains have (f, l, t) = (5, 5, 0), (1, 5, 0), (2, 5, 1), (3, 4, 2),
+(4, 4, 3), (4, 7, 3) and (9, 40, 8). In the first five the youngest older
+command of L is in entries 0 to 5, which is the case of mutant 23 below. The
+entry check failed as it should on a copy of the bench that sent one padding
+read too many.
+
 **Register writes cut by a core reset** (``core_reset``). For each delay from
 10 to 40 cycles after the data flit of a ring write, the run makes two trials.
 In the first, firmware writes CTRL = 0x000B (ENABLE, RETRY_LIMIT 5) and
@@ -318,9 +337,9 @@ Every run ended with ``BENCH PASS``.
      - 250
      - 8,980
    * - ``hazards``
-     - 9,072
-     - 432
-     - 9,448
+     - 22,800
+     - 1,960
+     - 18,504
    * - ``partial``
      - 8,121
      - 679
@@ -366,7 +385,7 @@ Every run ended with ``BENCH PASS``.
      - 5
      - bench check, ``workload``
    * - Simulation time of all twelve runs
-     - 2.9 s (limit 40 s)
+     - 4.1 s (limit 40 s)
      - bench check
    * - Reads taken behind a write with held beats, and after its response
      - 34 and 14
@@ -384,10 +403,10 @@ Every run ended with ``BENCH PASS``.
      - 4 of 4
      - bench check, ``ring_reset``
    * - Line coverage
-     - 100 % (1,028 of 1,028)
+     - 100 % (1,047 of 1,047)
      - coverage check
    * - Branch coverage
-     - 100 % (519 of 519)
+     - 100 % (515 of 515)
      - coverage check
    * - Mutants caught, all logic
      - 27 of 30 (bar 85 %)
@@ -411,12 +430,19 @@ checks with the earlier ``mecc_regs``, in which a core reset drops a table
 request that waits for the remap, the WEAR_INDEX check with ``table_abandoned`` left out of
 ``table_answer``, and the test-mode checks with the reset bypass removed.
 
-Four mutants survive. None of them changes a port in any run. We built a
-copy of the testbench that prints every host and media transfer with its
-cycle, outside the repository, on the mutant check's netlist, and the twelve
-runs gave the same transfers in the same cycles with each survivor as without
-one. Each survivor is out of reach of any stimulus, for the reason in the
-table.
+The tree searches of the tracker moved the mutant numbering. The survivors
+numbered 24 and 26 on the earlier tracker are now 26 and 28, with the same
+changes, and the draw added one survivor, mutant 23, which ``hazards`` now
+catches (below).
+
+Four mutants survive, and none of them changes a port in any run. On the
+mutant check's own build of the testbench, each of them printed the same log
+as the unmutated design in all twelve runs, including every check message,
+the command and media counts and the last cycle of each run. Before the tree
+searches, a copy of the testbench that printed every host and media transfer
+with its cycle gave the same transfers in the same cycles with each of these
+survivors. Each survivor is out of reach of any stimulus, for the reason in
+the table.
 
 .. list-table::
    :header-rows: 1
@@ -435,11 +461,11 @@ table.
        to the last step (r = 15). A held last step changes nothing, and the
        next load clears the cells again. The testbench sees only the ports,
        and the mutant check runs it on a flattened netlist, so it cannot
-       assert on ``theta[16]`` itself. The decoder unit testbench compares
-       both arrays cell by cell after every step of its traced cases. In the
-       ``errors``, ``dies`` and ``retry`` runs, ``theta[16]`` was zero in all
-       15,776 solver steps.
-   * - 24
+       assert on ``theta[16]`` itself. The decoder unit testbench checks
+       this induction in every cycle in which the solver holds a
+       line (below). In the ``errors``, ``dies`` and ``retry`` runs,
+       ``theta[16]`` was zero in all 15,776 solver steps.
+   * - 26
      - ``mask_written`` set in every cycle except that of the mask's own RR
        write
      - The mutant would let a partial write start, or a dropped one respond,
@@ -452,7 +478,7 @@ table.
        early write start would still merge the right mask, because the merge
        reads RR only while the mask queue is empty. The last part of ``partial``
        holds RR at that heaviest load with the mask queue full.
-   * - 26
+   * - 28
      - ``solved_ready`` stuck at 0 in the solver's ``output_free``
      - The mutant holds the solver's last step one cycle longer when the
        corrector takes the previous result in that same cycle. The corrector
@@ -465,13 +491,71 @@ table.
      - A successful decode makes the line final. The entry never reads its
        retry count again, and the next command in the entry clears it.
 
-We measured the margin of mutant 24 with a monitor on the tracker in another
+We measured the margin of mutant 26 with a monitor on the tracker in another
 copy of the testbench, also built outside the repository. Over the twelve
 runs, a mask was in RR at most 7 cycles after its accept, and an old line was
 final at least 14 cycles after (both in ``partial``). Two reads followed by
 60 partial writes, with the media answering at once and responses held, gave
 6 and 13 cycles. The bound of 9 cycles comes from going through every order
 of landings and head reads that the rates above allow.
+
+**Mutant 23** holds one node of the same-line tree ``youngest_any`` as a
+hit, the pair of entries 6 and 7 in the search that is used when no match
+lies below the tail. When the youngest older command of the line is in
+entries 0 to 5 and the queue has wrapped, the new entry records entry 6 as
+its predecessor. That entry holds another line, so the new command's waits
+clear on the wrong flags. The case needs the head in entries 1 to 5 and at
+least 59 lines in flight, and no run showed the mutant before the wrapped
+chains of ``hazards``. With the mutant, the newest read of the first chain was sent to
+the media while the held partial write of its line waited, and the read
+returned the old line:
+
+.. code-block:: text
+
+   [cycle 6373] check failed: media read for command 192 (         read 00b7400f, attempts 0, landed 0, write sent 0) sent before older command 133 (partial write 00b7400f, attempts 1, landed 0, write sent 0)
+   [cycle 6688] check failed: read data of command 192 (         read 00b7400f, attempts 1, landed 1, write sent 0) differs from the reference
+
+Unit testbenches
+~~~~~~~~~~~~~~~~
+
+``tests/unit/run.sh`` builds and runs four unit testbenches in Verilator:
+``decoder_tb`` (solver and corrector), ``codec_tb`` (encoder and syndrome
+unit), ``control_tb`` (host interface, remap, registers and ring node) and
+``tracker_tb``. The sign-off command does not run them. All four passed on
+the current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Testbench
+     - Result
+   * - ``decoder_tb``
+     - 124 cases, 88 corrected and 36 flagged. 360 traced solver steps
+       matched the model, and cells 16 to 31-r were zero in all 1,984 step
+       cycles.
+   * - ``codec_tb``
+     - 10,795 checks, 0 errors
+   * - ``control_tb``
+     - Passed
+   * - ``tracker_tb``
+     - 4,989 commands in 29,758 cycles
+
+``decoder_tb`` checks the induction of mutant 3 directly. In every cycle in
+which the solver holds a line at step r, cells 16 to 31-r of both arrays must
+be zero, and the testbench fails unless the check ran at least 16 times per
+line. It failed as it should on a copy of ``mecc_bm`` that loads 0x5A into
+``theta[16]``, built outside the repository
+(``ERROR entry 0 step 0 solver cell 16 not zero (delta 00, theta 5a)``).
+
+``control_tb`` had failed since the registers were changed to keep a table
+access through a core reset, in its case of a core reset of node 1 while a
+MAP_DATA read waits for the remap
+(``ERROR ring A: packet 9009b842, expected 9009d759``). MAP_INDEX was 3, and
+the testbench still expected MAP[0], which the registers used to read with
+the index as reset. The interface specification (Resets) requires the access
+to be carried out with the index taken at its start, so the expectation was
+wrong. The testbench now expects MAP[3], which the read returns.
 
 Readings of the specification
 -----------------------------

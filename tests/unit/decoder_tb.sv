@@ -300,6 +300,24 @@ module decoder_tb;
     end
   end
 
+  // Cells 16 to 31-r of both arrays must be zero before step r, in every line
+  // and not only the traced ones. This is why the theta product of cell 16
+  // never reaches a result.
+  int zero_steps;
+
+  always @(posedge clk) begin
+    if (!reset && u_bm.active) begin
+      for (int i = 16; i < 32 - int'(u_bm.step); i++) begin
+        if (u_bm.delta[i] != 8'd0 || u_bm.theta[i] != 8'd0) begin
+          $display("ERROR entry %0d step %0d solver cell %0d not zero (delta %h, theta %h)",
+                   u_bm.line_entry, u_bm.step, i, u_bm.delta[i], u_bm.theta[i]);
+          errors++;
+        end
+      end
+      zero_steps++;
+    end
+  end
+
   // Corrected writes and outcomes
   always @(posedge clk) begin
     if (!reset && rr_corr_valid && rr_corr_grant) begin
@@ -390,6 +408,7 @@ module decoder_tb;
     solver_stalls = 0;
     solved = 0;
     steps_checked = 0;
+    zero_steps = 0;
     decoded_ok = 0;
     flagged = 0;
     cycles = 0;
@@ -407,6 +426,11 @@ module decoder_tb;
              cycles, decoded_ok, flagged, steps_checked);
     $display("decoder_tb: queue peak %0d, %0d cycles of solver waiting on the corrector",
              queue_peak, solver_stalls);
+    $display("decoder_tb: upper solver cells checked in %0d step cycles", zero_steps);
+    if (zero_steps < 16 * vector_count) begin
+      $display("ERROR upper solver cells checked in %0d step cycles, fewer than 16 per line", zero_steps);
+      errors++;
+    end
     if (errors != 0) begin
       $fatal(1, "decoder_tb FAILED with %0d errors", errors);
     end
