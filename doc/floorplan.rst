@@ -240,10 +240,11 @@ Every path from a port to a flop has the same stages:
    outside driver sees a short wire
 #. the root buffer, at the centre of its children's box
 #. levels of fanout 4, each cut from the level below by two halvings of equal
-   count across the longer side of the box, until at most four bottom
+   count across the longer side of the box, until at most 12 bottom
    buffers are left to each node of the last level
+   (``MECC_CLOCK_TOP_FANOUT``)
 #. bottom buffers, each driving a cluster of at most 16 leaf drivers and
-   40 fF of pin and wire load (``MECC_CLOCK_BOTTOM_FANOUT``,
+   30 fF of pin and wire load (``MECC_CLOCK_BOTTOM_FANOUT``,
    ``MECC_CLOCK_BOTTOM_LOAD``)
 #. leaf drivers, each driving a cluster of at most 16 flops and 16 fF
    (``MECC_CLOCK_LEAF_SINKS``, ``MECC_CLOCK_LEAF_LOAD``)
@@ -268,15 +269,26 @@ under 60 ps. The ICGx6p67DC and ICGx8DC gates are not used, because their
 5.75 fF clock pin is almost three times that of the smaller gates and would
 load the bottom level unevenly. Each level of buffers above is sized to the
 delay of its slowest node, the Elmore delay of the node's longest branch on
-M5 included, so that a level adds as little skew of its own as the cell
-sizes allow.
+M5 included, with the TT slew kept under 30 ps, so that a level adds as
+little skew of its own as the cell sizes allow. The sharp edges matter at
+the leaves, where a gate's delay grows by several picoseconds when its clock
+edge slows from 30 to 60 ps.
 
-The budget below is what the sizing aimed at on the run-10 placement. The
+The fits cannot see the wire delay above a bottom buffer or how the leaves
+below it differ, so the bottom buffers are sized once more against timed
+arrivals, on placement parasitics with the clocks propagated. Each bottom
+buffer is given the size that brings the middle of its sinks' arrivals
+nearest that of the latest group, and the pass is run twice because a
+smaller buffer also slows its leaves through their input slew. On the
+run-11 placement the pass leaves 108 of the 154 bottom buffers at BUFx24 and
+makes 43 of them BUFx6f or BUFx4f.
+
+The budget below is what the sizing aimed at on the run-11 placement. The
 buffer levels are as the build prints them from the fits, and a level's
-spread is the range of its nodes' estimates. The port buffer, its wire and
-the leaf spread are worked from the same fits (the leaf over its loads of
-0.5 to 16 fF, 29 to 46 ps), and the port's own 10 ps is the timed arrival at
-the port buffer.
+spread is the range of its nodes' estimates. The port buffer and its wire
+are worked from the same fits for the run-10 placement, the leaf over its
+loads of 0.5 to 16 fF (29 to 46 ps), and the port's own 10 ps is the timed
+arrival at the port buffer.
 
 .. list-table:: Clock path budget, ``clk``, nominal SS
    :header-rows: 1
@@ -291,7 +303,7 @@ the port buffer.
      -
      - 10
      - 0
-   * - Port buffer and 106 um to the root
+   * - Port buffer and about 105 um to the root
      - BUFx16f
      - 1
      - 34 + 23 wire
@@ -299,46 +311,44 @@ the port buffer.
    * - Root
      - BUFx24
      - 1
-     - 70
+     - 72
      - 0
    * - Level 1
      - BUFx6f to BUFx24
      - 4
-     - 50
-     - 3
+     - 56
+     - 6
    * - Level 2
      - BUFx6f to BUFx24
      - 16
-     - 43
-     - 7
-   * - Level 3
-     - BUFx6f to BUFx24
-     - 64
-     - 35
-     - 3
+     - 57
+     - 13
    * - Bottom
      - BUFx6f to BUFx24
-     - 132
-     - 46
-     - 9
+     - 154
+     - 39
+     - 6
    * - Leaf
      - ICGx1 to ICGx5, BUFx2 to BUFx6f
-     - 1,342
+     - 1,358
      - 40
      - 16
    * - Total
      -
      -
-     - 351
-     - 38
+     - 331
+     - 41
 
-With 5% OCV the latest flop comes to 1.05 x 351 = 369 ps. The clock check
-takes the latest late arrival against the earliest early one, so OCV adds
-10% of the insertion to the skew, which comes to about 38 + 35 = 73 ps. The
-structure therefore meets the skew limit on paper but not the insertion
-limit. Five levels of buffers and the leaf stage cost 35 to 70 ps each, and
-one level has to go. The clock slew stays under 60 ps at TT wherever the
-45 ps limit of the fits holds at the driver.
+With 5% OCV the latest flop comes to 1.05 x 331 = 348 ps, just inside the
+insertion limit on paper. The earlier tree had a third level of 64 buffers
+between level 2 and the bottom buffers, each driving only two bottom
+buffers, which cost about 35 ps. The clock check takes the latest late
+arrival against the earliest early one, and the early arrivals come out
+about 15% below the late ones on the same path, because the early slews are
+sharper as well. At about 350 ps that alone is some 50 ps of the 80 ps skew
+limit, which leaves about 35 ps for the spread between sinks. The clock slew
+stays under 60 ps at TT wherever the 45 ps limit of the fits holds at the
+driver.
 
 Each SRAM clock pin gets a leaf buffer of its own at the pin, sized
 ``MECC_SRAM_CLOCK_EARLY`` (15 ps) faster than the other leaf drivers, so
@@ -352,49 +362,59 @@ the SRAM hold is closed with hold buffers.
 Measured tree
 ~~~~~~~~~~~~~
 
-The tree was built on the run-10 placement without timing repair
-(``make flow-step FLOW_STEP=do-cts MECC_POST_CTS_REPAIR=0``, 4 threads) and
-measured with ``checks/run.sh clock`` on placement parasitics. The step
-took 4 min 29 s, of which the tree and ``repair_design`` took 53 s. The
+Both trees were built on the run-11 placement without timing repair
+(``make flow-step FLOW_STEP=do-cts MECC_POST_CTS_REPAIR=0``, 2 threads each)
+and measured with ``checks/run.sh clock`` on placement parasitics. The
 clock slew was read at TT on the same database with placement parasitics,
-not by sign-off.
+not by sign-off. The step took 5 min 42 s, of which the tree, its timed trim
+and ``repair_design`` took 124 s.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run 10 (routed)
-     - New tree (placement)
-   * - Leaf drivers on ``clk``
-     - 649 gates with up to 32 flops, and the builder's clusters
-     - 1,196 gates, 136 leaf buffers, 9 SRAM buffers
+     - Earlier tree
+     - This tree
+   * - Buffers above the leaves on ``clk``
+     - 1, 4, 16, 64 and 131
+     - 1, 4, 16 and 154
    * - Insertion at SS, latest sink
-     - 366.0 ps
-     - 376.0 ps
+     - 375.4 ps
+     - 352.1 ps
    * - Skew at SS with OCV, sinks
-     - 141.7 ps (flops)
-     - 93.3 ps
+     - 94.6 ps
+     - 93.4 ps
    * - Insertion and skew at FF
-     - 243.9 ps, not read
-     - 239.1 ps, 60.8 ps
+     - 239.5 ps, 61.7 ps
+     - 237.9 ps, 65.0 ps
    * - SRAM clock pins at SS, early to late
-     - 290.5 to 319.0 ps (late)
-     - 289.5 to 358.2 ps
+     - 290.0 to 351.9 ps
+     - 272.9 to 343.0 ps
+   * - SRAM clock pins at FF, early to late
+     - 185.1 to 225.8 ps
+     - 178.8 to 236.8 ps
    * - Clock slew at TT, worst flop
-     - 144.1 ps (sign-off)
+     - 47.7 ps, no pin over 60 ps
      - 47.7 ps, no pin over 60 ps
    * - ``ring_clk`` at SS, insertion and skew
-     - 137.6 ps (run 09)
-     - 127.3 ps, 28.5 ps
+     - 126.3 ps, 28.1 ps
+     - 126.3 ps, 28.1 ps
 
-At SS the bottom buffers' inputs spread over 18 ps (256.4 to 274.2 ps, late),
-and the leaf drivers' own delays over 26 to 50 ps, because a gate with one
-or two flops cannot be made as slow as 40 ps and because the bottom nets'
-slews differ. The SRAMs came 332.9 to 358.2 ps late at SS, inside the
-flops' 331.3 to 376.0 ps, so their offset does not show. The tree therefore
-misses both limits on placement parasitics. Smaller leaf clusters (12 fF and 36 ps) gave 374.9 ps and
-100.9 ps, and 66 bottom buffers under two levels gave 368.5 ps and 133.6 ps,
-because the root's four branches then differed by 26 ps.
+Both share 1,202 gates and 150 leaf buffers. Dropping the level of 64
+buffers saved 23 ps of insertion, but the tree still misses both limits.
+The skew is set above the bottom buffers. Each level-2 node now drives about
+ten bottom buffers, and the count halving that forms its group can leave
+some of them 50 to 65 um away, so the bottom buffers' inputs spread over
+about 20 ps with edges of up to 90 ps at SS. The timed trim can only slow
+the early groups by a few picoseconds within the 30 ps slew limit. The
+SRAMs again fall inside the flops' range at both corners, so the offset
+against hold at FF is not reached.
+
+We also tried a middle level that clusters the bottom buffers by distance,
+like the leaves, under four level-1 buffers. It gave 349.1 to 354.9 ps but
+109 to 121 ps of skew on the run-10 placement in a scratch session, because
+the four level-1 buffers then sat 41 to 102 um from the root and their
+inputs differed by 27 ps.
 
 The port budgets count from the mean clock arrival at the registers, which
 exists only once the tree is built. The clock-tree stage therefore skips its

@@ -9,9 +9,10 @@ set bottom_fanout $::env(MECC_CLOCK_BOTTOM_FANOUT)
 set bottom_load $::env(MECC_CLOCK_BOTTOM_LOAD)
 set top_masters {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
-# The buffers above the leaves may run slower edges than the leaf drivers,
-# since no flop sees them
-set slew_limit 50.0
+# The buffers above the leaves are held to sharper edges than the leaf
+# drivers, because a slow edge at a gate's clock pin adds to its delay and
+# to the spread between leaves
+set slew_limit 30.0
 
 # One node: a buffer at the centre of its items' box that drives them on the
 # last level, and otherwise drives one node for each group below. Returns
@@ -46,6 +47,7 @@ proc mecc_clock_node {clock items levels level} {
   return [list [$buffer findITerm A] $x $y 0.0]
 }
 
+set ::mecc_clock_bottoms {}
 set port_master [[ord::get_db] findMaster $::env(MECC_CLOCK_PORT_BUFFER)]
 set core [$block getCoreArea]
 foreach port_name {clk ring_clk} {
@@ -101,6 +103,7 @@ foreach port_name {clk ring_clk} {
   puts "Clock $port_name: [llength $items] leaf drivers, [llength $bottoms] bottom buffers, halvings above them: $levels"
   set top [[lindex [mecc_clock_node $port_name $bottoms $levels 0] 0] getInst]
   dict set ::mecc_clock_nodes [expr {[llength $levels] + 1}] [dict get $::mecc_clock_nodes bottom]
+  dict set ::mecc_clock_bottoms $port_name [lmap node [dict get $::mecc_clock_nodes bottom] {lindex $node 0}]
   dict unset ::mecc_clock_nodes bottom
 
   # Sizing, deepest level first
@@ -152,4 +155,87 @@ foreach port_name {clk ring_clk} {
     [$port_master getName] [expr {(abs($top_x - $x) + abs($top_y - $y)) / 1000.0}] \
     [expr {$top_x / 1000.0}] [expr {$top_y / 1000.0}]]
 }
+# Timed trim
+# The fits see neither the wire delay above a bottom buffer nor the spread
+# of the leaves below it, so the bottom buffers are sized once more against
+# timed arrivals. Each gets the size that brings the middle of its sinks'
+# arrivals nearest that of the latest group. The pass is repeated because a
+# smaller buffer also slows its leaves through their input slew.
+proc mecc_clock_arrival {inst pin_name} {
+  return [get_property [sta::find_pin "[$inst getName]/$pin_name"] arrival_max_rise]
+}
+
+# Flop and SRAM clock arrivals under a buffer or leaf driver
+proc mecc_clock_sink_arrivals {inst} {
+  set arrivals {}
+  foreach out_pin [$inst getITerms] {
+    if {![$out_pin isOutputSignal] || [$out_pin getNet] eq "NULL"} {
+      continue
+    }
+    foreach pin [[$out_pin getNet] getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set load [$pin getInst]
+      set master [$load getMaster]
+      if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        set arrival [mecc_clock_arrival $load [[$pin getMTerm] getName]]
+        if {[string is double -strict $arrival]} {
+          lappend arrivals $arrival
+        }
+      } else {
+        lappend arrivals {*}[mecc_clock_sink_arrivals $load]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc mecc_clock_trim {clock level buffers masters slew_limit} {
+  set rows {}
+  set target 0.0
+  foreach buffer $buffers {
+    set arrivals [mecc_clock_sink_arrivals $buffer]
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set output [mecc_clock_arrival $buffer Y]
+    set below [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2 - $output}]
+    set loads {}
+    foreach pin [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$pin isInputSignal]} {
+        lassign [[$pin getInst] getLocation] x y
+        lappend loads [list $pin $x $y [mecc_clock_input_cap [[[$pin getInst] getMaster] getName]]]
+      }
+    }
+    lassign [$buffer getLocation] x y
+    set load [mecc_clock_load $x $y $loads]
+    set offset [expr {$output - [mecc_clock_delay [[$buffer getMaster] getName] $load] + $below}]
+    set fastest [mecc_clock_fastest $masters $load 0.0 $slew_limit]
+    if {$fastest eq ""} {
+      set fastest [mecc_clock_delay BUFx24_ASAP7_75t_L $load]
+    }
+    set target [expr {max($target, $offset + $fastest)}]
+    lappend rows [list $buffer $load $offset]
+  }
+  set sizes {}
+  foreach row $rows {
+    lassign $row buffer load offset
+    set master_name [mecc_clock_pick $masters $load [expr {$target - $offset}] 0.0 $slew_limit]
+    mecc_clock_swap $buffer $master_name
+    dict incr sizes $master_name
+  }
+  puts [format "Clock %s: %s trim, target %.1f ps, sizes %s" $clock $level $target $sizes]
+}
+
+set trim_masters {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set_propagated_clock [all_clocks]
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  dict for {port_name levels} $::mecc_clock_bottoms {
+    mecc_clock_trim $port_name bottom $levels $trim_masters $slew_limit
+  }
+}
+unset_propagated_clock [all_clocks]
+
 global_connect
