@@ -33,6 +33,9 @@ unit:
 	bash tests/unit/run.sh build/unit
 
 include flow/flow.mk
+include flow/eco_function.mk
+include flow/views.mk
+include eco/eco.mk
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
@@ -64,23 +67,65 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Revisions
+# The base revision is the flow's routed database after the routed timing
+# ECO. The write-reserve revision is patched into that database by script.
+BASE_VARIANT := base_eco
+RESERVE_VARIANT := reserve
+BASE_RESULTS := $(FLOW_WORK)/results/asap7/mecc/$(BASE_VARIANT)
+RESERVE_RESULTS := $(FLOW_WORK)/results/asap7/mecc/$(RESERVE_VARIANT)
+
+.PHONY: base-revision reserve-revision revisions-views signoff-base signoff-reserve
+
+base-revision: final
+	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_TO=$(BASE_VARIANT)
+
+reserve-revision: eco-sources
+	$(MAKE) --no-print-directory eco-function ECO_FROM=$(BASE_VARIANT) \
+	  ECO_FUNCTION_TO=$(RESERVE_VARIANT) ECO_FUNCTION_RTL=$(CURDIR)/$(ECO_SOURCES)/rtl
+
+revisions-views:
+	$(MAKE) --no-print-directory views views-check VIEWS_VARIANT=$(BASE_VARIANT)
+	$(MAKE) --no-print-directory views views-check VIEWS_VARIANT=$(RESERVE_VARIANT)
+
 # Own checks of what sign-off does not measure, and their failing cases
-checks: final
-	bash checks/run.sh
+checks:
+	FLOW_RESULTS=$(BASE_RESULTS) bash checks/run.sh
 
-checks-negative: final
-	bash checks/negative.sh
+checks-negative:
+	FLOW_RESULTS=$(BASE_RESULTS) bash checks/negative.sh
 
-# The whole sign-off run on the final database, then the own checks. Both
-# always run, and the target fails if either does.
-signoff: final
+# Each revision's whole sign-off run and own checks. Every part runs, and
+# the target fails if any does.
+signoff-base:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/mecc || status=1; \
-	bash checks/run.sh || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) -D variant=$(BASE_VARIANT) --out build/signoff/mecc || status=1; \
+	FLOW_RESULTS=$(BASE_RESULTS) CHECK_DIR=build/checks/base bash checks/run.sh || status=1; \
 	exit $$status
 
-record: final
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record --out build/signoff/mecc
+signoff-reserve:
+	status=0; \
+	signoff run signoff/mecc_eco.toml -j $(JOBS) -D variant=$(RESERVE_VARIANT) -D from=$(BASE_VARIANT) \
+	  --out build/signoff/mecc_eco || status=1; \
+	FLOW_RESULTS=$(RESERVE_RESULTS) CHECK_DIR=build/checks/reserve bash checks/run.sh || status=1; \
+	$(MAKE) --no-print-directory eco-function-count ECO_FROM=$(BASE_VARIANT) ECO_FUNCTION_TO=$(RESERVE_VARIANT) || status=1; \
+	exit $$status
+
+# Everything from a clean checkout: both revisions to GDS, their sign-off
+# runs, own checks and hand-off views
+signoff:
+	$(MAKE) --no-print-directory base-revision
+	$(MAKE) --no-print-directory reserve-revision
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-reserve || status=1; \
+	$(MAKE) --no-print-directory revisions-views || status=1; \
+	exit $$status
+
+record:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) -D variant=$(BASE_VARIANT) --record --out build/signoff/mecc
+	signoff run signoff/mecc_eco.toml -j $(JOBS) -D variant=$(RESERVE_VARIANT) -D from=$(BASE_VARIANT) \
+	  --record --out build/signoff/mecc_eco
 
 clean:
-	rm -rf build/flow build/signoff build/unit build/murphi build/checks
+	rm -rf build/flow build/signoff build/unit build/murphi build/checks build/views build/eco

@@ -2,9 +2,9 @@ include = "signoff/mecc.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow variant judged: -D variant=NAME for another one
+# The base revision after the routed timing ECO; -D variant=NAME judges another variant
 [vars]
-variant = "base"
+variant = "base_eco"
 
 [files]
 synth = "build/flow/results/asap7/mecc/$variant/1_2_yosys.v"

@@ -1,0 +1,71 @@
+# Hand-off views of a routed variant for the channel top
+
+VIEWS_VARIANT ?= base
+VIEWS_RESULTS ?= $(FLOW_WORK)/results/asap7/mecc/$(VIEWS_VARIANT)
+VIEWS_DIR ?= $(MECC_ROOT)/build/views/$(VIEWS_VARIANT)
+VIEWS_THREADS ?= 2
+VIEWS_CORNERS = slow typical fast
+VIEWS_MODES = func shift
+
+VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_OPENROAD = openroad -threads $(VIEWS_THREADS) -no_init -no_splash -exit
+
+# Liberty of each corner as the flow's settings give them. The platform has
+# no typical list with the macros in it, so the typical corner takes them from
+# ADDITIONAL_LIBS.
+views_list = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+VIEWS_LIBS_slow = $(call views_list,SLOW_LIB_FILES)
+VIEWS_LIBS_typical = $(call views_list,TC_NLDM_LIB_FILES) $(call views_list,ADDITIONAL_LIBS)
+VIEWS_LIBS_fast = $(call views_list,FAST_LIB_FILES)
+
+VIEWS_FILES = $(VIEWS_DIR)/mecc.gds $(VIEWS_DIR)/mecc.lef $(VIEWS_DIR)/mecc.v $(VIEWS_DIR)/mecc_pg.v \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mecc_$(corner).lib $(VIEWS_DIR)/mecc_$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/mecc_$(mode).sdc)
+
+.PHONY: views views-check
+
+# Sessions run one at a time, because each holds the routed database and its
+# parasitics.
+.NOTPARALLEL: views
+
+views: $(VIEWS_FILES)
+
+views-check:
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) VIEWS_THREADS=$(VIEWS_THREADS) bash $(MECC_ROOT)/checks/views.sh
+
+$(VIEWS_DIR)/mecc.gds: $(VIEWS_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_WORK)
+	cp $< $@
+
+$(VIEWS_DIR)/mecc.lef $(VIEWS_DIR)/mecc.v $(VIEWS_DIR)/mecc_pg.v &: $(VIEWS_ODB)
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(VIEWS_OPENROAD) $(MECC_ROOT)/flow/views_abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
+	  || (tail -n 20 $(VIEWS_WORK)/abstract.log; exit 1)
+
+# ASAP7 has one set of extraction rules, so the flow's extraction serves
+# every corner.
+$(VIEWS_DIR)/mecc_%.spef: $(VIEWS_RESULTS)/6_final.spef
+	mkdir -p $(VIEWS_WORK)
+	cp $< $@
+
+$(VIEWS_WORK)/mecc_model.sdc: $(MECC_ROOT)/constraints/mecc.sdc $(MECC_ROOT)/constraints/mecc_scan.sdc
+	mkdir -p $(VIEWS_WORK)
+	sed -e '/^set_driving_cell/d' -e '/^set_load/d' $^ > $@
+
+$(VIEWS_DIR)/mecc_%.lib: $(VIEWS_ODB) $(VIEWS_RESULTS)/6_final.spef $(VIEWS_WORK)/mecc_model.sdc
+	VIEWS_CORNER=$* VIEWS_LIBS='$(VIEWS_LIBS_$*)' VIEWS_ODB=$(VIEWS_ODB) \
+	VIEWS_SPEF=$(VIEWS_RESULTS)/6_final.spef VIEWS_MODEL_SDC=$(VIEWS_WORK)/mecc_model.sdc \
+	VIEWS_OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	  $(VIEWS_OPENROAD) $(MECC_ROOT)/flow/views_model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
+	  || (tail -n 20 $(VIEWS_WORK)/model_$*.log; exit 1)
+
+$(VIEWS_DIR)/mecc_%.sdc: $(VIEWS_ODB) $(VIEWS_RESULTS)/6_final.spef $(MECC_ROOT)/constraints/mecc.sdc $(MECC_ROOT)/constraints/mecc_scan.sdc
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_MODE=$* VIEWS_LIBS='$(VIEWS_LIBS_slow)' VIEWS_ODB=$(VIEWS_ODB) \
+	VIEWS_SPEF=$(VIEWS_RESULTS)/6_final.spef \
+	VIEWS_MODE_SDC='$(MECC_ROOT)/constraints/mecc.sdc $(MECC_ROOT)/constraints/mecc_scan.sdc' \
+	VIEWS_OUT=$@ \
+	  $(VIEWS_OPENROAD) $(MECC_ROOT)/flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
+	  || (tail -n 20 $(VIEWS_WORK)/sdc_$*.log; exit 1)
