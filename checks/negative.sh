@@ -20,7 +20,7 @@ generate() {
 }
 
 # Cases by check name, all when none is given
-selected=${*:-scan reset slvt outline clock sram}
+selected=${*:-scan reset slvt outline clock sram eco views}
 wanted() {
   [[ " $selected " == *" ${1%%_*} "* ]]
 }
@@ -79,6 +79,42 @@ generated_case clock_sram_on_root check_clock_sram_on_root.tcl \
 # near
 generated_case sram_clock_late check_sram_clock_late.tcl \
   "u_wm0/u_macro: hold slack -[3-9][0-9][0-9]\.[0-9] ps" CHECK_ODB
+
+# ECO count: 301 cells moved by one site, over the budget of 300. The
+# count compares two databases, so it runs here without checks/run.sh.
+if wanted eco_count_moved; then
+  expected=$((expected + 1))
+  if ! generate check_eco_count_moved.tcl "$work/eco_count_moved.odb"; then
+    echo "eco_count_moved: the generator stopped, see $work/eco_count_moved.generate.log"
+  elif ECO_COUNT_START="$source_odb" ECO_COUNT_FINAL="$work/eco_count_moved.odb" ECO_COUNT_BUDGET=300 \
+      openroad -no_init -no_splash -exit "$MECC_ROOT/checks/eco_count.tcl" > "$work/eco_count_moved.log" 2>&1; then
+    echo "eco_count_moved: the check passed, see $work/eco_count_moved.log"
+  elif grep -q "over the budget of 300" "$work/eco_count_moved.log"; then
+    failed_as_expected=$((failed_as_expected + 1))
+    echo "eco_count_moved: failed as expected: $(grep -m1 "over the budget" "$work/eco_count_moved.log")"
+  else
+    echo "eco_count_moved: failed without 'over the budget of 300', see $work/eco_count_moved.log"
+  fi
+fi
+
+# Views: the fast timing model replaced by the slow one. The check reads a
+# views folder, so it runs here without checks/run.sh, at the fast corner only.
+if wanted views_fast_from_slow; then
+  expected=$((expected + 1))
+  views=${VIEWS_DIR:-$MECC_ROOT/build/views/base}
+  if ! bash "$cases/check_views_fast_from_slow.sh" "$views" "$work/views_fast_from_slow" \
+      > "$work/views_fast_from_slow.generate.log" 2>&1; then
+    echo "views_fast_from_slow: the generator stopped, see $work/views_fast_from_slow.generate.log"
+  elif VIEWS_DIR="$work/views_fast_from_slow" VIEWS_ODB="$source_odb" VIEWS_CORNERS=fast \
+      CHECK_DIR="$work/views_fast_from_slow" bash "$MECC_ROOT/checks/views.sh" > "$work/views_fast_from_slow.log" 2>&1; then
+    echo "views_fast_from_slow: the check passed, see $work/views_fast_from_slow.log"
+  elif grep -q "^MISS output .* in the model, .* in the block" "$work/views_fast_from_slow.log"; then
+    failed_as_expected=$((failed_as_expected + 1))
+    echo "views_fast_from_slow: failed as expected: $(grep -m1 "^MISS output" "$work/views_fast_from_slow.log")"
+  else
+    echo "views_fast_from_slow: failed without a clock-to-output miss, see $work/views_fast_from_slow.log"
+  fi
+fi
 
 echo "negative: $failed_as_expected of $expected cases failed as expected"
 [ "$failed_as_expected" -eq "$expected" ]

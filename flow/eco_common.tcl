@@ -1,0 +1,84 @@
+# Procedures shared by the ECO stages
+
+# Worst slack, total negative slack and failing endpoints for each corner
+proc report_corner_timing {stage} {
+  foreach corner $::env(CORNERS) {
+    foreach {check min_max} {setup max hold min} {
+      set endpoints {}
+      foreach path_end [find_timing_paths -corner $corner -path_delay $min_max \
+          -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+        dict set endpoints [get_full_name [get_property $path_end endpoint]] 1
+      }
+      puts [format "ECO %s %s %s: worst %.1f ps, total %.1f ps, %d endpoints failing" \
+        $stage $corner $check \
+        [sta::worst_slack -corner $corner -$min_max] \
+        [sta::total_negative_slack -corner $corner -$min_max] \
+        [dict size $endpoints]]
+    }
+  }
+}
+
+# Each cell's footprint, location and signal nets, to find what repair changed
+# The LVT, RVT and SLVT versions of a cell differ only in their implant
+# layers, so a cell that repair only moved to another Vt keeps its place
+# and its wires.
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+    dict set states [$inst getName] \
+      [list $footprint [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $states
+}
+
+proc destroy_wire {net} {
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# The router can stop with DRT-1231 on a pin next to a changed cell, on a
+# net that repair never touched. Those nets lose their wires too, and the
+# router runs again.
+proc route_changes {{stem 6_0_eco}} {
+  set block [ord::get_db_block]
+  set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$arguments} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$attempt == 3 || $pins eq ""} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set net [[$block findITerm $pin] getNet]
+      puts "DRT-1231 on [$net getName], its wire is removed"
+      destroy_wire $net
+    }
+  }
+}
+
+# The final report's SPEF is read for each corner. Without one, the
+# database is extracted here.
+proc read_corner_parasitics {spef} {
+  if {![file exists $spef]} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
