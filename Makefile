@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/mecc.toml
 RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 MODELS := model/sram/fakeram7_64x256.sv model/sram/fakeram_256x64.sv
 
-.PHONY: all lint bench picture picture-routed mutants coverage model unit ci early check-floorplan checks checks-negative signoff record clean
+.PHONY: all lint bench picture picture-routed picture-clock mutants coverage model unit ci early check-floorplan checks checks-negative signoff record clean
 
 all: lint bench
 
@@ -50,6 +50,13 @@ picture: place
 # Routed picture for the README
 picture-routed: final
 	$(or $(PYTHON_EXE),python3) flow/routed_image.py $(FLOW_RESULTS)/6_final.gds doc/images/routed.png
+
+# Clock tree picture for the README
+picture-clock: cts
+	mkdir -p build/picture
+	CLOCK_ODB=$(FLOW_RESULTS)/4_cts.odb CLOCK_DUMP=build/picture/clock_tree.csv \
+	  openroad -no_splash -exit flow/clock_tree_dump.tcl
+	python3 flow/clock_image.py build/picture/clock_tree.csv doc/images/clock_tree.png
 
 check-floorplan: place
 	$(MAKE) floorplan-check
