@@ -421,6 +421,134 @@ exists only once the tree is built. The clock-tree stage therefore skips its
 own repair, and ``flow/post_cts.tcl`` reads both constraint files again with
 the tree marked as built before it repairs setup and hold.
 
+Geometric top tree
+~~~~~~~~~~~~~~~~~~
+
+A third tree kept the leaves and bottom buffers described above and replaced
+the levels between the root and the bottom buffers with an H-tree. The box
+of the bottom buffers is halved at its midpoint across its longer side, and
+each node is placed at the centre of its own region instead of the centre of
+its children. A node is then the same wire length from each of its children,
+however many bottom buffers each of them serves. The root halves the box
+once, along its long side, and every level below quarters its region. On
+the run-11 placement the box is 173 um by 253 um, and the tree has 2, 8 and
+31 nodes under the root, with branches of 63, 75 and 37 um. The 31 regions of the last level are 43 um by
+32 um and hold 1 to 15 bottom buffers each. If the root quarters the box as
+well, its four branches are about 110 um long, the level-1 inputs see edges
+of 110 ps at SS, and the latest sink comes about 14 ps later in a scratch
+session.
+
+Both H-trees below were built by the flow's clock-tree step on the run-11
+placement (``make flow-step FLOW_STEP=do-cts MECC_POST_CTS_REPAIR=0``,
+2 and 3 threads) and measured like the committed tree, with
+``checks/run.sh clock`` and ``checks/run.sh sram`` on placement parasitics
+and the TT clock slew read on the same database. The committed tree's SRAM
+hold was measured the same way on its database from the table above. In the
+second H-tree the timed trim also sizes the three levels above the bottom
+buffers, top level first, before its two passes over the bottom buffers.
+
+.. list-table:: Committed tree against the H-tree, ``clk``, run-11 placement
+   :header-rows: 1
+
+   * - Figure
+     - Committed tree
+     - H-tree
+     - H-tree, every level trimmed
+   * - Buffers above the leaves
+     - 1, 4, 16 and 154
+     - 1, 2, 8, 31 and 154
+     - 1, 2, 8, 31 and 154
+   * - Insertion at SS, latest sink
+     - 352.1 ps
+     - 360.2 ps
+     - 358.1 ps
+   * - Skew at SS with OCV, sinks
+     - 93.4 ps
+     - 93.5 ps
+     - 88.8 ps
+   * - Insertion and skew at FF
+     - 237.9 ps, 65.0 ps
+     - 231.3 ps, 65.0 ps
+     - 232.6 ps, 62.4 ps
+   * - SRAM clock pins at SS, early to late
+     - 272.9 to 343.0 ps
+     - 273.9 to 334.4 ps
+     - 277.8 to 340.1 ps
+   * - SRAM clock pins at FF, early to late
+     - 178.8 to 236.8 ps
+     - 174.0 to 211.8 ps
+     - 177.6 to 218.0 ps
+   * - SRAM input hold at FF before repair, worst and pins below zero
+     - -33.8 ps, 804 pins
+     - -17.9 ps, 733 pins
+     - -23.6 ps, 732 pins
+   * - Clock slew at TT, worst flop
+     - 47.7 ps, no pin over 60 ps
+     - 47.7 ps, no pin over 60 ps
+     - 47.7 ps, no pin over 60 ps
+
+The H-tree does what it was built for down to its last level. In the first
+H-tree the inputs of the 8 level-2 buffers lie within 3 ps of each other and
+those of the 31 level-3 buffers within 12 ps. The bottom buffers' inputs
+still spread over 24 ps (242.7 to 266.8 ps), as in the committed tree
+(233.8 to 257.8 ps), because the spread is now made at the last level. Its
+nodes drive 1 to 15 bottom buffers, their estimated delays run from 36.5 to
+50.4 ps, and a lightly loaded node cannot be slowed to the level's target
+within the 30 ps slew limit. Legalization also moves nodes off their region
+centres, one level-2 buffer by 9 um. On this core the H-tree needs one level
+more than the committed tree, and its shorter branches do not pay for that
+level, so the latest sink comes 6 to 8 ps later. Trimming every level takes
+4.7 ps off the skew. The H-tree misses the committed tree's insertion delay
+and is not used.
+
+Further variants were tried in scratch sessions, which build the tree on the
+run-11 placement without legalization and time it on placement parasitics.
+Those sessions read 3 to 6 ps below the flow step for the same H-tree, but
+about 20 ps above it for the committed tree (372.8 ps and 111.4 ps against
+352.1 ps and 93.4 ps), which we have not explained. The figures below
+therefore compare only with each other.
+
+.. list-table:: Scratch variants of the H-tree, ``clk`` at SS
+   :header-rows: 1
+
+   * - Variant
+     - Insertion (ps)
+     - Skew (ps)
+   * - H-tree as built by the flow step
+     - 355.4
+     - 87.2
+   * - Every level trimmed
+     - 355.4
+     - 82.9
+   * - Root quartering the box (1, 4, 16 and 154 buffers)
+     - 369.0
+     - 102.6
+   * - INVx4 to INVx13 on all four levels above the bottom buffers
+     - 377.6
+     - 120.8
+   * - Bottom groups of 20 fF and 10 leaf drivers (262 bottom buffers)
+     - 355.2
+     - 86.3
+   * - H-tree down to the leaf drivers, 108 regions of 22 um by 16 um
+     - 370.7
+     - 102.9
+   * - Leaf drivers trimmed against timed arrivals as well
+     - 357.8
+     - 89.7
+
+An INVx13 has three times the input capacitance of a BUFx24 and a slower
+edge at the same load, so the edges on the H branches slowed to as much as
+130 ps at SS and cost more than the stage saves. Smaller bottom groups
+changed neither figure by more than 1 ps. Taken down to the leaf drivers,
+the H-tree brings every terminal input within 4.5 ps, but the number of leaf
+drivers in a 22 um by 16 um region varies so much that the terminal delays
+run from 29 to 54 ps. The leaf trim moved about 400 gates from ICGx5 to
+ICGx2 or ICGx3 and made both figures slightly worse. An SRAM bottom buffer
+sized to the offset of item DR-12 of the design review was not tried,
+because an earlier SRAM clock would widen a skew that already exceeds the
+specification's 80 ps. The clock slew of the scratch variants and every
+figure on routed parasitics were not checked.
+
 Scan
 ----
 
