@@ -80,6 +80,9 @@ export POST_GLOBAL_PLACE_TCL = $(MECC_FLOW)/scan_stitch.tcl
 # Routing added about 3.4% to the load of the clock-gate enable nets over
 # placement estimates, and one output ended 0.14 fF over its limit in run 10.
 export CAP_MARGIN = 10
+# Run 11's routed slews read up to 9% over the estimates that repair saw,
+# on the cloned gates' enable nets.
+export SLEW_MARGIN = 15
 # Hold is repaired to 5 ps because the flow times both corners in one session
 # while sign-off times each alone. A margin of 20 ps put 13,544 endpoints
 # below it after the tree, most of them only inside the margin, and the

@@ -3,6 +3,9 @@
 ECO_FROM ?= base
 ECO_TO ?= base_eco
 ECO_THREADS ?= 4
+# Run 11's repair on estimates ended at 0.0 ps, so the ECO repairs setup to
+# a margin that covers the difference to sign-off's extraction.
+ECO_SETUP_MARGIN ?= 10
 
 ECO_FROM_RESULTS = $(FLOW_WORK)/results/asap7/mecc/$(ECO_FROM)
 ECO_TO_RESULTS = $(FLOW_WORK)/results/asap7/mecc/$(ECO_TO)
@@ -17,7 +20,7 @@ eco: $(ECO_FROM_RESULTS)/6_final.odb
 	cp $(ECO_FROM_RESULTS)/1_2_yosys.v $(ECO_FROM_RESULTS)/1_2_yosys.sdc \
 	  $(ECO_FROM_RESULTS)/clock_period.txt $(ECO_TO_RESULTS)/
 	rm -f $(ECO_TO_RESULTS)/6_1_fill.* $(ECO_TO_RESULTS)/6_final.*
-	$(ECO_ORFS) ECO_FROM=$(ECO_FROM) run \
+	$(ECO_ORFS) ECO_FROM=$(ECO_FROM) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) run \
 	  RUN_SCRIPT=$(MECC_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_TO_RESULTS)/6_1_fill.sdc $(ECO_TO_RESULTS)/6_final.sdc
