@@ -84,8 +84,12 @@ RESERVE_RESULTS := $(FLOW_WORK)/results/asap7/mecc/$(RESERVE_VARIANT)
 
 .PHONY: base-revision reserve-revision revisions-views signoff-base signoff-reserve
 
+# The timing ECO runs twice. Nets that the first round reroutes are repaired
+# on estimates and came out up to 25 ps slower once routed (run 11), so the
+# second round starts from the first round's own extraction.
 base-revision: final
-	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_TO=$(BASE_VARIANT)
+	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_TO=$(BASE_VARIANT)1
+	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_VARIANT)1 ECO_TO=$(BASE_VARIANT)
 
 reserve-revision: eco-sources
 	$(MAKE) --no-print-directory eco-function ECO_FROM=$(BASE_VARIANT) \

@@ -121,9 +121,11 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# The database is written ahead of the extraction, because extraction joins
+# each net's wire into long paths that the GDS stream later reads wrongly.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
 file delete $::env(RESULTS_DIR)/6_0_eco.spef
 read_corner_parasitics $::env(RESULTS_DIR)/6_0_eco.spef
 report_corner_timing after
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

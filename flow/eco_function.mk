@@ -7,7 +7,12 @@ ECO_FUNCTION_RTL ?= $(MECC_ROOT)/build/eco/rtl
 ECO_FUNCTION_THREADS ?= 4
 ECO_CELL_BUDGET ?= 300
 
+# Units whose RTL the patch changes, the top included
+ECO_FUNCTION_UNITS ?= $(shell sed -n 's|^+++ b/rtl/\(.*\)\.sv.*|\1|p' $(MECC_ROOT)/eco/rtl.patch)
+
+ECO_FUNCTION_RESYNTH = $(ECO_FUNCTION_TO)_resynth
 ECO_FUNCTION_SYNTH = $(ECO_FUNCTION_TO)_synth
+ECO_FUNCTION_RESYNTH_RESULTS = $(FLOW_WORK)/results/asap7/mecc/$(ECO_FUNCTION_RESYNTH)
 ECO_FUNCTION_SYNTH_RESULTS = $(FLOW_WORK)/results/asap7/mecc/$(ECO_FUNCTION_SYNTH)
 ECO_FUNCTION_FROM_RESULTS = $(FLOW_WORK)/results/asap7/mecc/$(ECO_FROM)
 ECO_FUNCTION_RESULTS = $(FLOW_WORK)/results/asap7/mecc/$(ECO_FUNCTION_TO)
@@ -15,10 +20,45 @@ ECO_FUNCTION_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_FUNCTION_TO) NUM_CORES=$(ECO_FUNC
 
 .PHONY: eco-function eco-function-synth eco-function-count
 
-# The new netlist comes from the project's own synthesis of the patched copy
-eco-function-synth:
+# The revision's synthesis netlist is the start's own 1_2_yosys.v with the
+# modules of the changed units taken from a synthesis of the patched copy.
+# Synthesis keeps one module per unit, so every unit that the patch leaves
+# alone stays gate for gate as the layout was built from it, and the
+# equivalence check and the patch compare only the changed units.
+eco-function-synth: $(ECO_FUNCTION_FROM_RESULTS)/1_2_yosys.v
 	test -f $(ECO_FUNCTION_RTL)/mecc.sv
-	$(ORFS) FLOW_VARIANT=$(ECO_FUNCTION_SYNTH) MECC_RTL=$(ECO_FUNCTION_RTL) synth
+	test -n "$(ECO_FUNCTION_UNITS)"
+	$(ORFS) FLOW_VARIANT=$(ECO_FUNCTION_RESYNTH) MECC_RTL=$(ECO_FUNCTION_RTL) synth
+	mkdir -p $(ECO_FUNCTION_SYNTH_RESULTS)
+	awk -v units="$(ECO_FUNCTION_UNITS)" ' \
+	  BEGIN { count = split(units, list, " "); for (i = 1; i <= count; i++) changed[list[i]] = 1 } \
+	  FNR == 1 { file++ } \
+	  /^\(\*/ { held[++holding] = $$0; next } \
+	  /^module / { \
+	    name = $$0; sub(/^module /, "", name); sub(/ *\(.*/, "", name); \
+	    unit = name; sub(/^\\/, "", unit); sub(/\$$.*/, "", unit); inside = unit in changed \
+	  } \
+	  file == 1 && inside { \
+	    for (i = 1; i <= holding; i++) text[name, ++lines[name]] = held[i]; \
+	    text[name, ++lines[name]] = $$0 \
+	  } \
+	  file == 1 { holding = 0; if (/^endmodule/) inside = 0; next } \
+	  inside && /^module / { \
+	    if (!(name in lines)) { print "no module " name " in the patched netlist" > "/dev/stderr"; exit 1 } \
+	    for (i = 1; i <= lines[name]; i++) print text[name, i]; \
+	    used[name] = 1 \
+	  } \
+	  !inside { for (i = 1; i <= holding; i++) print held[i]; print } \
+	  { holding = 0 } \
+	  /^endmodule/ { inside = 0 } \
+	  END { \
+	    for (name in lines) if (!(name in used)) { print "no module " name " in the start netlist" > "/dev/stderr"; exit 1 } \
+	    for (name in used) print "module " name " taken from the patched netlist" > "/dev/stderr" \
+	  }' $(ECO_FUNCTION_RESYNTH_RESULTS)/1_2_yosys.v $(ECO_FUNCTION_FROM_RESULTS)/1_2_yosys.v \
+	  > $(ECO_FUNCTION_SYNTH_RESULTS)/1_2_yosys.v
+	cp $(ECO_FUNCTION_RESYNTH_RESULTS)/1_2_yosys.sdc $(ECO_FUNCTION_RESYNTH_RESULTS)/clock_period.txt \
+	  $(ECO_FUNCTION_SYNTH_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_FUNCTION_SYNTH) do-1_synth
 
 # The variant keeps the new netlist as its synthesis result, which sign-off
 # compares with the layout, and the report and GDS steps then run on it.
@@ -30,6 +70,8 @@ eco-function: eco-function-synth $(ECO_FUNCTION_FROM_RESULTS)/6_final.odb
 	$(ECO_FUNCTION_ORFS) ECO_FROM=$(ECO_FROM) ECO_CELL_BUDGET=$(ECO_CELL_BUDGET) \
 	  ECO_NETLIST=$(ECO_FUNCTION_SYNTH_RESULTS)/1_synth.odb run \
 	  RUN_SCRIPT=$(MECC_ROOT)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco_function
+	openroad -python -exit -no_splash $(MECC_ROOT)/flow/segment_wires.py \
+	  $(ECO_FUNCTION_RESULTS)/6_1_fill.odb $(ECO_FUNCTION_RESULTS)/6_1_fill.odb
 	$(ECO_FUNCTION_ORFS) do-6_report do-gds
 	cp $(ECO_FUNCTION_RESULTS)/6_1_fill.sdc $(ECO_FUNCTION_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory eco-function-count

@@ -1,9 +1,9 @@
-# Functional ECO on a routed variant, from the resynthesized RTL
+# Functional ECO on a routed variant, from the patched netlist
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(MECC_ROOT)/flow/eco_common.tcl
 
-# A net's value recurses once per logic level
+# A signature recurses once per logic level
 interp recursionlimit {} 100000
 
 # Cell classes
@@ -51,16 +51,11 @@ proc pin_group {function pin} {
   return $group
 }
 
-# Registers are matched by name, less the cell-type suffix of synthesis.
-# Flops that synthesis left unnamed are paired by their data input.
-proc register_key {side name} {
+# Registers are matched by name, less the cell-type suffix of synthesis
+proc register_key {name} {
   regsub {\$_[A-Z0-9_]+_$} $name {} key
-  if {$side eq "patched" && [dict exists $::register_alias $key]} {
-    return [dict get $::register_alias $key]
-  }
   return $key
 }
-set ::register_alias {}
 
 proc input_pins {inst} {
   set pins {}
@@ -72,69 +67,23 @@ proc input_pins {inst} {
   return $pins
 }
 
-# Simulated values
-# Each net gets its value over 4096 random patterns, one bit each, so that
-# logic that resynthesis built differently still matches. Register outputs,
-# input ports and macro outputs are the random sources, each seeded by its
-# name. In every other pattern a bus bit takes the value of its bit index
-# alone, so that compares between buses (a line address against every
-# entry's) also see equal operands.
-set ::width 4096
-set ::mask [expr {(1 << $::width) - 1}]
-set ::shared_mask [expr {$::mask / 3}]
-
-proc random_value {key} {
-  if {[info exists ::random($key)]} {
-    return $::random($key)
-  }
-  expr {srand([zlib crc32 $key])}
-  set value 0
-  for {set bit 0} {$bit < $::width} {incr bit 30} {
-    set value [expr {($value << 30) | int(rand() * 1073741824)}]
-  }
-  set value [expr {$value & $::mask}]
-  if {[regexp {\[(\d+)\\?\]$} $key -> index] && ![string match "bit *" $key]} {
-    set value [expr {($value & ~$::shared_mask) | ([random_value "bit $index"] & $::shared_mask)}]
-  }
-  set ::random($key) $value
-  return $value
-}
-
-# Liberty function of a cell output, as a procedure of its inputs
-proc value_procedure {master pin} {
-  set name "value_[$master getName]_$pin"
-  if {[info commands $name] ne ""} {
-    return $name
-  }
-  set function ""
-  foreach cell [get_lib_cells */[$master getName]] {
-    set ports [$cell liberty_port_iterator]
-    while {[$ports has_next]} {
-      set port [$ports next]
-      if {[$port name] eq $pin} {
-        set function [$port function]
-      }
-    }
-    break
-  }
-  if {$function eq ""} {
-    error "no Liberty function for [$master getName] $pin"
-  }
-  set inputs {}
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-      lappend inputs [$mterm getName]
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
     }
   }
-  regsub -all {\m([A-Z][A-Z0-9]*)\M} [string map {! ~ * & + |} $function] {$\1} body
-  proc $name $inputs "expr {($body) & \$::mask}"
-  return $name
+  return $nets
 }
 
-# Structural signature and value of a net. The signature is exact: a
-# buffer passes its input's, an inverter flips the low bit, and a gate's is
-# interned from its function and its inputs' signatures, with inputs that
-# the function treats alike sorted.
+# Structural signatures
+# Registers, input ports and macro outputs are the leaves, each interned by
+# its name. A buffer passes its input's signature, an inverter flips the
+# low bit, and a gate's is interned from its function and its inputs'
+# signatures, with the inputs that the function treats alike sorted. Two
+# nets of one signature are therefore the same function of the same
+# leaves, in either netlist.
 set ::next_node 1
 proc node {key} {
   if {![info exists ::nodes($key)]} {
@@ -144,38 +93,42 @@ proc node {key} {
   return $::nodes($key)
 }
 
-proc net_signal {side net} {
-  upvar #0 signal_$side signal
-  if {$net eq "NULL"} {
-    return 0
+# While an edit is tried, a forced signature stands in for a net or a pin
+proc pin_signal {side pin} {
+  if {[info exists ::forced($pin)]} {
+    return $::forced($pin)
   }
-  if {[info exists signal($net)]} {
-    return $signal($net)
-  }
-  net_value $side $net
-  return $signal($net)
+  return [net_signal $side [$pin getNet]]
 }
 
-proc net_value {side net} {
-  upvar #0 value_$side value
-  upvar #0 signal_$side signal
+proc net_signal {side net} {
   if {$net eq "NULL"} {
-    return 0
+    return [expr {2 * [node open]}]
   }
-  if {[info exists value($net)]} {
-    if {$value($net) eq "pending"} {
+  if {[info exists ::cut_net($net)]} {
+    return $::cut_net($net)
+  }
+  return [local_signal $side $net]
+}
+
+# Signature of a net from its driver, also for a cut net
+proc local_signal {side net} {
+  upvar #0 signal_$side signal
+  if {[info exists ::forced($net)]} {
+    return $::forced($net)
+  }
+  if {[info exists signal($net)]} {
+    if {$signal($net) eq "pending"} {
       error "combinational loop through [$net getName]"
     }
-    return $value($net)
+    return $signal($net)
   }
-  set value($net) pending
+  set signal($net) pending
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
-    set result 0
-    set key 0
+    set key [expr {2 * [node "undriven $side [$net getName]"]}]
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        set result [random_value "port [$bterm getName]"]
         set key [expr {2 * [node "port [$bterm getName]"]}]
       }
     }
@@ -185,43 +138,29 @@ proc net_value {side net} {
     set pin [[$driver getMTerm] getName]
     switch [cell_class $master] {
       buffer {
-        set input [[input_pins $inst] getNet]
-        set result [net_value $side $input]
-        set key [net_signal $side $input]
+        set key [pin_signal $side [input_pins $inst]]
       }
       inverter {
-        set input [[input_pins $inst] getNet]
-        set result [expr {[net_value $side $input] ^ $::mask}]
-        set key [expr {[net_signal $side $input] ^ 1}]
+        set key [expr {[pin_signal $side [input_pins $inst]] ^ 1}]
       }
       high {
-        set result $::mask
         set key 1
       }
       low {
-        set result 0
         set key 0
       }
       flop {
-        set register "register [register_key $side [$inst getName]]"
-        set inverted [expr {$pin eq "QN"}]
-        set result [expr {[random_value $register] ^ ($inverted ? $::mask : 0)}]
-        set key [expr {2 * [node $register] + $inverted}]
+        set key [expr {2 * [node "register [register_key [$inst getName]]"] + ($pin eq "QN")}]
       }
       macro {
-        set result [random_value "macro [$inst getName] $pin"]
         set key [expr {2 * [node "macro [$inst getName] $pin"]}]
       }
       gate {
         set function [cell_function $master]
-        set arguments {}
         set groups {}
         foreach input [input_pins $inst] {
-          lappend arguments [net_value $side [$input getNet]]
-          dict lappend groups [pin_group $function [[$input getMTerm] getName]] \
-            [net_signal $side [$input getNet]]
+          dict lappend groups [pin_group $function [[$input getMTerm] getName]] [pin_signal $side $input]
         }
-        set result [[value_procedure $master $pin] {*}$arguments]
         set interned "$function $pin"
         foreach group [lsort [dict keys $groups]] {
           lappend interned $group [lsort -integer [dict get $groups $group]]
@@ -229,19 +168,37 @@ proc net_value {side net} {
         set key [expr {2 * [node $interned]}]
       }
       default {
-        set result [random_value "$side [$inst getName] $pin"]
         set key [expr {2 * [node "$side [$inst getName] $pin"]}]
       }
     }
   }
-  set value($net) $result
   set signal($net) $key
-  return $result
+  return $key
 }
 
-proc forget_values {side} {
-  array unset ::value_$side
-  array unset ::signal_$side
+# Gate output behind a net through buffers only, else NULL
+proc buffer_root {net} {
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    switch [cell_class [$inst getMaster]] {
+      buffer {
+        set net [[input_pins $inst] getNet]
+      }
+      gate {
+        return $net
+      }
+      default {
+        return NULL
+      }
+    }
+  }
+  return NULL
+}
+
+proc forget {nets} {
+  foreach net $nets {
+    unset -nocomplain ::signal_base($net)
+  }
 }
 
 # Clock gates between a register and its clock port, nearest first
@@ -265,14 +222,14 @@ proc clock_gates {inst} {
 
 # Points that the two netlists must agree on: register data and clock-gate
 # enables, output ports and macro inputs. Scan pins are left out, because
-# the resynthesized netlist has no chains.
-proc compare_points {side block} {
+# the new netlist has no chains.
+proc compare_points {block} {
   set points {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set class [cell_class $master]
     if {$class eq "flop"} {
-      set key [register_key $side [$inst getName]]
+      set key [register_key [$inst getName]]
       dict set points "register $key" [$inst findITerm D]
       set level 0
       foreach gate [clock_gates $inst] {
@@ -293,27 +250,58 @@ proc compare_points {side block} {
       dict set points "port [$bterm getName]" $bterm
     }
   }
+  set side [expr {$block eq $::block ? 0 : 1}]
+  foreach name [array names ::cut] {
+    dict set points "net $name" [lindex $::cut($name) $side]
+  }
   return $points
 }
 
-proc point_value {side pin} {
-  return [net_value $side [$pin getNet]]
-}
-
-proc registers {side block} {
+proc registers {block} {
   set registers {}
   foreach inst [$block getInsts] {
     if {[cell_class [$inst getMaster]] eq "flop"} {
-      dict set registers [register_key $side [$inst getName]] $inst
+      dict set registers [register_key [$inst getName]] $inst
     }
   }
   return $registers
 }
 
-# Gate behind a net, past buffers and inverters
-proc gate_behind {net} {
+proc point_signal {side object} {
+  if {[string match *dbNet* $object]} {
+    return [local_signal $side $object]
+  }
+  return [pin_signal $side $object]
+}
+
+proc point_matches {point} {
+  if {![dict exists $::base_points $point]} {
+    return 0
+  }
+  set signature [point_signal base [dict get $::base_points $point]]
+  expr {$signature == [point_signal patched [dict get $::patched_points $point]]
+        || ([info exists ::proven($point)] && $::proven($point) == $signature)}
+}
+
+# The base points read at each pin, for the edits' side effects
+proc index_points {} {
+  array unset ::point_keys
+  dict for {point pin} $::base_points {
+    if {[dict exists $::patched_points $point]} {
+      lappend ::point_keys($pin) $point
+    }
+  }
+}
+
+# Driver behind a net, past buffers and inverters, and whether it inverts.
+# A cut net stops the walk, unless the walk starts from its own point.
+proc resolve {net {local 0}} {
   set inverted 0
   while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    if {[info exists ::cut_net($net)] && !$local} {
+      break
+    }
+    set local 0
     set inst [$driver getInst]
     switch [cell_class [$inst getMaster]] {
       buffer {
@@ -323,15 +311,448 @@ proc gate_behind {net} {
         set net [[input_pins $inst] getNet]
         set inverted [expr {!$inverted}]
       }
-      gate {
-        return [list $driver $inverted]
-      }
       default {
-        return [list "" $inverted]
+        return [list $driver $inverted]
       }
     }
   }
-  return [list "" $inverted]
+  return [list NULL $inverted]
+}
+
+# Where a database pin first departs from its net in the new netlist. The
+# two cones are walked down together while their gates agree, and the
+# steps down to the first pair that differs are returned, point first.
+proc departure {pin patched_net {local 0}} {
+  if {$local} {
+    if {[local_signal base $pin] == [local_signal patched $patched_net]} {
+      return {}
+    }
+    set base_net $pin
+  } else {
+    if {[pin_signal base $pin] == [net_signal patched $patched_net]} {
+      return {}
+    }
+    set base_net [$pin getNet]
+  }
+  set step [list $pin $patched_net]
+  lassign [resolve $base_net $local] base_driver base_inverted
+  lassign [resolve $patched_net $local] patched_driver patched_inverted
+  if {$base_driver eq "NULL" || $patched_driver eq "NULL" || $base_inverted != $patched_inverted} {
+    return [list $step]
+  }
+  set base_inst [$base_driver getInst]
+  set patched_inst [$patched_driver getInst]
+  set function [cell_function [$base_inst getMaster]]
+  if {[cell_class [$base_inst getMaster]] ne "gate" || [cell_class [$patched_inst getMaster]] ne "gate"
+      || $function ne [cell_function [$patched_inst getMaster]]
+      || [[$base_driver getMTerm] getName] ne [[$patched_driver getMTerm] getName]} {
+    return [list $step]
+  }
+
+  # Inputs equal on both sides drop out. The walk goes on only where one
+  # input pair is left, because several would have to be paired by guess.
+  set base_groups {}
+  set patched_groups {}
+  foreach input [input_pins $base_inst] {
+    dict lappend base_groups [pin_group $function [[$input getMTerm] getName]] $input
+  }
+  foreach input [input_pins $patched_inst] {
+    dict lappend patched_groups [pin_group $function [[$input getMTerm] getName]] [$input getNet]
+  }
+  set pairs {}
+  foreach group [lsort [dict keys $patched_groups]] {
+    set patched_nets [dict get $patched_groups $group]
+    set base_left {}
+    foreach base_pin [dict get $base_groups $group] {
+      set signature [pin_signal base $base_pin]
+      set index [lsearch -exact [lmap net $patched_nets {net_signal patched $net}] $signature]
+      if {$index >= 0} {
+        set patched_nets [lreplace $patched_nets $index $index]
+      } else {
+        lappend base_left $base_pin
+      }
+    }
+    foreach base_pin $base_left patched_net $patched_nets {
+      lappend pairs [list $base_pin $patched_net]
+    }
+  }
+  if {[llength $pairs] == 1} {
+    set deeper [departure {*}[lindex $pairs 0]]
+    if {$deeper ne ""} {
+      return [linsert $deeper 0 $step]
+    }
+  }
+  return [list $step]
+}
+
+# Nets and compared pins that a change at a net or a pin reaches, through
+# gates, buffers and inverters
+proc fanout {object} {
+  set nets {}
+  set pins {}
+  if {[string match *dbNet* $object]} {
+    set queue [list $object]
+  } elseif {[info exists ::point_keys($object)]} {
+    return [list {} [list $object]]
+  } else {
+    set queue [output_nets [$object getInst]]
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $nets $net]} {
+      continue
+    }
+    dict set nets $net 1
+    if {[info exists ::cut_net($net)]} {
+      if {[info exists ::point_keys($net)]} {
+        dict set pins $net 1
+      }
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[info exists ::point_keys($iterm)]} {
+        dict set pins $iterm 1
+      }
+      if {[cell_class [[$iterm getInst] getMaster]] in {gate buffer inverter}} {
+        lappend queue {*}[output_nets [$iterm getInst]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[info exists ::point_keys($bterm)]} {
+        dict set pins $bterm 1
+      }
+    }
+  }
+  return [list [dict keys $nets] [dict keys $pins]]
+}
+
+# Compared points that an edit would break: points that agree with the new
+# netlist now and would not once the net or pin takes the signature
+proc breaks {object signature} {
+  lassign [fanout $object] nets pins
+  set agreed {}
+  foreach pin $pins {
+    foreach point $::point_keys($pin) {
+      if {[point_matches $point]} {
+        lappend agreed $point
+      }
+    }
+  }
+  set ::forced($object) $signature
+  forget $nets
+  set broken 0
+  foreach point $agreed {
+    if {![point_matches $point]} {
+      incr broken
+    }
+  }
+  unset ::forced($object)
+  forget $nets
+  return $broken
+}
+
+# Liberty function of a cell output in Verilog, with the input pins as
+# %PIN% fields to fill in
+proc verilog_function {master pin} {
+  set key "[$master getName] $pin"
+  if {[info exists ::functions($key)]} {
+    return $::functions($key)
+  }
+  set function ""
+  foreach cell [get_lib_cells */[$master getName]] {
+    set ports [$cell liberty_port_iterator]
+    while {[$ports has_next]} {
+      set port [$ports next]
+      if {[$port name] eq $pin} {
+        set function [$port function]
+      }
+    }
+    break
+  }
+  if {$function eq ""} {
+    error "no Liberty function for $key"
+  }
+  regsub -all {\m([A-Z][A-Z0-9]*)\M} [string map {! ~ * & + |} $function] {%\1%} function
+  set ::functions($key) $function
+  return $function
+}
+
+# Verilog wire of a net's function, down to cut nets and leaves, which
+# become inputs named by their signature
+proc cone_wire {side prefix net {local 0}} {
+  upvar #0 cone_$prefix wires
+  if {[info exists wires($net,$local)]} {
+    return $wires($net,$local)
+  }
+  set signature [net_signal $side $net]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  set class [expr {$driver eq "NULL" ? "leaf" : [cell_class [[$driver getInst] getMaster]]}]
+  if {(!$local && [info exists ::cut_net($net)]) || $class ni {buffer inverter high low gate}} {
+    set leaf [expr {$signature & ~1}]
+    dict set ::cone_inputs "l$leaf" 1
+    set expression [expr {$signature & 1 ? "~l$leaf" : "l$leaf"}]
+  } else {
+    set inst [$driver getInst]
+    switch $class {
+      buffer {
+        set expression [cone_wire $side $prefix [[input_pins $inst] getNet]]
+      }
+      inverter {
+        set expression "~[cone_wire $side $prefix [[input_pins $inst] getNet]]"
+      }
+      high {
+        set expression "1'b1"
+      }
+      low {
+        set expression "1'b0"
+      }
+      gate {
+        set fields {}
+        foreach input [input_pins $inst] {
+          lappend fields "%[[$input getMTerm] getName]%" [cone_wire $side $prefix [$input getNet]]
+        }
+        set expression [string map $fields [verilog_function [$inst getMaster] [[$driver getMTerm] getName]]]
+      }
+    }
+  }
+  set wire "$prefix[incr ::cone_count]"
+  lappend ::cone_lines "  wire $wire = $expression;"
+  set wires($net,$local) $wire
+  return $wire
+}
+
+# Liberty function of a cell output, as a procedure of its inputs' truth
+# tables
+proc value_procedure {master pin} {
+  set name "value_[$master getName]_$pin"
+  if {[info commands $name] ne ""} {
+    return $name
+  }
+  set inputs [lmap mterm [$master getMTerms] {
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+    $mterm getName
+  }]
+  regsub -all {%(\w+)%} [verilog_function $master $pin] {$\1} body
+  proc $name $inputs "expr {($body) & \$::mask}"
+  return $name
+}
+
+# Leaf of a cone: a cut net seen from its loads, or a register, port or
+# macro output
+proc cone_leaf {net local class} {
+  expr {(!$local && [info exists ::cut_net($net)]) || $class ni {buffer inverter high low gate}}
+}
+
+proc net_class {net} {
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    return leaf
+  }
+  return [cell_class [[$driver getInst] getMaster]]
+}
+
+# Leaves of a net's cone, by signature less its inversion bit
+proc cone_support {side net local} {
+  set leaves {}
+  set visited {}
+  set stack [list [list $net $local]]
+  while {[llength $stack] > 0} {
+    lassign [lindex $stack end] net local
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $visited "$net $local"]} {
+      continue
+    }
+    dict set visited "$net $local" 1
+    set class [net_class $net]
+    if {[cone_leaf $net $local $class]} {
+      dict set leaves [expr {[net_signal $side $net] & ~1}] 1
+    } elseif {$class ni {high low}} {
+      foreach input [input_pins [[$net getFirstOutput] getInst]] {
+        lappend stack [list [$input getNet] 0]
+      }
+    }
+  }
+  return [dict keys $leaves]
+}
+
+# Truth table of a net's cone over the leaves in ::leaf_value
+proc cone_value {side net local} {
+  upvar #0 table_$side table
+  if {[info exists table($net,$local)]} {
+    return $table($net,$local)
+  }
+  set class [net_class $net]
+  if {[cone_leaf $net $local $class]} {
+    set signature [net_signal $side $net]
+    set value [expr {$::leaf_value([expr {$signature & ~1}]) ^ ($signature & 1 ? $::mask : 0)}]
+  } else {
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    switch $class {
+      buffer {
+        set value [cone_value $side [[input_pins $inst] getNet] 0]
+      }
+      inverter {
+        set value [expr {[cone_value $side [[input_pins $inst] getNet] 0] ^ $::mask}]
+      }
+      high {
+        set value $::mask
+      }
+      low {
+        set value 0
+      }
+      gate {
+        set arguments [lmap input [input_pins $inst] {cone_value $side [$input getNet] 0}]
+        set value [[value_procedure [$inst getMaster] [[$driver getMTerm] getName]] {*}$arguments]
+      }
+    }
+  }
+  set table($net,$local) $value
+  return $value
+}
+
+# A point whose cones have few leaves is compared over every input
+# combination, which is a proof. It returns 1 if equal, 0 if not, and
+# nothing if the cones have too many leaves for that.
+proc compare_exhaustively {point} {
+  set values {}
+  foreach side {base patched} points [list $::base_points $::patched_points] {
+    set object [dict get $points $point]
+    if {[string match *dbNet* $object]} {
+      lappend values [list $object 1]
+    } else {
+      lappend values [list [$object getNet] 0]
+    }
+  }
+  lassign $values base patched
+  set leaves [lsort -unique [concat [cone_support base {*}$base] [cone_support patched {*}$patched]]]
+  if {[llength $leaves] > $::exhaustive_leaves} {
+    return ""
+  }
+  set width [expr {1 << [llength $leaves]}]
+  set ::mask [expr {(1 << $width) - 1}]
+  array unset ::leaf_value
+  set index 0
+  foreach leaf $leaves {
+    set half [expr {1 << $index}]
+    set pattern [expr {((1 << $half) - 1) << $half}]
+    for {set length [expr {2 * $half}]} {$length < $width} {set length [expr {2 * $length}]} {
+      set pattern [expr {$pattern | ($pattern << $length)}]
+    }
+    set ::leaf_value($leaf) $pattern
+    incr index
+  }
+  array unset ::table_base
+  array unset ::table_patched
+  expr {[cone_value base {*}$base] == [cone_value patched {*}$patched]}
+}
+# Truth tables of 2^18 bits are still quick to build in Tcl, and wider
+# cones go to SAT
+set ::exhaustive_leaves 18
+
+# Points that differ only in structure are proved equal over the same cut
+# nets and leaves. Cones with few leaves are compared over every leaf
+# value, and the rest by SAT sweeping of a miter of the two cones (ABC
+# fraig), which proves each difference constant zero or leaves it
+# unproved. A proved point needs no edit, and the others are taken as
+# changed.
+proc prove_points {all_points} {
+  set proved 0
+  set points {}
+  foreach point $all_points {
+    set equal [compare_exhaustively $point]
+    if {$equal eq ""} {
+      lappend points $point
+    } elseif {$equal} {
+      set ::proven($point) [point_signal base [dict get $::base_points $point]]
+      incr proved
+    }
+  }
+  puts "ECO proof: $proved points proved equal over all leaf values, [llength $points] left to SAT"
+  if {[llength $points] == 0} {
+    return $proved
+  }
+  set directory $::env(OBJECTS_DIR)
+  set ::cone_inputs {}
+  set bodies {}
+  foreach module {gold gate} side {base patched} prefix {g p} {
+    array unset ::cone_$prefix
+    set ::cone_lines {}
+    set index 0
+    foreach point $points {
+      set object [dict get [expr {$side eq "base" ? $::base_points : $::patched_points}] $point]
+      if {[string match *dbNet* $object]} {
+        set wire [cone_wire $side $prefix $object 1]
+      } else {
+        set wire [cone_wire $side $prefix [$object getNet]]
+      }
+      lappend ::cone_lines "  assign o$index = $wire;"
+      incr index
+    }
+    dict set bodies $module [join $::cone_lines \n]
+  }
+  set count [llength $points]
+  set inputs [dict keys $::cone_inputs]
+  set outputs [lmap index [lsearch -all $points *] {set index "o$index"}]
+  set differences [lmap index [lsearch -all $points *] {set index "d$index"}]
+  set file [open $directory/eco_cones.v w]
+  foreach module {gold gate} {
+    puts $file "module $module ([join [concat $inputs $outputs] {, }]);"
+    puts $file "  input [join $inputs {, }];"
+    puts $file "  output [join $outputs {, }];"
+    puts $file [dict get $bodies $module]
+    puts $file "endmodule"
+  }
+  puts $file "module miter ([join [concat $inputs $differences] {, }]);"
+  puts $file "  input [join $inputs {, }];"
+  puts $file "  output [join $differences {, }];"
+  puts $file "  wire \[[expr {$count - 1}]:0\] gold_out, gate_out;"
+  set bits [lmap index [lsearch -all $points *] {set index "\[$index\]"}]
+  puts $file "  gold gold ([join [concat $inputs [lmap bit $bits {set bit "gold_out$bit"}]] {, }]);"
+  puts $file "  gate gate ([join [concat $inputs [lmap bit $bits {set bit "gate_out$bit"}]] {, }]);"
+  puts $file "  assign {[join [lreverse $differences] {, }]} = gold_out ^ gate_out;"
+  puts $file "endmodule"
+  close $file
+
+  # SAT sweeping proves each difference constant zero or leaves it
+  exec yosys -q -p "read_verilog $directory/eco_cones.v;\
+    hierarchy -top miter; flatten; aigmap; opt_clean;\
+    write_aiger -map $directory/eco_cones.map $directory/eco_cones.aig" > $directory/eco_cones.log 2>@1
+  exec yosys-abc -c "read $directory/eco_cones.aig; strash; fraig -C 10000; write_aiger $directory/eco_cones_swept.aig" \
+    >> $directory/eco_cones.log 2>@1
+  set map [open $directory/eco_cones.map]
+  set order {}
+  foreach line [split [read $map] \n] {
+    if {[regexp {^output (\d+) 0 d(\d+)$} $line -> position index]} {
+      dict set order $position $index
+    }
+  }
+  close $map
+  set swept [open $directory/eco_cones_swept.aig rb]
+  set header [gets $swept]
+  if {[dict size $order] != $count || [lindex $header 4] != $count || [lindex $header 3] != 0} {
+    close $swept
+    error "the proof of $count points gave $header"
+  }
+  set failed {}
+  for {set position 0} {$position < $count} {incr position} {
+    if {[gets $swept] != 0} {
+      dict set failed [dict get $order $position] 1
+    }
+  }
+  close $swept
+  set index 0
+  foreach point $points {
+    if {![dict exists $failed $index]} {
+      set ::proven($point) [point_signal base [dict get $::base_points $point]]
+      incr proved
+    }
+    incr index
+  }
+  return $proved
 }
 
 # Netlist edits
@@ -355,213 +776,177 @@ proc new_cell {master_name} {
   return $inst
 }
 
-proc old_driver {net} {
-  if {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
-    lappend ::sweep [$driver getInst]
-  }
+proc record_net {net} {
+  set ::base_by_signature([net_signal base $net]) $net
 }
 
-proc reconnect {pin net} {
-  old_driver [$pin getNet]
-  $pin disconnect
-  $pin connect $net
+# A database net of the given signature, unless the edit under way reaches it
+proc existing {signature} {
+  if {![info exists ::base_by_signature($signature)]} {
+    return ""
+  }
+  set net $::base_by_signature($signature)
+  if {[dict exists $::excluded $net] || [net_signal base $net] != $signature} {
+    return ""
+  }
+  return $net
 }
 
-proc record_net {net value signature} {
-  set ::base_by_value($value) $net
-  set ::base_by_signature($signature) $net
+proc build_inverter {input} {
+  set inverter [new_cell $::inverter_master]
+  [$inverter findITerm A] connect $input
+  set net [new_net]
+  [$inverter findITerm Y] connect $net
+  record_net $net
+  return $net
 }
 
-# Database net with a value of the new netlist: an existing net of the same
-# signature, else a copy of the new netlist's gates down to existing nets.
-# Equal values alone are never reused, because simulation can miss the
-# patterns in which two functions differ.
-proc build_signal {value} {
-  set inverse [expr {$value ^ $::mask}]
-  if {![info exists ::patched_by_value($value)]} {
-    return [build_inverter [build_signal $inverse] $value]
+# Database net with the function of a net of the new netlist, inverted if
+# asked: an existing net of that signature or its inverse, else a copy of
+# the new netlist's gate on nets built the same way. The copy therefore
+# stops only at nets that are structurally equal.
+proc build_signal {patched_net inverted {local 0}} {
+  if {$local} {
+    set wanted [expr {[local_signal patched $patched_net] ^ $inverted}]
+  } else {
+    set wanted [expr {[net_signal patched $patched_net] ^ $inverted}]
+    if {[info exists ::cut_net($patched_net)] && [existing $wanted] eq ""} {
+      error "[$patched_net getName] is needed by an edit that reaches it"
+    }
   }
-  set patched_net $::patched_by_value($value)
-  set signature [net_signal patched $patched_net]
-  if {[info exists ::base_by_signature($signature)]} {
-    return $::base_by_signature($signature)
+  set net [existing $wanted]
+  if {$net ne ""} {
+    return $net
   }
-  if {[info exists ::base_by_signature([expr {$signature ^ 1}])]} {
-    return [build_inverter $::base_by_signature([expr {$signature ^ 1}]) $value]
+  set net [existing [expr {$wanted ^ 1}]]
+  if {$net ne ""} {
+    return [build_inverter $net]
   }
-  if {$value == 0 || $value == $::mask} {
-    set tie [new_cell [expr {$value ? $::tie_high : $::tie_low}]]
+  if {$wanted == 0 || $wanted == 1} {
+    set tie [new_cell [expr {$wanted ? $::tie_high : $::tie_low}]]
     set net [new_net]
     foreach iterm [$tie getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $net
       }
     }
-    record_net $net $value $signature
+    record_net $net
     return $net
+  }
+  if {$inverted} {
+    return [build_inverter [build_signal $patched_net 0 $local]]
   }
   set driver [$patched_net getFirstOutput]
   if {$driver eq "NULL"} {
     error "[$patched_net getName] of the new netlist has no counterpart"
   }
   set source [$driver getInst]
-  set class [cell_class [$source getMaster]]
-  if {$class eq "buffer"} {
-    return [build_signal [net_value patched [[input_pins $source] getNet]]]
-  }
-  if {$class ni {gate inverter}} {
-    error "[$source getName] ($class) of the new netlist has no counterpart"
+  switch [cell_class [$source getMaster]] {
+    buffer {
+      return [build_signal [[input_pins $source] getNet] 0]
+    }
+    inverter {
+      return [build_signal [[input_pins $source] getNet] 1]
+    }
+    gate {}
+    default {
+      error "[$source getName] of the new netlist has no counterpart"
+    }
   }
   set copy [new_cell [[$source getMaster] getName]]
   foreach input [input_pins $source] {
-    set net [build_signal [net_value patched [$input getNet]]]
-    [$copy findITerm [[$input getMTerm] getName]] connect $net
+    [$copy findITerm [[$input getMTerm] getName]] connect [build_signal [$input getNet] 0]
   }
   set net [new_net]
   [$copy findITerm [[$driver getMTerm] getName]] connect $net
-  record_net $net $value $signature
+  record_net $net
   return $net
 }
 
-proc build_inverter {input value} {
-  set inverter [new_cell $::inverter_master]
-  [$inverter findITerm A] connect $input
-  set net [new_net]
-  [$inverter findITerm Y] connect $net
-  record_net $net $value [expr {[net_signal base $input] ^ 1}]
-  return $net
-}
-
-# Values of the new netlist that the database lacks, the candidates for a
-# changed input
-proc new_values {} {
-  set values {}
-  foreach value [array names ::patched_by_value] {
-    if {![info exists ::base_by_value($value)] && ![info exists ::base_by_value([expr {$value ^ $::mask}])]
-        && $value != 0 && $value != $::mask} {
-      lappend values $value
+# First edit along a departure that breaks no point, deepest first. A net
+# behind a gate is driven by new logic, so that its buffer tree serves on,
+# else the single pin takes it. The pin of the point itself always can.
+proc choose_edit {path} {
+  foreach step [lreverse $path] {
+    lassign $step pin patched_net
+    if {[string match *dbNet* $pin]} {
+      set local 1
+      set wanted [local_signal patched $patched_net]
+      lassign [resolve $pin 1] driver inverted
+    } else {
+      set local 0
+      set wanted [net_signal patched $patched_net]
+      lassign [resolve [$pin getNet]] driver inverted
+    }
+    if {$driver ne "NULL" && [cell_class [[$driver getInst] getMaster]] eq "gate"
+        && [breaks [$driver getNet] [expr {$wanted ^ $inverted}]] == 0} {
+      return [list redrive [$driver getNet] $patched_net $inverted $local]
+    }
+    if {!$local && [breaks $pin $wanted] == 0} {
+      return [list reconnect $pin $patched_net 0 0]
     }
   }
-  return $values
+  return ""
 }
 
-# Input of a gate that, given one of the new values, makes the gate give
-# the target value. Of several, the one nearest the input's old value is
-# taken, because a patch changes a function in few patterns.
-proc substitute {inst pin target} {
-  set procedure [value_procedure [$inst getMaster] $pin]
-  set inputs [input_pins $inst]
-  set arguments [lmap input $inputs {net_value base [$input getNet]}]
-  set best ""
-  foreach candidate $::new_values {
-    for {set index 0} {$index < [llength $inputs]} {incr index} {
-      if {[$procedure {*}[lreplace $arguments $index $index $candidate]] == $target} {
-        set distance [ones [expr {$candidate ^ [lindex $arguments $index]}]]
-        if {$best eq "" || $distance < [lindex $best 2]} {
-          set best [list [lindex $inputs $index] $candidate $distance]
-        }
-      }
+# The net keeps its name and loads, and takes the driver of the new logic
+# where that is a new cell with no other load, else a buffer from it
+proc drive {net source} {
+  set driver [$source getFirstOutput]
+  if {$driver ne "NULL" && [lsearch -exact $::new_cells [$driver getInst]] >= 0
+      && [llength [$source getITerms]] == 1 && [llength [$source getBTerms]] == 0} {
+    set signature [net_signal base $source]
+    if {[info exists ::base_by_signature($signature)] && $::base_by_signature($signature) eq $source} {
+      unset ::base_by_signature($signature)
+    }
+    unset -nocomplain ::signal_base($source)
+    $driver disconnect
+    odb::dbNet_destroy $source
+    $driver connect $net
+  } else {
+    set buffer [new_cell $::buffer_master]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+  }
+  unset -nocomplain ::signal_base($net)
+  if {![info exists ::cut_net($net)]} {
+    record_net $net
+  }
+}
+
+proc apply_edit {kind object patched_net inverted local} {
+  lassign [fanout $object] nets
+  set ::excluded {}
+  foreach net $nets {
+    if {$net ne $object} {
+      dict set ::excluded $net 1
     }
   }
-  return [lrange $best 0 1]
-}
-
-proc ones {value} {
-  return [llength [lsearch -all [split [format %llb $value] ""] 1]]
-}
-
-# Change that makes a database pin carry a value of the new netlist, as
-# little as possible. Where the old logic behind the pin is needed by
-# nothing in the new netlist, the change goes further in: to one input of
-# its gate if one new value there gives the wanted value, else the gate's
-# net is driven by new logic, so that its buffer tree serves on. Nothing is
-# edited here, so that changes shared by many points can be made first.
-proc plan {pin wanted} {
-  set net [$pin getNet]
-  if {$net ne "NULL" && [net_value base $net] == $wanted} {
-    return {}
-  }
-  if {[info exists ::planned($pin)]} {
-    lassign $::planned($pin) value action
-    if {$value == $wanted} {
-      return $action
+  if {$kind eq "redrive"} {
+    set driver [$object getFirstOutput]
+    set source [build_signal $patched_net $inverted $local]
+    puts "  net [$object getName] of [[$driver getInst] getName] driven by new logic"
+    lappend ::sweep [$driver getInst]
+    $driver disconnect
+    drive $object $source
+    incr ::redriven_nets
+  } else {
+    set source [build_signal $patched_net 0]
+    set old [$object getNet]
+    if {$old ne "NULL" && [set driver [$old getFirstOutput]] ne "NULL"} {
+      lappend ::sweep [$driver getInst]
     }
-    return [list reconnect $pin $wanted]
-  }
-  set action [list reconnect $pin $wanted]
-  if {$net ne "NULL"} {
-    lassign [gate_behind $net] driver inverted
-    if {$driver ne ""} {
-      set old [net_value base [$driver getNet]]
-      if {![info exists ::patched_by_value($old)] && ![info exists ::patched_by_value([expr {$old ^ $::mask}])]} {
-        set target [expr {$inverted ? $wanted ^ $::mask : $wanted}]
-        set found [substitute [$driver getInst] [[$driver getMTerm] getName] $target]
-        if {$found ne ""} {
-          set action [plan {*}$found]
-        } else {
-          set action [list redrive [$driver getNet] $target]
-        }
-      }
-    }
-  }
-  set ::planned($pin) [list $wanted $action]
-  return $action
-}
-
-proc apply_change {action} {
-  lassign $action kind object value
-  if {$kind eq "reconnect"} {
-    reconnect $object [build_signal $value]
+    $object disconnect
+    $object connect $source
     if {[string match *dbBTerm* $object]} {
       puts "  port [$object getName] takes new logic"
     } else {
       puts "  pin [[$object getInst] getName] [[$object getMTerm] getName] takes new logic"
-      forget_downstream [list [$object getInst]]
     }
     incr ::rewired
-  } else {
-    set source [build_signal $value]
-    set old [$object getFirstOutput]
-    puts "  net [$object getName] of [[$old getInst] getName] driven by new logic"
-    lappend ::sweep [$old getInst]
-    set loads {}
-    foreach iterm [$object getITerms] {
-      if {$iterm ne $old} {
-        $iterm disconnect
-        $iterm connect $source
-        lappend loads [$iterm getInst]
-      }
-    }
-    foreach bterm [$object getBTerms] {
-      $bterm disconnect
-      $bterm connect $source
-    }
-    forget_downstream $loads
-    incr ::redriven_nets
   }
-}
-
-# Values downstream of edited cells are taken again when next asked for
-proc forget_downstream {insts} {
-  set visited {}
-  while {[llength $insts] > 0} {
-    set inst [lindex $insts end]
-    set insts [lrange $insts 0 end-1]
-    if {[dict exists $visited $inst] || [cell_class [$inst getMaster]] ni {gate buffer inverter}} {
-      continue
-    }
-    dict set visited $inst 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL"} {
-        unset -nocomplain ::value_base($net) ::signal_base($net)
-        foreach load [$net getITerms] {
-          if {$load ne $iterm} {
-            lappend insts [$load getInst]
-          }
-        }
-      }
-    }
-  }
+  set ::excluded {}
+  forget $nets
 }
 
 # Legalizes new and resized cells only. Every cell that keeps its
@@ -603,6 +988,7 @@ define_process_corner -ext_model_index 0 X
 set ::db [ord::get_db]
 set ::block [ord::get_db_block]
 set ::inverter_master INVx2_ASAP7_75t_R
+set ::buffer_master BUFx2_ASAP7_75t_R
 lassign $::env(TIEHI_CELL_AND_PORT) ::tie_high
 lassign $::env(TIELO_CELL_AND_PORT) ::tie_low
 
@@ -624,73 +1010,62 @@ if {$routed} {
 }
 
 # New netlist
-# It is read into a database of its own. Unnamed flops are paired where
-# their data values agree, and values are then taken again.
+# It is the start's own synthesis netlist with the units that the RTL
+# patch changed taken from the patched synthesis, so that every other unit
+# is the same netlist on both sides.
 set patched_db [odb::dbDatabase_create]
 odb::read_db $patched_db $::env(ECO_NETLIST)
 set patched_block [[$patched_db getChip] getBlock]
-for {set round 0} {$round < 4} {incr round} {
-  set unnamed {}
-  foreach side {patched base} block [list $patched_block $::block] {
-    dict for {key inst} [registers $side $block] {
-      if {[regexp {(^|/)_\d+_$} $key]} {
-        dict lappend unnamed $side [list $key [net_value $side [[$inst findITerm D] getNet]]]
-      }
-    }
-  }
-  set paired 0
-  foreach item [expr {[dict exists $unnamed patched] ? [dict get $unnamed patched] : {}}] {
-    lassign $item key value
-    if {[dict exists $::register_alias $key] || ![dict exists $unnamed base]} {
-      continue
-    }
-    set matches [lsearch -all -index 1 -exact [dict get $unnamed base] $value]
-    if {[llength $matches] == 1} {
-      set base_key [lindex [dict get $unnamed base] [lindex $matches 0] 0]
-      if {$base_key ne $key} {
-        dict set ::register_alias $key $base_key
-        incr paired
-      }
-    }
-  }
-  if {$paired == 0} {
-    break
-  }
-  puts "ECO unnamed flops paired: $paired"
-  forget_values patched
-}
 
-set patched_points [compare_points patched $patched_block]
-set base_points [compare_points base $::block]
+# Cut nets
+# A net of the same name in both netlists, driven by a gate through
+# buffers on both sides, is a cut point at that gate's output. Its loads,
+# on every branch of its buffer tree, see it as a leaf, and its own
+# function down to the next cut nets is compared as a point of its own, so
+# each cone is only what lies between names and an edit stays where the
+# RTL changed. The numbered names of synthesis differ between the two runs
+# and are left out.
 foreach net [$patched_block getNets] {
-  set value [net_value patched $net]
-  set driver [$net getFirstOutput]
-  if {![info exists ::patched_by_value($value)]
-      || ($driver ne "NULL" && [cell_class [[$driver getInst] getMaster]] ne "buffer")} {
-    set ::patched_by_value($value) $net
+  set name [$net getName]
+  if {[$net getSigType] ne "SIGNAL" || [regexp {(^|/)_\d+_$} $name]} {
+    continue
   }
+  set base_net [$::block findNet $name]
+  if {$base_net eq "NULL"} {
+    continue
+  }
+  set base_root [buffer_root $base_net]
+  set patched_root [buffer_root $net]
+  if {$base_root eq "NULL" || $patched_root eq "NULL"
+      || [info exists ::cut_net($base_root)] || [info exists ::cut_net($patched_root)]} {
+    continue
+  }
+  set ::cut($name) [list $base_root $patched_root]
+  set ::cut_net($patched_root) [expr {2 * [node "net $name"]}]
+  set ::cut_net($base_root) $::cut_net($patched_root)
 }
+puts "ECO cut nets: [array size ::cut]"
+set ::patched_points [compare_points $patched_block]
+set ::base_points [compare_points $::block]
 foreach net [$::block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
   }
-  set value [net_value base $net]
   set signature [net_signal base $net]
   set driver [$net getFirstOutput]
-  set direct [expr {$driver ne "NULL" && [cell_class [[$driver getInst] getMaster]] ne "buffer"}]
-  if {![info exists ::base_by_value($value)] || $direct} {
-    set ::base_by_value($value) $net
-  }
-  if {![info exists ::base_by_signature($signature)] || $direct} {
+  if {![info exists ::base_by_signature($signature)]
+      || ($driver ne "NULL" && [cell_class [[$driver getInst] getMaster]] ne "buffer")} {
     set ::base_by_signature($signature) $net
   }
 }
-puts "ECO values: [array size ::patched_by_value] in the new netlist, [array size ::base_by_value] in the database,\
- [dict size $patched_points] and [dict size $base_points] points"
+puts "ECO signatures: [array size ::base_by_signature] in the database,\
+ [dict size $::patched_points] and [dict size $::base_points] points"
 
-# Changed registers
-set registers [registers patched $patched_block]
-set base_registers [registers base $::block]
+# Changed registers and points
+# A register that synthesis left unnamed has no name to match, so one
+# among the added or removed registers stops the patch.
+set registers [registers $patched_block]
+set base_registers [registers $::block]
 set added_registers [lsort -dictionary [lmap key [dict keys $registers] {
   if {[dict exists $base_registers $key]} continue
   set key
@@ -699,26 +1074,34 @@ set removed_registers [lmap key [dict keys $base_registers] {
   if {[dict exists $registers $key]} continue
   set key
 }]
+foreach key [concat $added_registers $removed_registers] {
+  if {[regexp {(^|/)_\d+_$} $key]} {
+    error "register $key is unnamed, so it cannot be matched"
+  }
+}
 set changed_points {}
-set restructured 0
-dict for {point pin} $patched_points {
-  if {![dict exists $base_points $point]} {
+dict for {point pin} $::patched_points {
+  if {![dict exists $::base_points $point]} {
     if {[lindex $point 0] eq "enable" && [dict exists $base_registers [lindex $point 2]]} {
       error "[lindex $point 2] is clock-gated only in the new netlist"
     }
-    continue
-  }
-  set base_pin [dict get $base_points $point]
-  if {[point_value patched $pin] != [point_value base $base_pin]} {
+  } elseif {![point_matches $point]} {
     lappend changed_points $point
-  } elseif {[net_signal patched [$pin getNet]] != [net_signal base [$base_pin getNet]]} {
-    incr restructured
   }
 }
+dict for {point pin} $::base_points {
+  if {[lindex $point 0] eq "enable" && ![dict exists $::patched_points $point]
+      && [dict exists $registers [lindex $point 2]]} {
+    error "[lindex $point 2] is clock-gated only in the database"
+  }
+}
+set proved [prove_points $changed_points]
 puts "ECO registers: [llength $added_registers] new, [llength $removed_registers] removed,\
- [llength $changed_points] points changed, $restructured points built differently with the same value"
+ [llength $changed_points] points differ in structure, $proved of them proved equal"
 foreach point $changed_points {
-  puts "  changed $point"
+  if {![point_matches $point]} {
+    puts "  changed $point"
+  }
 }
 foreach key $added_registers {
   puts "  new register $key"
@@ -742,6 +1125,7 @@ if {$routed} {
 # register in its scan chain. SDFH has only QN, like the DFFHQN that
 # synthesis gives, so the swap keeps the netlist's polarity.
 set ::new_cells {}
+set new_flops {}
 set scan_enable [[$::block findBTerm scan_en] getNet]
 set chain_after {}
 foreach key $added_registers {
@@ -764,12 +1148,12 @@ foreach key $added_registers {
   regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$patched_flop getMaster] getName] -> drive vt
   set flop [odb::dbInst_create $::block [$::db findMaster SDFHx${drive}_ASAP7_75t_$vt] [$patched_flop getName]]
   lappend ::new_cells $flop
+  lappend new_flops [$flop getName]
   [$flop findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
   [$flop findITerm SE] connect $scan_enable
   set output [new_net]
   [$flop findITerm QN] connect $output
-  set patched_output [[$patched_flop findITerm QN] getNet]
-  record_net $output [net_value patched $patched_output] [net_signal patched $patched_output]
+  record_net $output
   dict lappend chain_after [$neighbour getName] $flop
   puts "ECO register $key: clock [[[$neighbour findITerm CLK] getNet] getName] from [$neighbour getName]"
 }
@@ -816,41 +1200,45 @@ foreach key $removed_registers {
 }
 
 # Logic patch
+# Each point that is neither equal in structure nor proved equal is walked
+# down to where it departs from the new netlist. The deepest edit there
+# that leaves every agreeing point as it is copies the new netlist's gates
+# down to cut nets and nets of equal signature, and the walk repeats until
+# the point agrees.
 set ::sweep {}
 set ::rewired 0
 set ::redriven_nets 0
-set ::new_values [new_values]
-puts "ECO new values: [llength $::new_values]"
-set changes {}
-foreach point $changed_points {
-  set action [plan [dict get $base_points $point] [point_value patched [dict get $patched_points $point]]]
-  dict lappend changes $action $point
+set ::excluded {}
+set ::base_points [compare_points $::block]
+index_points
+set pending {}
+dict for {point pin} $::patched_points {
+  if {![point_matches $point]} {
+    lappend pending $point
+  }
 }
-set order [lsort -integer -decreasing -index 1 [lmap {action points} $changes {list $action [llength $points]}]]
-puts "ECO changes planned: [llength $order]"
-
-# The changes that most points share are made first, and a change is
-# skipped where its points already agree with the new netlist.
-foreach item $order {
-  set points [dict get $changes [lindex $item 0]]
-  set pending 0
-  foreach point $points {
-    if {[point_value patched [dict get $patched_points $point]] != [point_value base [dict get $base_points $point]]} {
-      set pending 1
+foreach point $pending {
+  if {![dict exists $::base_points $point]} {
+    error "$point has no counterpart in the database"
+  }
+  set object [dict get $::patched_points $point]
+  set local [string match *dbNet* $object]
+  set patched_net [expr {$local ? $object : [$object getNet]}]
+  set pin [dict get $::base_points $point]
+  for {set round 0} {$round < 20} {incr round} {
+    set path [departure $pin $patched_net $local]
+    if {$path eq ""} {
       break
     }
+    set edit [choose_edit $path]
+    if {$edit eq ""} {
+      error "no edit of $point leaves the other points as they are"
+    }
+    puts "  edit for $point, [llength $path] steps down"
+    apply_edit {*}$edit
   }
-  if {$pending} {
-    puts "  change for [llength $points] points, first [lindex $points 0]"
-    apply_change [lindex $item 0]
-  }
-}
-foreach key $added_registers {
-  set patched_flop [dict get $registers $key]
-  set flop [$::block findInst [$patched_flop getName]]
-  set action [plan [$flop findITerm D] [net_value patched [[$patched_flop findITerm D] getNet]]]
-  if {$action ne ""} {
-    apply_change $action
+  if {$path ne ""} {
+    error "$point still differs after $round edits"
   }
 }
 puts "ECO patch: $::rewired pins rewired, $::redriven_nets nets driven by new logic,\
@@ -918,25 +1306,29 @@ while {[llength $::sweep] > 0} {
 puts "ECO sweep: $removed cells removed"
 
 # Check of the patch
-# Every point of the new netlist is compared again on the edited database.
-# This compares simulated values only, so the proof is sign-off's
-# equivalence check of the final netlist against the new one.
-forget_values base
-set base_points [compare_points base $::block]
+# Every point of the new netlist, cut nets included, must have the same
+# signature in the edited database, or the one that was proved equal
+# before the patch. By induction over the cut nets, the two netlists then
+# compute the same next state at every register, port and macro input.
+array unset ::signal_base
+set ::base_points [compare_points $::block]
 set mismatches 0
-dict for {point pin} $patched_points {
-  if {![dict exists $base_points $point]} {
+set proved 0
+dict for {point pin} $::patched_points {
+  if {![dict exists $::base_points $point]} {
     puts "ECO check: $point is missing"
     incr mismatches
-  } elseif {[point_value patched $pin] != [point_value base [dict get $base_points $point]]} {
+  } elseif {![point_matches $point]} {
     puts "ECO check: $point differs"
     incr mismatches
+  } elseif {[point_signal base [dict get $::base_points $point]] != [point_signal patched $pin]} {
+    incr proved
   }
 }
 if {$mismatches > 0} {
   error "the patched database differs from the new netlist at $mismatches points"
 }
-puts "ECO check: all [dict size $patched_points] points match the new netlist"
+puts "ECO check: all [dict size $::patched_points] points agree with the new netlist, $proved of them by proof"
 
 # Placement of new cells
 # New flops start on their neighbour's place, by the clock leaf that they
@@ -1050,6 +1442,7 @@ foreach net [$::block getNets] {
 # Added, moved and removed cells count against the budget. Cells that only
 # changed a net or their size keep their place.
 set after [cell_states]
+set frozen_changes $new_flops
 set changed_nets {}
 set counts {added 0 moved 0 removed 0 resized 0 rewired 0}
 dict for {name state} $after {
@@ -1070,6 +1463,7 @@ dict for {name state} $after {
   }
   if {[lrange $old 1 2] ne [lrange $state 1 2]} {
     dict incr counts moved
+    lappend frozen_changes $name
     puts "  moved $name"
   } elseif {[lindex $old 0] ne [lindex $state 0]} {
     dict incr counts resized
@@ -1080,6 +1474,7 @@ dict for {name state} $after {
 dict for {name state} $before {
   if {![dict exists $after $name]} {
     dict incr counts removed
+    lappend frozen_changes $name
     puts "  removed $name [lindex $state 0]"
     foreach net [lindex $state 3] {
       dict set changed_nets $net 1
@@ -1091,6 +1486,17 @@ set touched [expr {[dict get $counts added] + [dict get $counts moved] + [dict g
 if {$touched > $::env(ECO_CELL_BUDGET)} {
   error "the patch adds, moves or removes $touched cells, over the budget of $::env(ECO_CELL_BUDGET)"
 }
+
+# Frozen exceptions
+# The new flops are new clock sinks, and moved and removed cells change the
+# placement. The list is printed as TOML for the [frozen] table of the
+# revision's sign-off configuration.
+puts "ECO frozen except, [llength $frozen_changes] names:"
+puts "except = \["
+foreach name $frozen_changes {
+  puts "  \"[string map {\\ \\\\ \" \\\"} $name]\","
+}
+puts "\]"
 
 # A start database without routing, or ECO_STOP_BEFORE_ROUTE, ends here
 # with the placed patch written out
@@ -1124,9 +1530,11 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# Written ahead of the extraction, which joins each net's wire into long
+# paths that the GDS stream later reads wrongly
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
 file delete $::env(RESULTS_DIR)/6_0_eco_function.spef
 read_corner_parasitics $::env(RESULTS_DIR)/6_0_eco_function.spef
 report_corner_timing after
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

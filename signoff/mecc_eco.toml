@@ -4,35 +4,71 @@ patience = 4
 
 # The ECO variant judged, and the routed variant that it patches
 [vars]
-variant = "base_function"
-from = "base"
+variant = "reserve"
+from = "base_eco"
 
+# The revision's synthesis netlist is the start's own, with the units that
+# the RTL patch changes taken from a synthesis of the patched copy
 [files]
 synth = "build/flow/results/asap7/mecc/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/mecc/$variant/6_final.odb"
 gds = "build/flow/results/asap7/mecc/$variant/6_final.gds"
 
 # The clock tree, every placed cell, the pins and the outline stay as the
-# routed start left them. The names below are those of the trial on the
-# run-10 database, and the list is renewed from the ECO log with each run.
+# routed start left them. The three WRITE_RESERVE flops are new sinks on
+# the clock leaf of CTRL's other flops, and the other names are the gates
+# and placement buffers that the patch leaves without loads. The names
+# follow the start database, and the ECO log prints this list for each
+# run. The list below is the one printed for run 11's routed base revision
+# (base_eco), and the patch on that run's clock-tree database gave the
+# same list.
 [frozen]
 start = "build/flow/results/asap7/mecc/$from/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "outline"]
 except = [
-  # WRITE_RESERVE flops, added on the clock leaf of CTRL's other flops
   "u_regs/control\\[4\\]$_SDFFE_PP0P_",
   "u_regs/control\\[5\\]$_SDFFE_PP0P_",
   "u_regs/control\\[6\\]$_SDFFE_PP0P_",
-  # CTRL read data bits 4 to 6, whose old multiplexer gates lost their loads
-  "u_regs/_0621_", "u_regs/_0622_", "u_regs/_0623_",
-  "u_regs/_0629_", "u_regs/_0630_", "u_regs/_0631_",
-  "u_regs/_0635_", "u_regs/_0636_", "u_regs/_0637_", "u_regs/_0638_",
-  # placement buffer left without loads by the new accept term
-  "u_tracker/place11947",
-  # host command decode gate, upsized by the repair of the accept loop and legalized beside its old place
-  "u_tracker/_50739_",
+  "u_regs/place10426",
+  "u_tracker/place10384",
+  "u_tracker/place8299",
+  "u_regs/_0616_",
+  "u_regs/_0617_",
+  "u_regs/_0621_",
+  "u_regs/_0622_",
+  "u_regs/_0623_",
+  "u_regs/_0624_",
+  "u_regs/_0625_",
+  "u_regs/_0626_",
+  "u_regs/_0629_",
+  "u_regs/_0630_",
+  "u_regs/_0631_",
+  "u_regs/_0632_",
+  "u_regs/_0633_",
+  "u_regs/_0634_",
+  "u_regs/_0635_",
+  "u_regs/_0636_",
+  "u_regs/_0637_",
+  "u_regs/_0638_",
+  "u_regs/_0639_",
+  "u_regs/place10424",
+  "u_regs/place10425",
+  "u_tracker/_32025_",
+  "u_tracker/_32028_",
+  "u_tracker/_39933_",
+  "u_tracker/place8235",
+  "u_tracker/_59567_",
+  "u_tracker/_59568_",
+  "u_tracker/_59569_",
+  "u_tracker/_59570_",
+  "u_tracker/_59571_",
+  "u_tracker/_59572_",
+  "u_tracker/_59573_",
+  "u_tracker/_59574_",
+  "u_tracker/_59576_",
+  "u_tracker/_59577_",
 ]
-reason = "the three WRITE_RESERVE flops join an existing clock leaf, and the patch removes the gates that it left without loads and resizes one gate of the accept loop"
+reason = "the three WRITE_RESERVE flops join an existing clock leaf, and the patch removes the gates that it leaves without loads"
 
 [[macro]]
 name = "fakeram7_64x256"
