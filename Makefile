@@ -84,12 +84,8 @@ RESERVE_RESULTS := $(FLOW_WORK)/results/asap7/mecc/$(RESERVE_VARIANT)
 
 .PHONY: base-revision reserve-revision revisions-views signoff-base signoff-reserve
 
-# The timing ECO runs twice. Nets that the first round reroutes are repaired
-# on estimates and came out up to 25 ps slower once routed (run 11), so the
-# second round starts from the first round's own extraction.
 base-revision: final
-	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_TO=$(BASE_VARIANT)1
-	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_VARIANT)1 ECO_TO=$(BASE_VARIANT)
+	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_TO=$(BASE_VARIANT)
 
 reserve-revision: eco-sources
 	$(MAKE) --no-print-directory eco-function ECO_FROM=$(BASE_VARIANT) \
@@ -101,24 +97,24 @@ revisions-views:
 
 # Own checks of what sign-off does not measure, and their failing cases
 checks:
-	FLOW_RESULTS=$(BASE_RESULTS) bash checks/run.sh
+	FLOW_RESULTS=$(BASE_RESULTS) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb bash checks/run.sh
 
 checks-negative:
-	FLOW_RESULTS=$(BASE_RESULTS) bash checks/negative.sh
+	FLOW_RESULTS=$(BASE_RESULTS) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb bash checks/negative.sh
 
 # Each revision's whole sign-off run and own checks. Every part runs, and
 # the target fails if any does.
 signoff-base:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) -D variant=$(BASE_VARIANT) --out build/signoff/mecc || status=1; \
-	FLOW_RESULTS=$(BASE_RESULTS) CHECK_DIR=build/checks/base bash checks/run.sh || status=1; \
+	FLOW_RESULTS=$(BASE_RESULTS) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_DIR=build/checks/base bash checks/run.sh || status=1; \
 	exit $$status
 
 signoff-reserve:
 	status=0; \
 	signoff run signoff/mecc_eco.toml -j $(JOBS) -D variant=$(RESERVE_VARIANT) -D from=$(BASE_VARIANT) \
 	  --out build/signoff/mecc_eco || status=1; \
-	FLOW_RESULTS=$(RESERVE_RESULTS) CHECK_DIR=build/checks/reserve bash checks/run.sh || status=1; \
+	FLOW_RESULTS=$(RESERVE_RESULTS) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_DIR=build/checks/reserve bash checks/run.sh || status=1; \
 	$(MAKE) --no-print-directory eco-function-count ECO_FROM=$(BASE_VARIANT) ECO_FUNCTION_TO=$(RESERVE_VARIANT) || status=1; \
 	exit $$status
 

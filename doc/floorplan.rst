@@ -568,6 +568,24 @@ edge. No chain ends on a synchronizer's first stage (``first_stage`` in a
 data inverts at every flop: a bit shifted in reaches ``scan_out`` inverted
 when the chain has an odd number of flops.
 
+The stitch also builds the ``scan_en`` tree and buffers the scan outputs.
+The SE loads are split at their median location into groups of at most 32,
+each driven by a BUFx4, with BUFx8 levels of 16 above them: 546 buffers in
+three levels in run 11, with the worst SE slew at 166 ps on placement
+estimates. Each ``scan_out`` port gets a BUFx2 that repair may size. None of
+these cells is dont_touch, because placement repair stops with RSZ-3006 on a
+dont_touch buffer whose net it wants to buffer.
+
+After the clock tree, ``flow/scan_reorder.tcl`` restitches every chain by
+clock leaf. Flops are grouped by the cell that drives their clock pin, the
+groups are walked in the stitch's pattern, and neighbours on a chain then
+share a leaf driver, so a shift path sees no skew between branches. The
+chains keep their lengths, clocks and end rules. On run 10's tree the scan
+inputs failing hold at FF fell from 2,044 to 151, and run 11 needed 5,461 hold
+buffers against run 10's 12,326. The clock gates' SE pins are moved to the
+nearest ``scan_en`` leaf at the same time, because the gate clones of the
+tree inherit their original's leaf wherever they are placed.
+
 Routing layers
 --------------
 

@@ -340,28 +340,20 @@ of their 50 ps hold time. The offset is set against hold at the fast corner
 (about 25 ps there, about 48 ps at the slow corner) and the rest is closed with
 hold buffers.
 
-As built, the flow's tree builder makes the tree after three steps of our own.
-Before the tree, the SRAM clock pins are disconnected, and every clock gate
-with more than 32 flops is cloned into groups of at most 32, cut by location,
-each gate placed at the centre of its group. A gate that drives hundreds of
-flops otherwise gets several buffer levels below it, which clocks the gate far
-ahead of its flops and takes that time from its enable path. After the tree,
-each SRAM clock pin gets a BUFx4 of its own, placed at the pin and driven by
-the parent net of the nearest leaf buffer of the ungated register tree. The
-SRAMs are then clocked at the depth of the flops around them, with no early
-offset, and their hold is closed with buffers. The tree is routed on M5 and
-M6. The probes behind these choices are in runs/06-clock-tree-probes.rst.
-
-Since run 10 the tree builder buffers only the two root nets. Each clock gate
-is sized to its flops, one drive unit for about four flops (ICGx1 up to
-ICGx8DC for 32), and drives them with no buffer below it, so the gates' own
-delays stay alike. The builder clusters the gate clock pins in eights within
-40 um and the ungated flops in thirties within 60 um, and each clock port
-gets a BUFx16f beside it after the tree, which saves about 48 ps at every
-sink (runs/09-clock-tree-study.rst). On the routed database the flops see
-268 to 366 ps at SS. A gate driving 32 flops leaves their clock slew above
-sign-off's 60 ps at TT, so the next tree must buffer below the larger gates
-or use smaller groups.
+Since run 11 the tree is our own, built ahead of the flow's tree builder,
+which then only finds the port nets (flow/clock_leaves.tcl and
+flow/clock_top.tcl). Each clock gate's flops are split by location into
+clusters of at most 16 flops and 16 fF, and the gate is cloned once per
+cluster. Ungated flops get a leaf buffer per cluster, and each SRAM a buffer
+at its clock pin. Every leaf driver is sized to about 40 ps at SS. Bottom
+buffers take up to 30 fF of leaf drivers, the levels above them fan out by up
+to 12 and meet at the centre of the sinks, and each clock port gets a
+BUFx16f. The derivation, the three attempts and their figures are under
+Clocks in the floorplan notes. None of them met 350 ps and 80 ps on run 11's
+placement (best 352.1 ps insertion, best 88.8 ps skew, not in the same
+attempt), and the SRAMs are not clocked early, so their hold is closed with
+buffers. The gated and ungated leaves are alike now, and the clock slew at
+TT passes sign-off.
 
 Timing budgets
 --------------
