@@ -15,12 +15,6 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_TO) NUM_CORES=$(ECO_THREADS)
 
 # The new variant gets the netlist that sign-off simulates, and the report
 # and GDS steps then run on it as on any routed variant.
-# An extraction leaves each net's wire as long joined paths, and KLayout's
-# DEF reader gives such a path the end extension of its last point only, so
-# run 11's first ECO lost 15 M2 pin stubs such as ( 118560 * ) ( 118557 * 0 ).
-# eco.tcl now writes its database before extracting, and the wires are split
-# into detailed_route's segments once more here; the split stops without
-# writing if any shape would change.
 eco: $(ECO_FROM_RESULTS)/6_final.odb
 	mkdir -p $(ECO_TO_RESULTS)
 	cp $(ECO_FROM_RESULTS)/1_2_yosys.v $(ECO_FROM_RESULTS)/1_2_yosys.sdc \
@@ -28,7 +22,5 @@ eco: $(ECO_FROM_RESULTS)/6_final.odb
 	rm -f $(ECO_TO_RESULTS)/6_1_fill.* $(ECO_TO_RESULTS)/6_final.*
 	$(ECO_ORFS) ECO_FROM=$(ECO_FROM) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) run \
 	  RUN_SCRIPT=$(MECC_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	openroad -python -exit -no_splash $(MECC_ROOT)/flow/segment_wires.py \
-	  $(ECO_TO_RESULTS)/6_1_fill.odb $(ECO_TO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_TO_RESULTS)/6_1_fill.sdc $(ECO_TO_RESULTS)/6_final.sdc

@@ -121,8 +121,9 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# The database is written ahead of the extraction, because extraction joins
-# each net's wire into long paths that the GDS stream later reads wrongly.
+# The database is written ahead of the extraction, because extraction drops
+# the router's patch shapes and joins each net's wire into long paths, which
+# cost run 11's first ECOs their min-area and via-enclosure metal.
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 

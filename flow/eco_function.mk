@@ -70,8 +70,6 @@ eco-function: eco-function-synth $(ECO_FUNCTION_FROM_RESULTS)/6_final.odb
 	$(ECO_FUNCTION_ORFS) ECO_FROM=$(ECO_FROM) ECO_CELL_BUDGET=$(ECO_CELL_BUDGET) \
 	  ECO_NETLIST=$(ECO_FUNCTION_SYNTH_RESULTS)/1_synth.odb run \
 	  RUN_SCRIPT=$(MECC_ROOT)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco_function
-	openroad -python -exit -no_splash $(MECC_ROOT)/flow/segment_wires.py \
-	  $(ECO_FUNCTION_RESULTS)/6_1_fill.odb $(ECO_FUNCTION_RESULTS)/6_1_fill.odb
 	$(ECO_FUNCTION_ORFS) do-6_report do-gds
 	cp $(ECO_FUNCTION_RESULTS)/6_1_fill.sdc $(ECO_FUNCTION_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory eco-function-count

@@ -1530,8 +1530,8 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Written ahead of the extraction, which joins each net's wire into long
-# paths that the GDS stream later reads wrongly
+# Written ahead of the extraction, which drops the router's patch shapes and
+# joins each net's wire into long paths
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 

@@ -98,6 +98,15 @@ corner. A dash means the stage that gives the figure was not reached.
      - none
      - 0 router violations, DRC passes
      - 14,135.7
+   * - 11 closure pass: restructured tracker, own tree, routed ECO
+     - 2e46c5c (RTL), df007c6 (flow), 0726f25 (ECO)
+     - GDS of the base revision after the routed timing ECO; sign-off FAIL (routing, drc; slack open)
+     - -15.3 (sign-off, SS)
+     - -145.2
+     - -0.4 (sign-off, FF)
+     - none
+     - 0 in the flow; 41,406 routing and 29,168 DRC markers after the ECO
+     - 13,706
 
 Run 03 is the first mutant run and has no physical figures. Each run that
 decided something has its record beside this table.
