@@ -82,3 +82,33 @@ proc read_corner_parasitics {spef} {
     log_cmd read_spef -corner $corner $spef
   }
 }
+
+# Routing of the changed nets, antennas, fill, and the result written with
+# its timing after routing. The database is written ahead of the extraction,
+# because extraction drops the router's patch shapes and joins each net's
+# wire into long paths, which cost run 11's first ECOs their min-area and
+# via-enclosure metal.
+proc route_and_write {stem} {
+  log_cmd global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
+  route_changes $stem
+  for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+    if {![check_antennas]} {
+      break
+    }
+    repair_antennas
+    route_changes $stem
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+
+  log_cmd filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+  file delete $::env(RESULTS_DIR)/$stem.spef
+  read_corner_parasitics $::env(RESULTS_DIR)/$stem.spef
+  report_corner_timing after
+}

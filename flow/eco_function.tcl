@@ -1512,29 +1512,5 @@ foreach name [dict keys $changed_nets] {
   destroy_wire [$::block findNet $name]
 }
 
-# Routing
-log_cmd global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_function.rpt
-route_changes 6_0_eco_function
-for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
-  if {![check_antennas]} {
-    break
-  }
-  repair_antennas
-  route_changes 6_0_eco_function
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_function_antennas.log
-
-# Fill
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# Written ahead of the extraction, which drops the router's patch shapes and
-# joins each net's wire into long paths
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-file delete $::env(RESULTS_DIR)/6_0_eco_function.spef
-read_corner_parasitics $::env(RESULTS_DIR)/6_0_eco_function.spef
-report_corner_timing after
+# Routing, fill and the result
+route_and_write 6_0_eco_function
