@@ -162,3 +162,20 @@ at -0.4 ps on u_wm1 wd_in[69], the same endpoint as sign-off's hold miss.
 Not run in this pass: the write-reserve revision on the routed base, and
 ``make signoff`` end to end from a clean checkout. ``.ci/run`` passed on a
 clean clone of commit 0726f25 in 1,691 s.
+
+Views and negative cases
+------------------------
+
+``make views VIEWS_VARIANT=base_eco2`` wrote the views of this base revision
+(6 min), and ``checks/views.sh`` passed at slow, typical and fast: 4,696 arc
+values a corner, the largest difference between model and block 0.0 ps, the
+LEF 180.846 x 269.190 um with 1,556 pins, and clk insertion in the models of
+335.4, 256.2 and 212.6 ps. ``checks/negative.sh`` on this run's databases
+gave 8 of 8 cases failing as expected, the ECO count and views cases
+included.
+
+A third ECO from ``base`` with the database written before the extraction
+(commit c09cba9) was started at the end and had not finished its detailed
+route when this record was written: 649 cells changed and 1,535 nets
+rerouted, as in ``base_eco2``, with 6,917 router violations after the first
+iteration. It has no sign-off figure.

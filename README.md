@@ -15,8 +15,8 @@ block from synthesis with the restructured tracker (commit 2e46c5c), our own
 clock tree and the chains restitched by clock leaf, and closed it with the
 routed timing ECO. Its whole sign-off run on the base revision
 (`signoff run --record`, variant `base_eco2`, figures in runs/signoff.csv)
-passes 25 checks and fails three: slack misses setup by 15.3 ps at 18
-endpoints and hold by 0.4 ps at one SRAM input, and drc and routing find
+passes 25 checks. Slack stays open, missing setup by 15.3 ps at 18
+endpoints and hold by 0.4 ps at one SRAM input. drc and routing fail on
 min-area, via-enclosure and corner-spacing markers over the whole die. Those
 come from the ECO, which extracted parasitics before writing its database
 and so dropped the router's patch shapes; the flow's own routed variant of
@@ -72,6 +72,7 @@ timing ECO of commit 0726f25) unless the row says otherwise.
 | DRC and LVS | clean | LVS passes; DRC fails after the timing ECO (25,923 V1.M2.EN.2, 2,739 M3.S.6, 492 M2.S.6, 14 V1.S.3) and passes on the flow's routed variant; open | run 11 sign-off |
 | Static IR drop | 2% per rail | 1.42% VDD (9.97 mV), 1.03% VSS, at 62.3 mW | run 11 sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; failed routing and drc; open slack | run 11 sign-off |
+| Views | read back within a few ps | 0.0 ps largest arc difference at slow, typical and fast | run 11 (checks/views.sh on variant base_eco2) |
 | CI | under 180 min | 28 min (1,691 s) for `.ci/run` on a clean clone of commit 0726f25 | this session |
 
 ## Tools
