@@ -175,7 +175,16 @@ gave 8 of 8 cases failing as expected, the ECO count and views cases
 included.
 
 A third ECO from ``base`` with the database written before the extraction
-(commit c09cba9) was started at the end and had not finished its detailed
-route when this record was written: 649 cells changed and 1,535 nets
-rerouted, as in ``base_eco2``, with 6,917 router violations after the first
-iteration. It has no sign-off figure.
+(commit c09cba9, variant ``base_eco``) was run at the end. It changed the
+same 649 cells and rerouted the same 1,535 nets as ``base_eco2``, and its
+detailed route ended with 0 violations after four iterations (20 min). Its
+timing after routing equals ``base_eco2``'s:
+
+::
+
+    ECO after slow setup: worst -15.3 ps, total -145.2 ps, 18 endpoints failing
+    ECO after fast hold: worst -0.4 ps, total -0.4 ps, 1 endpoints failing
+
+Its report and GDS steps were still running at the end of this record, and
+sign-off has not judged it, so whether routing and drc now pass is not
+known yet.
