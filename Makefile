@@ -75,8 +75,13 @@ ci:
 	test $$failed -eq 0
 
 # Revisions
-# The base revision is the flow's routed database after the routed timing
-# ECO. The write-reserve revision is patched into that database by script.
+# The base revision is the flow's routed database after two rounds of the
+# routed timing ECO. The first round repairs on the routed parasitics with
+# Steiner estimates for the nets it changes, and those came out slower once
+# routed. The second round starts from the first's routed parasitics, so
+# only its own few changes are estimated. The write-reserve revision is
+# patched into the second round's database by script.
+BASE_ECO_FIRST := base_eco1
 BASE_VARIANT := base_eco
 RESERVE_VARIANT := reserve
 BASE_RESULTS := $(FLOW_WORK)/results/asap7/mecc/$(BASE_VARIANT)
@@ -85,7 +90,8 @@ RESERVE_RESULTS := $(FLOW_WORK)/results/asap7/mecc/$(RESERVE_VARIANT)
 .PHONY: base-revision reserve-revision revisions-views signoff-base signoff-reserve
 
 base-revision: final
-	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_TO=$(BASE_VARIANT)
+	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_TO=$(BASE_ECO_FIRST)
+	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_FIRST) ECO_TO=$(BASE_VARIANT)
 
 reserve-revision: eco-sources
 	$(MAKE) --no-print-directory eco-function ECO_FROM=$(BASE_VARIANT) \
@@ -103,17 +109,19 @@ checks-negative:
 	FLOW_RESULTS=$(BASE_RESULTS) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb bash checks/negative.sh
 
 # Each revision's whole sign-off run and own checks. Every part runs, and
-# the target fails if any does.
+# the target fails if any does. SIGNOFF_FLAGS=--record records the figures.
+SIGNOFF_FLAGS ?=
+
 signoff-base:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) -D variant=$(BASE_VARIANT) --out build/signoff/mecc || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) -D variant=$(BASE_VARIANT) $(SIGNOFF_FLAGS) --out build/signoff/mecc || status=1; \
 	FLOW_RESULTS=$(BASE_RESULTS) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_DIR=build/checks/base bash checks/run.sh || status=1; \
 	exit $$status
 
 signoff-reserve:
 	status=0; \
 	signoff run signoff/mecc_eco.toml -j $(JOBS) -D variant=$(RESERVE_VARIANT) -D from=$(BASE_VARIANT) \
-	  --out build/signoff/mecc_eco || status=1; \
+	  $(SIGNOFF_FLAGS) --out build/signoff/mecc_eco || status=1; \
 	FLOW_RESULTS=$(RESERVE_RESULTS) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_DIR=build/checks/reserve bash checks/run.sh || status=1; \
 	$(MAKE) --no-print-directory eco-function-count ECO_FROM=$(BASE_VARIANT) ECO_FUNCTION_TO=$(RESERVE_VARIANT) || status=1; \
 	exit $$status

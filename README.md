@@ -95,7 +95,7 @@ only, Debian's `rumur` package, which the target installs.
 | `make flow-step FLOW_STEP=do-cts` | one ORFS stage from its saved input, without the stages before it |
 | `make checks` | the own checks of doc/checks.rst on the final database |
 | `make checks-negative` | each own check on its failing case from tests/cases |
-| `make signoff` | both revisions from a clean checkout: the base to GDS and its routed timing ECO (variant `base_eco`), the write-reserve revision patched into it (variant `reserve`), each revision's whole sign-off run and own checks, and both revisions' views |
+| `make signoff` | both revisions from a clean checkout: the base to GDS and two rounds of its routed timing ECO (variants `base_eco1` and `base_eco`), the write-reserve revision patched into it (variant `reserve`), each revision's whole sign-off run and own checks, and both revisions' views |
 | `make eco ECO_FROM=base ECO_TO=base_eco` | the timing ECO on a routed variant, written as a variant of its own with its report and GDS |
 | `make eco-sources` | the write-reserve revision's RTL, bench and model: the patches in eco/ applied to a copy under build/eco |
 | `make reserve-revision` | the write-reserve ECO on the routed base revision (flow/eco_function.tcl), with its cell count against the budget of 300 |
