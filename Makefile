@@ -127,12 +127,16 @@ signoff-reserve:
 	exit $$status
 
 # Everything from a clean checkout: both revisions to GDS, their sign-off
-# runs, own checks and hand-off views
+# runs, own checks and hand-off views. The base revision's sign-off runs while the reserve revision is built
+# from it, with its output in build/signoff-base.log, shown when it ends.
 signoff:
 	$(MAKE) --no-print-directory base-revision
-	$(MAKE) --no-print-directory reserve-revision
+	mkdir -p build
 	status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-base > build/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory reserve-revision || status=1; \
+	wait $$base || status=1; \
+	cat build/signoff-base.log; \
 	$(MAKE) --no-print-directory signoff-reserve || status=1; \
 	$(MAKE) --no-print-directory revisions-views || status=1; \
 	exit $$status
