@@ -6,6 +6,9 @@ ECO_FUNCTION_TO ?= $(ECO_FROM)_function
 ECO_FUNCTION_RTL ?= $(MECC_ROOT)/build/eco/rtl
 ECO_FUNCTION_THREADS ?= 4
 ECO_CELL_BUDGET ?= 300
+# Setup margin of the patch's repair on estimates, in ps: run 11's first
+# timing ECO round lost about 25 ps from its estimates to routing.
+ECO_FUNCTION_SETUP_MARGIN ?= 25
 
 # Units whose RTL the patch changes, the top included
 ECO_FUNCTION_UNITS ?= $(shell sed -n 's|^+++ b/rtl/\(.*\)\.sv.*|\1|p' $(MECC_ROOT)/eco/rtl.patch)
@@ -68,6 +71,7 @@ eco-function: eco-function-synth $(ECO_FUNCTION_FROM_RESULTS)/6_final.odb
 	  $(ECO_FUNCTION_SYNTH_RESULTS)/clock_period.txt $(ECO_FUNCTION_RESULTS)/
 	rm -f $(ECO_FUNCTION_RESULTS)/6_1_fill.* $(ECO_FUNCTION_RESULTS)/6_final.*
 	$(ECO_FUNCTION_ORFS) ECO_FROM=$(ECO_FROM) ECO_CELL_BUDGET=$(ECO_CELL_BUDGET) \
+	  ECO_FUNCTION_SETUP_MARGIN=$(ECO_FUNCTION_SETUP_MARGIN) \
 	  ECO_NETLIST=$(ECO_FUNCTION_SYNTH_RESULTS)/1_synth.odb run \
 	  RUN_SCRIPT=$(MECC_ROOT)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco_function
 	$(ECO_FUNCTION_ORFS) do-6_report do-gds

@@ -1384,7 +1384,9 @@ global_connect
 # on those nets. Every other cell and net is dont_touch, which keeps the
 # patch within its cell budget. As in the timing ECO, the design is
 # presented as unrouted during the repair, so that changed nets are
-# estimated from their Steiner trees.
+# estimated from their Steiner trees. Those estimates came out about 25 ps
+# short of the routed delay on the tracker's accept paths in run 11's first
+# timing ECO round, so the repair aims at a setup margin (ps).
 estimate_parasitics -placement
 report_corner_timing patched
 set new_pins {}
@@ -1416,13 +1418,15 @@ report_checks -through $new_pins -path_delay max -fields {fanout cap slew} -digi
 set paths [find_timing_paths -through $new_pins -path_delay max -sort_by_slack]
 set eco_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
 puts "ECO worst setup slack through new cells: $eco_slack"
-if {$eco_slack ne "none" && $eco_slack < 0} {
+set setup_margin $::env(ECO_FUNCTION_SETUP_MARGIN)
+if {$eco_slack ne "none" && $eco_slack < $setup_margin} {
   est::set_parasitics_src placement
   rename design_is_routed routed_check
   proc design_is_routed {args} {
     return 0
   }
-  log_cmd repair_timing -setup -skip_last_gasp -skip_gate_cloning -skip_pin_swap -skip_buffer_removal \
+  log_cmd repair_timing -setup -setup_margin $setup_margin \
+    -skip_last_gasp -skip_gate_cloning -skip_pin_swap -skip_buffer_removal \
     -max_iterations $::env(MECC_SETUP_REPAIR_ITERATIONS)
   rename design_is_routed ""
   rename routed_check design_is_routed
