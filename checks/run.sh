@@ -6,7 +6,11 @@ MECC_ROOT=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 results=${FLOW_RESULTS:-$MECC_ROOT/build/flow/results/asap7/mecc/base}
 export MECC_ROOT FLOW_HOME
-export CHECK_DIR=${CHECK_DIR:-$MECC_ROOT/build/checks}
+# Each check changes into its own folder under CHECK_DIR, so the folder is
+# made absolute here.
+CHECK_DIR=${CHECK_DIR:-$MECC_ROOT/build/checks}
+mkdir -p "$CHECK_DIR"
+export CHECK_DIR=$(cd "$CHECK_DIR" && pwd)
 export CHECK_ODB=${CHECK_ODB-$results/6_final.odb}
 export CHECK_FLOORPLAN_ODB=${CHECK_FLOORPLAN_ODB:-$results/2_1_floorplan.odb}
 export CHECK_FINAL_ODB=${CHECK_FINAL_ODB:-$CHECK_ODB}
