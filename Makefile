@@ -75,13 +75,18 @@ ci:
 	test $$failed -eq 0
 
 # Revisions
-# The base revision is the flow's routed database after two rounds of the
+# The base revision is the flow's routed database after three rounds of the
 # routed timing ECO. The first round repairs on the routed parasitics with
 # Steiner estimates for the nets it changes, and those came out slower once
 # routed. The second round starts from the first's routed parasitics, so
-# only its own few changes are estimated. The write-reserve revision is
-# patched into the second round's database by script.
+# only its own few changes are estimated. Both load the slow and fast
+# corners together, and there an input delay's reference pin gets a latency
+# at the fast corner that is not the fast corner's own, which hid input
+# ports' hold misses. The third round therefore repairs hold with the fast
+# corner alone. The write-reserve revision is patched into the third
+# round's database by script.
 BASE_ECO_FIRST := base_eco1
+BASE_ECO_SECOND := base_eco2
 BASE_VARIANT := base_eco
 RESERVE_VARIANT := reserve
 BASE_RESULTS := $(FLOW_WORK)/results/asap7/mecc/$(BASE_VARIANT)
@@ -91,7 +96,8 @@ RESERVE_RESULTS := $(FLOW_WORK)/results/asap7/mecc/$(RESERVE_VARIANT)
 
 base-revision: final
 	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_TO=$(BASE_ECO_FIRST)
-	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_FIRST) ECO_TO=$(BASE_VARIANT)
+	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_FIRST) ECO_TO=$(BASE_ECO_SECOND)
+	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_SECOND) ECO_TO=$(BASE_VARIANT) CORNERS=fast
 
 reserve-revision: eco-sources
 	$(MAKE) --no-print-directory eco-function ECO_FROM=$(BASE_VARIANT) \

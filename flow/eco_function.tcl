@@ -1120,9 +1120,9 @@ if {$routed} {
 }
 
 # New registers
-# Each takes the clock net of the register of its own bus with the nearest
-# bit, which is the leaf that holds its neighbours, and follows that
-# register in its scan chain. SDFH has only QN, like the DFFHQN that
+# Each takes the clock net and the scan enable net of the register of its
+# own bus with the nearest bit, which are the leaves that hold its
+# neighbours, and follows that register in its scan chain. SDFH has only QN, like the DFFHQN that
 # synthesis gives, so the swap keeps the netlist's polarity.
 set ::new_cells {}
 set new_flops {}
@@ -1150,7 +1150,11 @@ foreach key $added_registers {
   lappend ::new_cells $flop
   lappend new_flops [$flop getName]
   [$flop findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
-  [$flop findITerm SE] connect $scan_enable
+  # The scan enable comes from the neighbour's own leaf of the scan_en tree
+  # (flow/scan_en_tree.tcl). The port's net is the root of that tree and
+  # crosses the die: on it the new SE pins read 430 ps of slew at SS in the
+  # release run.
+  [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
   set output [new_net]
   [$flop findITerm QN] connect $output
   record_net $output
@@ -1394,7 +1398,8 @@ set open_nets {}
 foreach inst $::new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ne $scan_enable} {
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ne $scan_enable
+        && [[$iterm getMTerm] getName] ne "SE"} {
       lappend new_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
       dict set open_nets $net 1
     }
