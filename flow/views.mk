@@ -31,8 +31,10 @@ VIEWS_FILES = $(VIEWS_DIR)/mecc.gds $(VIEWS_DIR)/mecc.lef $(VIEWS_DIR)/mecc.v $(
 
 views: $(VIEWS_FILES)
 
+# Each revision's check works in a folder of its own under its views.
 views-check:
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) VIEWS_THREADS=$(VIEWS_THREADS) bash $(MECC_ROOT)/checks/views.sh
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) VIEWS_THREADS=$(VIEWS_THREADS) CHECK_DIR=$(VIEWS_DIR)/check \
+	  bash $(MECC_ROOT)/checks/views.sh
 
 $(VIEWS_DIR)/mecc.gds: $(VIEWS_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS_WORK)
