@@ -131,7 +131,14 @@ it. A cover marked open has not been run yet.
        were clocked 8.8 ps early to 49.5 ps late at FF and hold was -119.5 ps
        before repair. On the routed database of runs/10-routed-pass.rst
        hold repair at a 5 ps margin left -11.7 ps at FF
-       (``u_wm0/u_macro/wd_in[139]``), so the item is still open
+       (``u_wm0/u_macro/wd_in[139]``), and run 11's -0.4 ps at FF. Since
+       run 11 each SRAM clock pin has a leaf buffer of its own in our tree
+       (plan, Clock tree), and the routed ECO repairs hold at a 5 ps
+       margin. In the release run (runs/12-release.rst) the check passed on
+       both revisions: worst 5.0 ps at FF on
+       ``u_remap/u_map/u_macro/wd_in[59]`` and 52.9 ps at SS, with the flops'
+       mean clock arrival at 203.0 ps at FF. The item is closed with that
+       figure
    * - DR-13
      - A write W of line X has its media command taken while
        ``media_wr_ready`` stays low for 30 cycles, and a read R of X follows.

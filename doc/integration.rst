@@ -5,7 +5,7 @@ Greenfly-MECC integration notes
 four media channels. The host side of the channel meets it on the west edge,
 the channel's media controller on the east edge and the register ring on the
 north edge. Test controls and scan ports are on the south edge. The macro is
-181.17 um wide and 269.73 um tall (run 10). Its signals route on M2 to M7
+180.846 um wide and 269.190 um tall (the release run, runs/12-release.rst). Its signals route on M2 to M7
 and its power mesh takes M8 and M9, and the abstract obstructs every layer
 that the block uses, so the top routes around the macro.
 
@@ -175,19 +175,19 @@ Clocks
    * - ``clk``
      - West, mid-height
      - 1.111 ns
-     - 277.1 / 213.7 / 178.8 ps
-     - 366.0 ps
+     - 301.8 / 239.3 / 203.1 ps
+     - 364.0 ps
    * - ``ring_clk``
      - North, centre
      - 10 ns, asynchronous to ``clk``
-     - 106.7 / 79.5 / 64.5 ps
-     - not recorded in run 10
+     - 107.8 / 79.5 / 63.7 ps
+     - 120.9 ps
 
-The mean arrivals are sign-off's figures in run 10. The latest sink is run
-10's own clock check (``checks/run.sh clock``): the flops see 268.3 to
-366.0 ps at SS with OCV and the SRAM clock pins 290.5 to 319.0 ps. That is
-over the specification's 350 ps, and the figure will be replaced by the final
-run's. Each clock port drives one BUFx16f beside the pin, so the top sees a
+The mean arrivals are sign-off's figures for the base revision of the
+release run. The latest sink is that run's own clock check (``checks/run.sh
+clock``) at SS with OCV, 255.9 to 364.0 ps over the flop and SRAM clock
+pins of ``clk`` (364.2 ps in the write-reserve revision). That is over the
+specification's 350 ps, and it is an open item of the block. Each clock port drives one BUFx16f beside the pin, so the top sees a
 small, fixed pin load (the ``capacitance`` of the clock pin in each model).
 
 Each model gives the insertion delay as the clock-tree path arcs of its clock
@@ -273,7 +273,8 @@ Scan
 
 The block has eight scan chains, stitched by placement after global
 placement. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``, and
-every flop is on one chain (12,935 flops in run 10). The chains are flushed
+every flop is on one chain (12,928 flops in the base revision and 12,931 in
+the write-reserve revision, release run). The chains are flushed
 on the routed netlist by the project's own scan check.
 
 .. list-table::
@@ -307,15 +308,16 @@ Power
 -----
 
 The supply pins are ``VDD`` and ``VSS`` on M9, eight straps each, 1.6 um
-wide and 21.6 um apart, running from 2.15 um to 267.58 um above the bottom
-edge. The ``VDD`` straps start at x = 10.36 um and the ``VSS`` straps at
+wide and 21.6 um apart, running from 2.15 um to 267.04 um (``VDD``) and
+267.56 um (``VSS``) above the bottom edge, as the release run's abstract
+gives them. The ``VDD`` straps start at x = 10.36 um and the ``VSS`` straps at
 x = 6.76 um. The abstract obstructs M1 to M9 over the whole block apart from
 these pins, so the top's own M9 straps over the block must lie on them. The
 block has no other supply.
 
 The specification limits the static drop to 2% of the supply on each rail,
 from the top's supply to every cell, and the drop inside the block adds to
-the drop in the top's grid. Run 10's sign-off run fed the block at its eight
+the drop in the top's grid. The release run's sign-off of the base revision fed the block at its eight
 M9 pin shapes on each net, with ideal supplies there, and measured:
 
 .. list-table::
@@ -325,16 +327,15 @@ M9 pin shapes on each net, with ideal supplies there, and measured:
      - Drop inside the block
      - Left for the top
    * - ``VDD``
-     - 1.42% (9.93 mV at 0.70 V), at WEAR
-     - 0.58% (4.1 mV)
+     - 1.42% (9.97 mV at 0.70 V), at WEAR
+     - 0.58% (4.0 mV)
    * - ``VSS``
-     - 1.00% (6.98 mV), at WEAR
-     - 1.00% (7.0 mV)
+     - 1.03% (7.18 mV), at WEAR
+     - 0.97% (6.8 mV)
 
-The block drew 62.7 mW on the sign-off workload at TT, of which 45.6 mW is
-the SRAMs' estimate. The top's grid must therefore keep its own drop to the
+The block drew 62.5 mW on the sign-off workload at TT (62.3 mW in the
+write-reserve revision), of which about 45.6 mW is the SRAMs' estimate. The top's grid must therefore keep its own drop to the
 block's M9 pins within the right-hand column, with the block at that current.
-These are run 10's figures and will be replaced by the final run's.
 
 Revisions
 ---------

@@ -653,6 +653,12 @@ same two leaves, and the final ``cmd_open_next`` gate
   6, so that chain grows by three flops and no other chain changes. SE is
   taken from the ``scan_en`` net at ``control[3]``.
 
+As built in the release run (runs/12-release.rst), on that run's own
+tree: the three flops joined ``clknet_leaf_clk_134``, the leaf of
+``control[3]``, and follow ``control[3]`` on its chain; the patch added 96
+cells, removed 38 that it left without loads, resized 1 and moved none, and
+222 nets were rerouted. The names above are run 10's.
+
 The ``[frozen]`` table starts from the base revision's routed database and
 keeps the ports, pins, pin order, outline and clock tree. Its clock tree item
 compares sinks, so the three new sinks are listed as exceptions with this

@@ -14,7 +14,7 @@ built by make:
 
 ``make final`` was started first, at commit a0555e7, while the ECO scripts
 were still being changed; ``make signoff`` then found the flow's stages up to
-date and went on from the routed base. Four commits were pulled into the clone
+date and went on from the routed base. Five commits were pulled into the clone
 while it ran, each before the first stage that reads what it changes:
 
 * 40f7899, before ``make signoff`` started: the Makefile (two ECO rounds,
@@ -29,6 +29,9 @@ while it ran, each before the first stage that reads what it changes:
   counts the slack miss as a failure.
 * 22613d3, after the base revision's sign-off run: the own checks' folder
   made absolute (checks/run.sh), before the reserve revision's own checks.
+* 292da77, before the reserve revision's sign-off run: signoff/pending (the
+  clock and slack rows with this run's figures, a slack row for the reserve
+  revision, the SRAM row out) and a first draft of this record.
 
 The clone was not beside the project's shared folder, so sign-off's lock
 check had nothing to compare there (N/A). ``signoff lock`` in the working
@@ -132,7 +135,13 @@ Own checks on the base revision (``checks/run.sh`` from ``make signoff``):
   ("cannot write file"). Fixed in 22613d3; the rerun on the same database
   is below.
 
-RERUN_PLACEHOLDER
+Rerun of the two stopped checks on the same database, in the clone at
+22613d3 (``bash checks/run.sh scan reset``, 10 min):
+
+::
+
+    Scan shift check passed on 6_final.odb: 8 chains, 12928 flops, 2087 cycles, 3776 bits compared, 0 errors
+    Reset check passed: rtl 14 control outputs, 355 core and 35 ring samples, 0 unknown; netlist of 6_final.odb 14 control outputs, 355 core and 35 ring samples, 0 unknown;
 
 Causes of the slack misses
 --------------------------
@@ -166,4 +175,113 @@ found 561 endpoints under the 5 ps margin, inserted 676 hold buffers, and
 ended at +5.0 ps hold with fast setup at +233.4 ps. TT is not among the
 flow's corners at all; its 12 misses are on the same kind of path.
 
-RESERVE_PLACEHOLDER
+Write-reserve revision
+----------------------
+
+``make reserve-revision`` (flow/eco_function.tcl, 4 threads) ran beside the
+base revision's sign-off run, 02:10 to 03:20: the patches of eco/ applied to
+a copy, the patched RTL synthesized (6 min), its changed modules (mecc,
+mecc_regs, mecc_tracker) spliced into the base's own synthesis netlist, and
+the patch copied into the base's routed database. The log's lines:
+
+::
+
+    ECO proof: 2211 points proved equal over all leaf values, 1296 left to SAT
+    ECO registers: 3 new, 0 removed, 3512 points differ in structure, 3506 of them proved equal
+    ECO register u_regs/control\[4\]: clock clknet_leaf_clk_134 from u_regs/control\[3\]$_SDFFE_PP0P_
+    ECO scan: 3 flops after u_regs/control\[3\]$_SDFFE_PP0P_
+    ECO patch: 3 pins rewired, 6 nets driven by new logic, 96 cells added
+    ECO sweep: 38 cells removed
+    ECO check: all 29191 points agree with the new netlist, 3506 of them by proof
+    ECO worst setup slack through new cells: -263.516998
+    ECO repaired slow setup: worst -26.8 ps, total -291.4 ps, 24 endpoints failing
+    ECO nets to reroute: 222
+    ECO after slow setup: worst -5.2 ps, total -7.8 ps, 4 endpoints failing
+    ECO after fast hold: worst 5.0 ps, total 0.0 ps, 0 endpoints failing
+
+The repair runs on placement estimates of every net, where the base's own
+worst path already reads -26.8 ps (-7.5 ps on its SPEF), so -26.8 ps after
+repair means that no path through the new cells is worse than the base's.
+The repair aimed at the 25 ps margin of commit 443f9c7 and stopped short of
+it (RSZ-0062). Detailed routing took 35 min at 4 threads. The own count
+(checks/eco_count.tcl, from ``make eco-function``):
+
+::
+
+    ECO count: 96 added, 0 moved, 38 removed, 8 resized in place
+    ECO cells added, moved or removed: 134 of 300
+
+The [frozen] exception list that the ECO printed is the 41 names committed
+in signoff/mecc_eco.toml, the same list as on run 11's databases.
+
+Write-reserve revision sign-off
+-------------------------------
+
+``signoff run signoff/mecc_eco.toml -j 8 -D variant=reserve -D from=base_eco
+--record``, 35 min, with the slack row for this revision in the pending list:
+
+::
+
+    SIGNOFF FAIL mecc_eco (not signed off): 26 passed; failed: electrical; open: slack; not applicable: lock, antenna, rebuilt, levels, faults, record
+    fail slew/func/SS: 5 pins over; worst u_regs/control[5]$_SDFFE_PP0P_/SE 0.4297 ns (at most 0.32), u_regs/control[6]$_SDFFE_PP0P_/SE 0.4296 ns (at most 0.32)
+    fail setup/func/SS: -0.005238 ns (at least 0), u_host_if/cmd_addr[11]$_DFFE_PP_/QN to u_tracker/prev[56][0]$_DFFE_PP_/D; 4 of 28946 endpoints miss
+    fail hold/func/FF: -0.010182 ns (at least 0), host_cmd_addr[18] to u_host_if/cmd_addr[18]$_DFFE_PP_/D; 151 of 28922 endpoints miss
+    fail hold/func/TT: -0.003766 ns (at least 0), media_rd_tag[0] to u_syndrome/lookup_tag[0]$_DFF_P_/D; 10 of 28922 endpoints miss
+
+Passed, among the 26: frozen (clock tree, placement, pins and outline with
+0 changes, and no excepted name left unmatched), equiv (12,931 registers and
+734 outputs equal to the revision's synthesis netlist), rtl (equal to the
+patched RTL, 0 differences in 64 random runs of 20,000 cycles), bench (12
+runs, ``full,reserve`` among them), gatesim, coverage (1,050 of 1,050 lines
+and 521 of 521 branches), mutants (27 of 30 and 19 of 20), routing, drc,
+lvs, ir (1.42% VDD), power (62.3 mW) and goals (eco_cells 134 of 300, the
+throughput and latency goals at 4, 4 and 5 cycles).
+
+The electrical miss is the ECO script's: it connected the new flops' SE
+pins to the scan_en port's net, which is the root of the scan_en buffer
+tree and crosses the die, instead of the leaf that serves their neighbour
+``control[3]``. The other two pins over are on that root net. The script
+now takes the neighbour's SE net (flow/eco_function.tcl); the revision has
+not been rebuilt with it in this run.
+
+Own checks on the reserve revision (``checks/run.sh``, with the folder fix):
+scan passed (8 chains, 12,931 flops, 3,797 bits compared, 0 errors), reset
+passed on the RTL and the routed netlist, slvt 24.2%, outline 55.6% routed,
+sram 5.0 ps at fast. The clock check failed at 364.2 ps insertion and 108.3
+ps skew at slow over 12,827 sinks (the three new flops included). The own
+count passed at 134 of 300 (above).
+
+VIEWS_SECTION
+
+After the release run
+---------------------
+
+Both fixes below are committed (c1f7285) and were not part of the release
+run.
+
+**Hold round with the fast corner alone.** ``make eco ECO_FROM=<release
+base_eco> ECO_TO=rel_base_eco_hold CORNERS=fast`` in the working checkout's
+build, on a link to the release run's base revision (8 threads, 03:25 to
+03:50):
+
+::
+
+    ECO before fast hold: worst -16.3 ps, total -1957.2 ps, 385 endpoints failing
+    ECO repaired fast hold: worst 5.0 ps, total 0.0 ps, 0 endpoints failing
+    ECO cells: 1352 new or changed, 0 removed        (676 hold buffers)
+    ECO nets to reroute: 1913
+    ECO after fast hold: worst -0.2 ps, total -0.2 ps, 1 endpoints failing
+
+``signoff run signoff/mecc.toml -D variant=rel_base_eco_hold --only slack``
+then read hold +5.0 ps at FF, +10.4 ps at TT and +15.0 ps at SS in both
+modes, and setup -7.47 ps at SS (9 endpoints, as before the round). This
+round is now the third of the base revision in ``make signoff``. Only slack
+was judged on it.
+
+**Scan enable of the reserve ECO.** flow/eco_function.tcl now connects each
+new flop's SE to its neighbour's SE net, and keeps SE nets out of the
+repair. On the release run's base revision the changed script ran through the
+patch, its repair and legalization to the same counts as in the release
+run (96 added, 0 moved, 38 removed, 221 nets to reroute). Its detailed
+route was stopped for time, so the revision with this fix has been neither
+routed nor judged.

@@ -107,6 +107,15 @@ corner. A dash means the stage that gives the figure was not reached.
      - none
      - 0 in the flow; 41,406 routing and 29,168 DRC markers after the ECO
      - 13,706
+   * - 12 release run: both revisions from a clean clone, two ECO rounds
+     - 2e46c5c (RTL), a0555e7 (flow), 292da77 (ECO, sign-off and views)
+     - GDS of both revisions; sign-off FAIL on slack (base), on electrical with slack open (reserve)
+     - -7.5 (sign-off, SS)
+     - -26.6
+     - -10.1 (sign-off, FF)
+     - none
+     - 0 router violations; routing, DRC and LVS pass on both revisions
+     - 13,684
 
 Run 03 is the first mutant run and has no physical figures. Each run that
 decided something has its record beside this table.

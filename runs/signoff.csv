@@ -2,16 +2,33 @@ name,figure,value
 mecc,bench_clean_read_latency_cycles,5
 mecc,bench_read_cycles_per_line,4
 mecc,bench_write_cycles_per_line,4
-mecc,cell_area_um2,13706.2
+mecc,cell_area_um2,13683.5
 mecc,core_area_um2,46756.4
 mecc,die_area_um2,48681.9
 mecc,excepted_endpoints,2021
 mecc,exceptions,12
-mecc,hold_slack_ns,-0.000378
+mecc,hold_slack_ns,-0.010146
 mecc,max_delays_ns,11.111
 mecc,period_ns,1.111
-mecc,power_mw,62.2876
-mecc,setup_slack_ns,-0.015261
+mecc,power_mw,62.5412
+mecc,setup_slack_ns,-0.007461
 mecc,synth_cells,87524
-mecc,timed_endpoints,59362
-mecc,wire_length_um,932259
+mecc,timed_endpoints,59354
+mecc,wire_length_um,931898
+mecc_eco,bench_clean_read_latency_cycles,5
+mecc_eco,bench_read_cycles_per_line,4
+mecc_eco,bench_write_cycles_per_line,4
+mecc_eco,cell_area_um2,13690.3
+mecc_eco,core_area_um2,46756.4
+mecc_eco,die_area_um2,48681.9
+mecc_eco,eco_cells,134
+mecc_eco,excepted_endpoints,2046
+mecc_eco,exceptions,12
+mecc_eco,hold_slack_ns,-0.010182
+mecc_eco,max_delays_ns,11.111
+mecc_eco,period_ns,1.111
+mecc_eco,power_mw,62.3067
+mecc_eco,setup_slack_ns,-0.005238
+mecc_eco,synth_cells,87189
+mecc_eco,timed_endpoints,59366
+mecc_eco,wire_length_um,934121

@@ -12,19 +12,37 @@ ASAP7 for a 900 MHz core clock with nine SRAM macros.
 
 **Status: not signed off; release 1.0 is not made.** The release run
 (runs/12-release.rst) built both revisions with one `make signoff` in a
-clean clone, from the flow's stages at commit a0555e7 through the ECO
-stages, sign-off runs and views at commit 22613d3; the commits pulled in
-between are listed in the run's record. The base revision's whole sign-off
-run (`--record`, figures in runs/signoff.csv) passes 26 checks, routing, drc
-and lvs among them, and fails slack: setup by 7.5 ps at 9 endpoints and
-hold by 10.1 ps at FF and 3.7 ps at TT on input ports' paths. The
-write-reserve revision RESERVE_STATUS The own checks pass apart from the
-clock insertion and skew targets. Every miss stands in signoff/pending with
-its figure, cause and attempts. The hold misses have a cause that is found
-and not yet repaired: with the slow and fast corners in one session, as
-the flow and the ECO load them, an input delay's reference pin gets a
-latency at the fast corner that is not the fast corner's own, and hid 24.5
-ps on those paths.
+clean clone: the flow's stages at commit a0555e7, then the ECO stages,
+sign-off runs, own checks and views at commits up to 292da77, each pulled
+in before the stage that reads it (listed in the run's record).
+
+* Base revision: its whole sign-off run (`--record`, figures in
+  runs/signoff.csv) passes 26 checks, routing, drc and lvs among them, and
+  fails slack: setup by 7.5 ps at 9 endpoints, hold by 10.1 ps at FF and
+  3.7 ps at TT on input ports' paths.
+* Write-reserve revision: patched into the base by script (134 cells of the
+  300 budget). It passes 26 checks, equiv, rtl and frozen among them. It
+  fails electrical on its new flops' scan enable, which the script took
+  from the wrong net, and has the base's slack misses (setup -5.2 ps).
+* Own checks: they pass on both revisions apart from the clock insertion
+  and skew targets.
+
+Every miss stands in signoff/pending with its figure, cause and attempts.
+Two fixes came after the release run and are committed, not yet built into
+both revisions:
+
+* Hold: with the slow and fast corners in one session, as the flow and the
+  ECO load them, an input delay's reference pin got a latency at the fast
+  corner that is not the fast corner's own, which hid 24.5 ps on those
+  paths. An ECO round with the fast corner alone, tried on the release
+  run's base revision, met hold at FF, TT and SS (+5.0, +10.4, +15.0 ps by
+  `signoff run --only slack`), and is now the base revision's third round.
+* Scan enable: the reserve ECO now takes the new flops' SE from their
+  neighbour's leaf of the scan_en tree.
+
+Setup stays open at -7.5 ps: each ECO round repairs on Steiner estimates of
+the nets it changes, and those nets came out 18 to 33 ps slower once
+routed.
 
 ![Clock tree of clk, release run: leaf drivers and their clusters](doc/images/clock_tree.png)
 
@@ -45,32 +63,32 @@ otherwise: "base" is variant `base_eco`, "reserve" is variant `reserve`.
 
 | Target | Specification | Base | Reserve | Run |
 |---|---|---|---|---|
-| Read throughput | at most 4.0 cycles a line | 4.000 | R_THR_RD | bench `test=workload`, sign-off |
-| Write throughput | at most 4.0 cycles a line | 4.000 | R_THR_WR | bench `test=workload`, sign-off |
-| Clean-read latency | at most 7 cycles | 5 | R_LAT | bench `test=workload`, sign-off |
-| Bench runs | all pass | 12 of 12 on RTL, synthesized and final netlists (bench 16 items, gatesim 24) | R_BENCH | sign-off (bench, gatesim) |
-| Coverage | 90% of lines and branches | 100% and 100% | R_COV | sign-off (coverage) |
-| Mutants | at least 85% all, 70% control | 90% (27 of 30) and 95% (19 of 20); survivors in doc/verification.rst | R_MUT | sign-off (mutants) |
-| Cell count | about 50,000 (the specification's estimate) | 87,524 synthesized at P = 5 (plan corrected, DR-11) | R_CELLS | sign-off (figures) |
-| ECO budget | at most 300 cells added, moved or removed | - | R_BUDGET | checks/eco_count.tcl |
-| Setup at SS | 0 | -7.5 ps in func, 9 endpoints; open | R_SETUP | sign-off (slack) |
-| Hold | 0 at every corner | -10.1 ps at FF (146 endpoints), -3.7 ps at TT (12); open | R_HOLD | sign-off (slack) |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass | R_ELEC | sign-off (electrical) |
-| Clock slew | 60 ps at TT | pass | R_CLKS | sign-off (clocks) |
-| Frozen tree, placement, pins, outline | as the base | - | R_FROZEN | sign-off (frozen) |
-| Outline | 1.5 tall to 1 wide, 54% start | 176.526 x 264.870 um core, 54.0% at start, 55.6% routed | R_OUTLINE | checks/run.sh outline |
-| Die area (goal) | at most 49,400 um2 | 48,682 um2 | R_DIE | sign-off (goals) |
-| SLVT share | at most 35% of cells | 24.2% | R_SLVT | checks/run.sh slvt |
-| Scan | every flop on a chain of one clock | 8 chains, 12,928 flops, shift passes on the routed netlist | R_SCAN | checks/run.sh scan |
-| Clock insertion | 350 ps to every sink | 364.0 ps at SS; open | R_INS | checks/run.sh clock |
-| Clock skew | 80 ps | 108.1 ps at SS with OCV; open | R_SKEW | checks/run.sh clock |
-| SRAM hold (DR-12) | at least 0 at FF | 5.0 ps | R_SRAM | checks/run.sh sram |
-| No unknown control output after reset | Icarus, four-state | passed on RTL and routed netlist | R_RESET | checks/run.sh reset |
+| Read throughput | at most 4.0 cycles a line | 4.000 | 4.000 | bench `test=workload`, sign-off |
+| Write throughput | at most 4.0 cycles a line | 4.000 | 4.000 | bench `test=workload`, sign-off |
+| Clean-read latency | at most 7 cycles | 5 | 5 | bench `test=workload`, sign-off |
+| Bench runs | all pass | 12 of 12 on RTL, synthesized and final netlists (bench 16 items, gatesim 24) | 12 of 12 (`full,reserve` among them), and on both netlists | sign-off (bench, gatesim) |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% (1,050 lines) and 100% (521 branches) | sign-off (coverage) |
+| Mutants | at least 85% all, 70% control | 90% (27 of 30) and 95% (19 of 20); survivors in doc/verification.rst | 90% and 95% | sign-off (mutants) |
+| Cell count | about 50,000 (the specification's estimate) | 87,524 synthesized at P = 5 (plan corrected, DR-11) | 87,189 in its spliced synthesis netlist | sign-off (figures) |
+| ECO budget | at most 300 cells added, moved or removed | - | 134 (96 added, 0 moved, 38 removed) | checks/eco_count.tcl |
+| Setup at SS | 0 | -7.5 ps in func, 9 endpoints; open | -5.2 ps, 4 endpoints; open | sign-off (slack) |
+| Hold | 0 at every corner | -10.1 ps at FF (146 endpoints), -3.7 ps at TT (12); open | -10.2 ps at FF (151), -3.8 ps at TT (10); open | sign-off (slack) |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass | fail: 430 ps slew on the new flops' SE pins (script fixed, not rebuilt) | sign-off (electrical) |
+| Clock slew | 60 ps at TT | pass | pass | sign-off (clocks) |
+| Frozen tree, placement, pins, outline | as the base | - | pass, 0 changes outside the 41 listed names | sign-off (frozen) |
+| Outline | 1.5 tall to 1 wide, 54% start | 176.526 x 264.870 um core, 54.0% at start, 55.6% routed | same core, 55.6% routed | checks/run.sh outline |
+| Die area (goal) | at most 49,400 um2 | 48,682 um2 | 48,682 um2 | sign-off (goals) |
+| SLVT share | at most 35% of cells | 24.2% | 24.2% | checks/run.sh slvt |
+| Scan | every flop on a chain of one clock | 8 chains, 12,928 flops, shift passes on the routed netlist | 8 chains, 12,931 flops, shift passes | checks/run.sh scan |
+| Clock insertion | 350 ps to every sink | 364.0 ps at SS; open | 364.2 ps; open | checks/run.sh clock |
+| Clock skew | 80 ps | 108.1 ps at SS with OCV; open | 108.3 ps; open | checks/run.sh clock |
+| SRAM hold (DR-12) | at least 0 at FF | 5.0 ps | 5.0 ps | checks/run.sh sram |
+| No unknown control output after reset | Icarus, four-state | passed on RTL and routed netlist | passed on RTL and routed netlist | checks/run.sh reset |
 | Global route | no overflow | none | - | flow, base |
-| Detailed route, DRC, LVS | clean | routing, drc and lvs pass | R_ROUTE | sign-off |
-| Static IR drop | 2% per rail | 1.42% VDD (9.97 mV), 1.03% VSS | R_IR | sign-off (ir) |
-| Power | (reported) | 62.5 mW | R_POWER | sign-off (power) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed slack | R_VERDICT | sign-off |
+| Detailed route, DRC, LVS | clean | routing, drc and lvs pass | routing, drc and lvs pass | sign-off |
+| Static IR drop | 2% per rail | 1.42% VDD (9.97 mV), 1.03% VSS | 1.42% VDD, 1.02% VSS | sign-off (ir) |
+| Power | (reported) | 62.5 mW | 62.3 mW | sign-off (power) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed slack | SIGNOFF FAIL, 26 passed; failed electrical; open slack | sign-off |
 | Views | read back within a few ps | V_BASE | V_RES | checks/views.sh |
 | CI | under 180 min | CI_FIG | | `.ci/run` |
 
