@@ -268,25 +268,25 @@ folder then (fixed in 3791ae9).
      - Reserve, slow / typical / fast
    * - Arc values compared, model against block
      - 4,696 each, largest difference 0.0 ps
-     - 4,696 each at slow and typical, largest difference 0.0 ps; fast not finished
+     - 4,696 each, largest difference 0.0 ps
    * - Clock-to-output at 4 fF, model less block, at most
      - -2.9 / -3.1 / -3.4 ps
-     - -2.9 / -3.1 ps / -
+     - -2.9 / -3.1 / -3.4 ps
    * - Earliest output path ahead of the model's arc (``media_wr_valid``)
      - 25.7 / 18.3 / 14.3 ps
-     - 25.7 / 18.3 ps / -
+     - 25.7 / 18.3 / 14.3 ps
    * - Clock insertion of clk in the model, latest sink
      - 330.7 / 267.0 / 230.3 ps
-     - 331.0 / 267.2 ps / -
+     - 331.0 / 267.2 / 230.4 ps
 
 The base revision's LEF read back at 180.846 x 269.190 um with 1,556 pins,
 the GDS with the single top cell ``mecc`` at the same size, ``mecc.v`` with
 93,661 cells and ``mecc_pg.v`` with 238,590, each with ``VDD``, and both
 mode SDCs on ``mecc.v`` in OpenSTA (``Views check passed: slow typical
 fast``). The reserve revision's LEF read back
-at the same size with 1,556 pins. Its check had passed slow and typical and
-was still at the fast corner when this stop began, so its fast corner,
-GDS, netlist and SDC read-back are not judged in this run.
+at the same size with 1,556 pins. Its check passed at slow, typical and
+fast (04:13 to 05:02), with the GDS at the same size, ``mecc.v`` with 93,719
+cells and ``mecc_pg.v`` with 238,687, and both mode SDCs read.
 
 After the release run
 ---------------------

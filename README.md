@@ -89,7 +89,7 @@ otherwise: "base" is variant `base_eco`, "reserve" is variant `reserve`.
 | Static IR drop | 2% per rail | 1.42% VDD (9.97 mV), 1.03% VSS | 1.42% VDD, 1.02% VSS | sign-off (ir) |
 | Power | (reported) | 62.5 mW | 62.3 mW | sign-off (power) |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed slack | SIGNOFF FAIL, 26 passed; failed electrical; open slack | sign-off |
-| Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | slow and typical passed, 0.0 ps; fast not finished in this run | checks/views.sh |
+| Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | passed at slow, typical and fast, 0.0 ps | checks/views.sh |
 | CI | under 180 min | 36 min (2,162 s), 5 of 5 steps, for `.ci/run` on a clean clone of commit 3791ae9 with an empty HOME | | `.ci/run` |
 
 ## Tools
