@@ -85,6 +85,10 @@ ci:
 # ports' hold misses. The third round therefore repairs hold with the fast
 # corner alone. The write-reserve revision is patched into the third
 # round's database by script.
+# In the release run (runs/12-release.rst) the first round's estimates lost
+# 33 ps once routed and the second round's 18 ps, so the second round
+# repairs setup to a margin above both.
+BASE_ECO_SECOND_MARGIN := 40
 BASE_ECO_FIRST := base_eco1
 BASE_ECO_SECOND := base_eco2
 BASE_VARIANT := base_eco
@@ -92,20 +96,22 @@ RESERVE_VARIANT := reserve
 BASE_RESULTS := $(FLOW_WORK)/results/asap7/mecc/$(BASE_VARIANT)
 RESERVE_RESULTS := $(FLOW_WORK)/results/asap7/mecc/$(RESERVE_VARIANT)
 
-.PHONY: base-revision reserve-revision revisions-views signoff-base signoff-reserve
+.PHONY: base-revision reserve-revision revisions-views views-base views-reserve signoff-base signoff-reserve
 
 base-revision: final
 	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_TO=$(BASE_ECO_FIRST)
-	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_FIRST) ECO_TO=$(BASE_ECO_SECOND)
+	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_FIRST) ECO_TO=$(BASE_ECO_SECOND) \
+	  ECO_SETUP_MARGIN=$(BASE_ECO_SECOND_MARGIN)
 	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_SECOND) ECO_TO=$(BASE_VARIANT) CORNERS=fast
 
 reserve-revision: eco-sources
 	$(MAKE) --no-print-directory eco-function ECO_FROM=$(BASE_VARIANT) \
 	  ECO_FUNCTION_TO=$(RESERVE_VARIANT) ECO_FUNCTION_RTL=$(CURDIR)/$(ECO_SOURCES)/rtl
 
-revisions-views:
-	$(MAKE) --no-print-directory views views-check VIEWS_VARIANT=$(BASE_VARIANT)
-	$(MAKE) --no-print-directory views views-check VIEWS_VARIANT=$(RESERVE_VARIANT)
+revisions-views: views-base views-reserve
+
+views-base views-reserve: views-%:
+	$(MAKE) --no-print-directory views views-check VIEWS_VARIANT=$(if $(filter base,$*),$(BASE_VARIANT),$(RESERVE_VARIANT))
 
 # Own checks of what sign-off does not measure, and their failing cases
 checks:
@@ -133,18 +139,25 @@ signoff-reserve:
 	exit $$status
 
 # Everything from a clean checkout: both revisions to GDS, their sign-off
-# runs, own checks and hand-off views. The base revision's sign-off runs while the reserve revision is built
-# from it, with its output in build/signoff-base.log, shown when it ends.
+# runs, own checks and hand-off views. Once the base revision is routed, its
+# sign-off run and its views run beside the reserve revision's build, and the
+# reserve's views beside its sign-off run. Each side job writes a log under
+# build/, shown when it ends.
 signoff:
 	$(MAKE) --no-print-directory base-revision
 	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base > build/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory views-base > build/views-base.log 2>&1 & vbase=$$!; \
 	$(MAKE) --no-print-directory reserve-revision || status=1; \
+	$(MAKE) --no-print-directory views-reserve > build/views-reserve.log 2>&1 & vreserve=$$!; \
 	wait $$base || status=1; \
 	cat build/signoff-base.log; \
 	$(MAKE) --no-print-directory signoff-reserve || status=1; \
-	$(MAKE) --no-print-directory revisions-views || status=1; \
+	wait $$vbase || status=1; \
+	cat build/views-base.log; \
+	wait $$vreserve || status=1; \
+	cat build/views-reserve.log; \
 	exit $$status
 
 record:
