@@ -4,11 +4,12 @@
 ECO_FROM ?= base
 ECO_FUNCTION_TO ?= $(ECO_FROM)_function
 ECO_FUNCTION_RTL ?= $(MECC_ROOT)/build/eco/rtl
-ECO_FUNCTION_THREADS ?= 4
+ECO_FUNCTION_THREADS ?= 8
 ECO_CELL_BUDGET ?= 300
-# Setup margin of the patch's repair on estimates, in ps: run 11's first
-# timing ECO round lost about 25 ps from its estimates to routing.
-ECO_FUNCTION_SETUP_MARGIN ?= 25
+# Setup margin of the patch's repair on estimates, in ps: the base
+# revision's timing ECO rounds lost 18 to 34 ps from their estimates to
+# routing (runs/12-release.rst, runs/13-release.rst).
+ECO_FUNCTION_SETUP_MARGIN ?= 40
 
 # Units whose RTL the patch changes, the top included
 ECO_FUNCTION_UNITS ?= $(shell sed -n 's|^+++ b/rtl/\(.*\)\.sv.*|\1|p' $(MECC_ROOT)/eco/rtl.patch)
