@@ -117,4 +117,8 @@ if wanted views_fast_from_slow; then
 fi
 
 echo "negative: $failed_as_expected of $expected cases failed as expected"
+if [ "$expected" -eq 0 ]; then
+  echo "negative: no case matched the selection '$selected'"
+  exit 1
+fi
 [ "$failed_as_expected" -eq "$expected" ]

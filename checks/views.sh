@@ -42,26 +42,33 @@ libs[slow]=$(library_list SLOW_LIB_FILES)
 libs[typical]="$(library_list TC_NLDM_LIB_FILES) $(library_list ADDITIONAL_LIBS)"
 libs[fast]=$(library_list FAST_LIB_FILES)
 
-# Block and model, one session each a corner
+# Block and model, one session each a corner. The block sessions run side
+# by side, each alone with its corner, and the first checks the abstract.
 lef_check=1
+declare -A block_pid
+for corner in $corners; do
+  [ -n "${libs[$corner]// /}" ] || continue
+  VIEWS_STEP=block VIEWS_DIR=$views VIEWS_CORNER=$corner VIEWS_FIGURES=$work/block_$corner.txt \
+  VIEWS_LIBS="${libs[$corner]}" VIEWS_ODB=$odb VIEWS_LEF_CHECK=$lef_check \
+    timeout 3600 openroad -threads "${VIEWS_THREADS:-2}" -no_init -no_splash -exit "$MECC_ROOT/checks/views.tcl" \
+    > "$work/block_$corner.log" 2>&1 &
+  block_pid[$corner]=$!
+  lef_check=0
+done
 for corner in $corners; do
   if [ -z "${libs[$corner]// /}" ]; then
     miss "no Liberty list for corner $corner"
     continue
   fi
   figures=$work/block_$corner.txt
-  VIEWS_STEP=block VIEWS_DIR=$views VIEWS_CORNER=$corner VIEWS_FIGURES=$figures VIEWS_LIBS="${libs[$corner]}" \
-  VIEWS_ODB=$odb VIEWS_LEF_CHECK=$lef_check \
-    timeout 3600 openroad -threads "${VIEWS_THREADS:-2}" -no_init -no_splash -exit "$MECC_ROOT/checks/views.tcl" \
-    > "$work/block_$corner.log" 2>&1
+  wait "${block_pid[$corner]}"
   status=$?
   grep -E "^(MISS|LEF:|Block figures)" "$work/block_$corner.log"
   if ! grep -q "^Block figures" "$work/block_$corner.log" || [ ! -s "$figures" ]; then
     miss "the block session at $corner stopped with status $status, see $work/block_$corner.log"
     continue
   fi
-  [ $status -eq 0 ] || miss "the abstract differs from the block"
-  lef_check=0
+  [ $status -eq 0 ] || miss "the block session at $corner failed its own comparison (the abstract, at the first corner)"
 
   VIEWS_STEP=model VIEWS_DIR=$views VIEWS_CORNER=$corner VIEWS_FIGURES=$figures VIEWS_WORK=$work \
   VIEWS_TOLERANCE_PS=${VIEWS_TOLERANCE_PS:-3} \
