@@ -98,11 +98,14 @@ RESERVE_RESULTS := $(FLOW_WORK)/results/asap7/mecc/$(RESERVE_VARIANT)
 
 .PHONY: base-revision reserve-revision revisions-views views-base views-reserve signoff-base signoff-reserve
 
+# Nothing else runs beside the base revision's ECO rounds, so their routing
+# takes the detailed router's thread count.
 base-revision: final
-	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_TO=$(BASE_ECO_FIRST)
+	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_TO=$(BASE_ECO_FIRST) ECO_THREADS=$(ROUTE_THREADS)
 	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_FIRST) ECO_TO=$(BASE_ECO_SECOND) \
-	  ECO_SETUP_MARGIN=$(BASE_ECO_SECOND_MARGIN)
-	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_SECOND) ECO_TO=$(BASE_VARIANT) CORNERS=fast
+	  ECO_SETUP_MARGIN=$(BASE_ECO_SECOND_MARGIN) ECO_THREADS=$(ROUTE_THREADS)
+	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_SECOND) ECO_TO=$(BASE_VARIANT) CORNERS=fast \
+	  ECO_THREADS=$(ROUTE_THREADS)
 
 reserve-revision: eco-sources
 	$(MAKE) --no-print-directory eco-function ECO_FROM=$(BASE_VARIANT) \
