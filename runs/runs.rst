@@ -116,6 +116,15 @@ corner. A dash means the stage that gives the figure was not reached.
      - none
      - 0 router violations; routing, DRC and LVS pass on both revisions
      - 13,684
+   * - 13 second release run, interrupted; margin probes on run 12
+     - 2e46c5c (RTL), e8e2195 (flow and ECO)
+     - first ECO round's detailed route, when the machine was shut down; probes: base revision judged for slack only
+     - -67.3 (routed base, before the first round); probe: +6.4 (sign-off, SS)
+     - not kept
+     - probe: +5.0 (sign-off, FF)
+     - none
+     - 0 router violations in the flow
+     - not read
 
 Run 03 is the first mutant run and has no physical figures. Each run that
 decided something has its record beside this table.
