@@ -127,17 +127,27 @@ checks-negative:
 # the target fails if any does. SIGNOFF_FLAGS=--record records the figures.
 SIGNOFF_FLAGS ?=
 
+# The own checks run beside the sign-off run, with their output in a log
+# under build/checks that is shown when they end.
 signoff-base:
+	mkdir -p build/checks
 	status=0; \
+	FLOW_RESULTS=$(BASE_RESULTS) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_DIR=build/checks/base \
+	  bash checks/run.sh > build/checks/base.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) -D variant=$(BASE_VARIANT) $(SIGNOFF_FLAGS) --out build/signoff/mecc || status=1; \
-	FLOW_RESULTS=$(BASE_RESULTS) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_DIR=build/checks/base bash checks/run.sh || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/base.log; \
 	exit $$status
 
 signoff-reserve:
+	mkdir -p build/checks
 	status=0; \
+	FLOW_RESULTS=$(RESERVE_RESULTS) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_DIR=build/checks/reserve \
+	  bash checks/run.sh > build/checks/reserve.log 2>&1 & checks=$$!; \
 	signoff run signoff/mecc_eco.toml -j $(JOBS) -D variant=$(RESERVE_VARIANT) -D from=$(BASE_VARIANT) \
 	  $(SIGNOFF_FLAGS) --out build/signoff/mecc_eco || status=1; \
-	FLOW_RESULTS=$(RESERVE_RESULTS) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_DIR=build/checks/reserve bash checks/run.sh || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/reserve.log; \
 	$(MAKE) --no-print-directory eco-function-count ECO_FROM=$(BASE_VARIANT) ECO_FUNCTION_TO=$(RESERVE_VARIANT) || status=1; \
 	exit $$status
 
