@@ -99,11 +99,13 @@ RESERVE_RESULTS := $(FLOW_WORK)/results/asap7/mecc/$(RESERVE_VARIANT)
 .PHONY: base-revision reserve-revision revisions-views views-base views-reserve signoff-base signoff-reserve
 
 # Nothing else runs beside the base revision's ECO rounds, so their routing
-# takes the detailed router's thread count.
+# takes the detailed router's thread count. The first two rounds skip the
+# flow's report and GDS steps, which only the last round's readers need.
 base-revision: final
-	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_TO=$(BASE_ECO_FIRST) ECO_THREADS=$(ROUTE_THREADS)
+	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_TO=$(BASE_ECO_FIRST) ECO_THREADS=$(ROUTE_THREADS) \
+	  ECO_REPORT=0
 	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_FIRST) ECO_TO=$(BASE_ECO_SECOND) \
-	  ECO_SETUP_MARGIN=$(BASE_ECO_SECOND_MARGIN) ECO_THREADS=$(ROUTE_THREADS)
+	  ECO_SETUP_MARGIN=$(BASE_ECO_SECOND_MARGIN) ECO_THREADS=$(ROUTE_THREADS) ECO_REPORT=0
 	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_SECOND) ECO_TO=$(BASE_VARIANT) CORNERS=fast \
 	  ECO_THREADS=$(ROUTE_THREADS)
 
@@ -154,16 +156,18 @@ signoff-reserve:
 # Everything from a clean checkout: both revisions to GDS, their sign-off
 # runs, own checks and hand-off views. Once the base revision is routed, its
 # sign-off run and its views run beside the reserve revision's build, and the
-# reserve's views beside its sign-off run. Each side job writes a log under
-# build/, shown when it ends.
+# reserve's views beside its sign-off run. The side jobs run at a lower
+# scheduling priority, so that the reserve revision's path, which is the
+# longest, keeps its cores; priority changes no result. Each side job writes
+# a log under build/, shown when it ends.
 signoff:
 	$(MAKE) --no-print-directory base-revision
 	mkdir -p build
 	status=0; \
-	$(MAKE) --no-print-directory signoff-base > build/signoff-base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory views-base > build/views-base.log 2>&1 & vbase=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory signoff-base > build/signoff-base.log 2>&1 & base=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory views-base > build/views-base.log 2>&1 & vbase=$$!; \
 	$(MAKE) --no-print-directory reserve-revision || status=1; \
-	$(MAKE) --no-print-directory views-reserve > build/views-reserve.log 2>&1 & vreserve=$$!; \
+	nice -n 10 $(MAKE) --no-print-directory views-reserve > build/views-reserve.log 2>&1 & vreserve=$$!; \
 	wait $$base || status=1; \
 	cat build/signoff-base.log; \
 	$(MAKE) --no-print-directory signoff-reserve || status=1; \

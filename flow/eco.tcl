@@ -73,6 +73,7 @@ check_placement -verbose
 
 # Nets to reroute
 set changed_nets {}
+set changed_names {}
 set changed_cells 0
 set removed_cells 0
 dict for {name state} [cell_states] {
@@ -80,6 +81,7 @@ dict for {name state} [cell_states] {
     continue
   }
   incr changed_cells
+  lappend changed_names $name
   foreach net [lindex $state 3] {
     dict set changed_nets $net 1
   }
@@ -98,6 +100,14 @@ dict for {name state} $before {
   }
 }
 puts "ECO cells: $changed_cells new or changed, $removed_cells removed"
+set scan_nets 0
+foreach name [neighbour_scan_nets $changed_names] {
+  if {![dict exists $changed_nets $name]} {
+    dict set changed_nets $name 1
+    incr scan_nets
+  }
+}
+puts "ECO scan input nets beside changed cells: $scan_nets"
 puts "ECO nets to reroute: [dict size $changed_nets]"
 foreach name [dict keys $changed_nets] {
   destroy_wire [$block findNet $name]

@@ -45,9 +45,60 @@ proc destroy_wire {net} {
   }
 }
 
+# Scan inputs beside the changed cells. The router can stop with DRT-1231
+# (a pin without access point) on a net that repair never touched. In the
+# release run of runs/14-release.rst it stopped so three times in one round,
+# each on the SI pin of a flop, about 17 minutes into the route each time.
+# The nets on the SI pins of flops that touch a changed cell, or lie within
+# two sites of it in its row, lose their wires ahead of the route, so that
+# the router takes them from the start. Returns the nets' names.
+proc neighbour_scan_nets {changed_names} {
+  set block [ord::get_db_block]
+  set reach 108
+  set bucket 2000
+  set buckets {}
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm SI]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
+      dict lappend buckets $x,[expr {[$box yMin] / $bucket}] $inst
+    }
+  }
+  set nets {}
+  foreach name $changed_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - 10}]
+    set y1 [expr {[$box yMax] + 10}]
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+      for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket + 1} {incr by} {
+        if {![dict exists $buckets $bx,$by]} {
+          continue
+        }
+        foreach flop [dict get $buckets $bx,$by] {
+          set fbox [$flop getBBox]
+          if {[$fbox xMax] >= $x0 && [$fbox xMin] <= $x1 &&
+              [$fbox yMax] >= $y0 && [$fbox yMin] <= $y1} {
+            dict set nets [[[$flop findITerm SI] getNet] getName] 1
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 # The router can stop with DRT-1231 on a pin next to a changed cell, on a
 # net that repair never touched. Those nets lose their wires too, and the
-# router runs again.
+# router runs again, up to five times.
 proc route_changes {{stem 6_0_eco}} {
   set block [ord::get_db_block]
   set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
@@ -60,7 +111,7 @@ proc route_changes {{stem 6_0_eco}} {
       return
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {$attempt == 3 || $pins eq ""} {
+    if {$attempt == 6 || $pins eq ""} {
       error $message
     }
     foreach {line pin} $pins {
