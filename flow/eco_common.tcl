@@ -48,10 +48,12 @@ proc destroy_wire {net} {
 # Scan inputs beside the changed cells. The router can stop with DRT-1231
 # (a pin without access point) on a net that repair never touched. In the
 # release run of runs/14-release.rst it stopped so three times in one round,
-# each on the SI pin of a flop, about 17 minutes into the route each time.
-# The nets on the SI pins of flops that touch a changed cell, or lie within
-# two sites of it in its row, lose their wires ahead of the route, so that
-# the router takes them from the start. Returns the nets' names.
+# each on the SI pin of a flop, in the route's second or third pass. The
+# nets on the SI pins of flops that touch a changed cell, or lie within two
+# sites of it in its row, lose their wires ahead of the route, so that the
+# router takes them from the start. This is not a cure: with it, the same
+# round still stopped on two of the three pins, and only the third did not
+# recur. Returns the nets' names.
 proc neighbour_scan_nets {changed_names} {
   set block [ord::get_db_block]
   set reach 108
@@ -96,6 +98,23 @@ proc neighbour_scan_nets {changed_names} {
   return [dict keys $nets]
 }
 
+# The router ends at its last pass even with violations left, and once a
+# route had stopped with DRT-1231 in the same session the next one did so
+# with 7,065 (runs/14-release.rst). A round fails on any violation in the
+# router's report, and on a missing report.
+proc check_route_violations {report} {
+  if {![file exists $report]} {
+    error "ECO route: no violation report $report"
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  if {$count > 0} {
+    error "ECO route: $count violations left in $report"
+  }
+  puts "ECO route: 0 violations in [file tail $report]"
+}
+
 # The router can stop with DRT-1231 on a pin next to a changed cell, on a
 # net that repair never touched. Those nets lose their wires too, and the
 # router runs again, up to five times.
@@ -108,6 +127,7 @@ proc route_changes {{stem 6_0_eco}} {
     set failed [catch {log_cmd detailed_route {*}$arguments} message]
     set output [utl::teeStringEnd]
     if {!$failed} {
+      check_route_violations $::env(REPORTS_DIR)/${stem}_drc.rpt
       return
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]

@@ -125,6 +125,15 @@ corner. A dash means the stage that gives the figure was not reached.
      - none
      - 0 router violations in the flow
      - not read
+   * - 14 third release run, from a clean clone; stopped in the first ECO round
+     - 2e46c5c (RTL), bbb778e and b168e6d (flow and ECO)
+     - routed base (flow); the first ECO round's route ended with 7,065 violations
+     - -67.0 (routed base, before the first round)
+     - -6,832.0
+     - -9.8 (routed base, FF, before the first round)
+     - none
+     - 0 router violations in the flow; 7,065 after the first ECO round
+     - not read
 
 Run 03 is the first mutant run and has no physical figures. Each run that
 decided something has its record beside this table.

@@ -10,39 +10,37 @@ ASAP7 for a 900 MHz core clock with nine SRAM macros.
 
 ![Routed base revision, M2 to M7 (release run)](doc/images/routed.png)
 
-**Status: not signed off; release 1.0 is not made.** The release run
-(runs/12-release.rst) built both revisions with one `make signoff` in a
-clean clone: the flow's stages at commit a0555e7, then the ECO stages,
-sign-off runs, own checks and views at commits up to 292da77, each pulled
-in before the stage that reads it (listed in the run's record).
+**Status: not signed off; release 1.0 is not made.** The latest run to
+judge both revisions is the first release run (runs/12-release.rst), and
+the figures below are its own. The base revision's whole sign-off run
+passed 26 checks, routing, drc and lvs among them, and failed slack; the
+write-reserve revision failed electrical and had the base's slack misses.
+Every miss of that run has had a fix committed since:
 
-* Base revision: its whole sign-off run (`--record`, figures in
-  runs/signoff.csv) passes 26 checks, routing, drc and lvs among them, and
-  fails slack: setup by 7.5 ps at 9 endpoints, hold by 10.1 ps at FF and
-  3.7 ps at TT on input ports' paths.
-* Write-reserve revision: patched into the base by script (134 cells of the
-  300 budget). It passes 26 checks, equiv, rtl and frozen among them. It
-  fails electrical on its new flops' scan enable, which the script took
-  from the wrong net, and has the base's slack misses (setup -5.2 ps).
-* Own checks: they pass on both revisions apart from the clock insertion
-  and skew targets.
+* Setup (-7.5 ps in run 12): the second ECO round repairs to a 40 ps margin.
+  On run 12's databases that round read +6.4 ps after routing, and
+  `signoff run --only slack` passed there (runs/13-release.rst).
+* Hold (-10.1 ps at FF in run 12): a third ECO round repairs hold with the
+  fast corner alone, since with the slow and fast corners in one session an
+  input delay's reference pin got a latency at the fast corner that is not
+  the fast corner's own. On run 12's databases: +5.0, +10.4 and +15.0 ps at
+  FF, TT and SS.
+* Electrical on the reserve revision: the reserve ECO takes the new flops'
+  SE from their neighbour's leaf of the scan_en tree.
 
-Every miss stands in signoff/pending with its figure, cause and attempts.
-Two fixes came after the release run and are committed, not yet built into
-both revisions:
+No run has yet built both revisions with these fixes from a clean checkout.
+The second release run (runs/13-release.rst) was cut off when its machine
+was shut down. The third (runs/14-release.rst) built the flow from a clean
+clone and stopped in the base revision's first ECO round: its router
+stopped on pins without access point (DRT-1231), and the retry in the same
+session left a route with 7,065 violations, which the round then accepted.
+A round now fails on any violation left; a retry that works is open. Until
+a run gets past this, neither revision is judged with the fixes above.
 
-* Hold: with the slow and fast corners in one session, as the flow and the
-  ECO load them, an input delay's reference pin got a latency at the fast
-  corner that is not the fast corner's own, which hid 24.5 ps on those
-  paths. An ECO round with the fast corner alone, tried on the release
-  run's base revision, met hold at FF, TT and SS (+5.0, +10.4, +15.0 ps by
-  `signoff run --only slack`), and is now the base revision's third round.
-* Scan enable: the reserve ECO now takes the new flops' SE from their
-  neighbour's leaf of the scan_en tree.
-
-Setup stays open at -7.5 ps: each ECO round repairs on Steiner estimates of
-the nets it changes, and those nets came out 18 to 33 ps slower once
-routed.
+The clock insertion and skew targets stay open (signoff/pending). The
+flow alone took 2 h 6 min to the routed base in that run, and each ECO
+round about an hour with its router's stops, so a whole `make signoff` is
+longer than five hours on this machine.
 
 ![Clock tree of clk, release run: leaf drivers and their clusters](doc/images/clock_tree.png)
 
@@ -90,7 +88,7 @@ otherwise: "base" is variant `base_eco`, "reserve" is variant `reserve`.
 | Power | (reported) | 62.5 mW | 62.3 mW | sign-off (power) |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed slack | SIGNOFF FAIL, 26 passed; failed electrical; open slack | sign-off |
 | Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | passed at slow, typical and fast, 0.0 ps | checks/views.sh |
-| CI | under 180 min | 36 min (2,162 s), 5 of 5 steps, for `.ci/run` on a clean clone of commit 3791ae9 with an empty HOME | | `.ci/run` |
+| CI | under 180 min | 45 min (2,685 s), 5 of 5 steps, for `.ci/run` on a clean clone of commit bbb778e with an empty HOME, beside the third release run's flow (runs/14-release.rst) | | `.ci/run` |
 
 ## Tools
 
