@@ -109,9 +109,13 @@ base-revision: final
 	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_SECOND) ECO_TO=$(BASE_VARIANT) CORNERS=fast \
 	  ECO_THREADS=$(ROUTE_THREADS)
 
+# The reserve revision's build is the longest path of make signoff, and only
+# side jobs at a lower priority run beside it, so it routes with the
+# detailed router's thread count.
 reserve-revision: eco-sources
 	$(MAKE) --no-print-directory eco-function ECO_FROM=$(BASE_VARIANT) \
-	  ECO_FUNCTION_TO=$(RESERVE_VARIANT) ECO_FUNCTION_RTL=$(CURDIR)/$(ECO_SOURCES)/rtl
+	  ECO_FUNCTION_TO=$(RESERVE_VARIANT) ECO_FUNCTION_RTL=$(CURDIR)/$(ECO_SOURCES)/rtl \
+	  ECO_FUNCTION_THREADS=$(ROUTE_THREADS)
 
 revisions-views: views-base views-reserve
 
@@ -130,7 +134,10 @@ checks-negative:
 SIGNOFF_FLAGS ?=
 
 # The own checks run beside the sign-off run, with their output in a log
-# under build/checks that is shown when they end.
+# under build/checks that is shown when they end. The reserve revision's
+# sign-off run is the last step of make signoff, with only the reserve's
+# views beside it, so it takes more jobs.
+RESERVE_JOBS ?= 12
 signoff-base:
 	mkdir -p build/checks
 	status=0; \
@@ -146,7 +153,7 @@ signoff-reserve:
 	status=0; \
 	FLOW_RESULTS=$(RESERVE_RESULTS) CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_DIR=build/checks/reserve \
 	  bash checks/run.sh > build/checks/reserve.log 2>&1 & checks=$$!; \
-	signoff run signoff/mecc_eco.toml -j $(JOBS) -D variant=$(RESERVE_VARIANT) -D from=$(BASE_VARIANT) \
+	signoff run signoff/mecc_eco.toml -j $(RESERVE_JOBS) -D variant=$(RESERVE_VARIANT) -D from=$(BASE_VARIANT) \
 	  $(SIGNOFF_FLAGS) --out build/signoff/mecc_eco || status=1; \
 	wait $$checks || status=1; \
 	cat build/checks/reserve.log; \

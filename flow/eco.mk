@@ -11,6 +11,26 @@ ECO_FROM_RESULTS = $(FLOW_WORK)/results/asap7/mecc/$(ECO_FROM)
 ECO_TO_RESULTS = $(FLOW_WORK)/results/asap7/mecc/$(ECO_TO)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_TO) NUM_CORES=$(ECO_THREADS)
 
+# Routing sessions of a stage, each from the database written before the
+# route (flow/eco_route.tcl). A session that stops on DRT-1231 appends the
+# stopped pins to the stage's list of stops, and the next one removes their
+# nets' wires first. Any other failure, or a stop that adds no pin, ends the
+# recipe. $(call eco_route,ORFS command,results folder,stage stem)
+ECO_ROUTE_SESSIONS ?= 4
+define eco_route
+test -f $(2)/$(3)_preroute.odb
+rm -f $(2)/$(3)_stops.txt
+for session in $$(seq 1 $(ECO_ROUTE_SESSIONS)); do \
+  before=$$(cat $(2)/$(3)_stops.txt 2>/dev/null | wc -l); \
+  if $(1) ECO_ROUTE_STEM=$(3) run RUN_SCRIPT=$(MECC_ROOT)/flow/eco_route.tcl \
+    RUN_LOG_NAME_STEM=$(3)_route$$session; then exit 0; fi; \
+  after=$$(cat $(2)/$(3)_stops.txt 2>/dev/null | wc -l); \
+  if [ "$$after" -le "$$before" ]; then exit 1; fi; \
+  echo "ECO route session $$session stopped on DRT-1231 ($$after pins so far)"; \
+done; \
+echo "ECO route: $(ECO_ROUTE_SESSIONS) sessions stopped on DRT-1231"; exit 1
+endef
+
 .PHONY: eco
 
 # The flow's report and GDS steps: 1 runs them, as on any routed variant;
@@ -27,6 +47,7 @@ eco: $(ECO_FROM_RESULTS)/6_final.odb
 	rm -f $(ECO_TO_RESULTS)/6_1_fill.* $(ECO_TO_RESULTS)/6_final.*
 	$(ECO_ORFS) ECO_FROM=$(ECO_FROM) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) run \
 	  RUN_SCRIPT=$(MECC_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call eco_route,$(ECO_ORFS),$(ECO_TO_RESULTS),6_0_eco)
 	if [ "$(ECO_REPORT)" = 1 ]; then \
 	  $(ECO_ORFS) do-6_report do-gds; \
 	else \

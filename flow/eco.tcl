@@ -4,27 +4,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 
 source $::env(MECC_ROOT)/flow/eco_common.tcl
 
-# Libraries
-source $::env(PLATFORM_TCL)
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $library
-  }
-}
-
-# Routed database
+# Routed database, libraries and constraints
 set source_dir [file join [file dirname $::env(RESULTS_DIR)] $::env(ECO_FROM)]
-log_cmd read_db $source_dir/6_final.odb
-source $::env(SET_RC_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
-define_process_corner -ext_model_index 0 X
-
-# Constraints on the built tree
-set ::clock_tree_built 1
-read_sdc $::env(MECC_ROOT)/constraints/mecc.sdc
-read_sdc $::env(MECC_SCAN_SDC)
-set_propagated_clock [all_clocks]
+set eco_session_odb $source_dir/6_final.odb
+source $::env(MECC_ROOT)/flow/eco_session.tcl
 
 read_corner_parasitics $source_dir/6_final.spef
 report_corner_timing before
@@ -73,7 +56,6 @@ check_placement -verbose
 
 # Nets to reroute
 set changed_nets {}
-set changed_names {}
 set changed_cells 0
 set removed_cells 0
 dict for {name state} [cell_states] {
@@ -81,7 +63,6 @@ dict for {name state} [cell_states] {
     continue
   }
   incr changed_cells
-  lappend changed_names $name
   foreach net [lindex $state 3] {
     dict set changed_nets $net 1
   }
@@ -100,18 +81,11 @@ dict for {name state} $before {
   }
 }
 puts "ECO cells: $changed_cells new or changed, $removed_cells removed"
-set scan_nets 0
-foreach name [neighbour_scan_nets $changed_names] {
-  if {![dict exists $changed_nets $name]} {
-    dict set changed_nets $name 1
-    incr scan_nets
-  }
-}
-puts "ECO scan input nets beside changed cells: $scan_nets"
 puts "ECO nets to reroute: [dict size $changed_nets]"
 foreach name [dict keys $changed_nets] {
   destroy_wire [$block findNet $name]
 }
 
-# Routing, fill and the result
-route_and_write 6_0_eco
+# The global routes of the changed nets, and the database for the routing
+# stage (flow/eco_route.tcl)
+write_for_route 6_0_eco

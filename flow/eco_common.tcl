@@ -45,59 +45,6 @@ proc destroy_wire {net} {
   }
 }
 
-# Scan inputs beside the changed cells. The router can stop with DRT-1231
-# (a pin without access point) on a net that repair never touched. In the
-# release run of runs/14-release.rst it stopped so three times in one round,
-# each on the SI pin of a flop, in the route's second or third pass. The
-# nets on the SI pins of flops that touch a changed cell, or lie within two
-# sites of it in its row, lose their wires ahead of the route, so that the
-# router takes them from the start. This is not a cure: with it, the same
-# round still stopped on two of the three pins, and only the third did not
-# recur. Returns the nets' names.
-proc neighbour_scan_nets {changed_names} {
-  set block [ord::get_db_block]
-  set reach 108
-  set bucket 2000
-  set buckets {}
-  foreach inst [$block getInsts] {
-    set pin [$inst findITerm SI]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
-      dict lappend buckets $x,[expr {[$box yMin] / $bucket}] $inst
-    }
-  }
-  set nets {}
-  foreach name $changed_names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y0 [expr {[$box yMin] - 10}]
-    set y1 [expr {[$box yMax] + 10}]
-    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
-      for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket + 1} {incr by} {
-        if {![dict exists $buckets $bx,$by]} {
-          continue
-        }
-        foreach flop [dict get $buckets $bx,$by] {
-          set fbox [$flop getBBox]
-          if {[$fbox xMax] >= $x0 && [$fbox xMin] <= $x1 &&
-              [$fbox yMax] >= $y0 && [$fbox yMin] <= $y1} {
-            dict set nets [[[$flop findITerm SI] getNet] getName] 1
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $nets]
-}
-
 # The router ends at its last pass even with violations left, and once a
 # route had stopped with DRT-1231 in the same session the next one did so
 # with 7,065 (runs/14-release.rst). A round fails on any violation in the
@@ -115,31 +62,213 @@ proc check_route_violations {report} {
   puts "ECO route: 0 violations in [file tail $report]"
 }
 
-# The router can stop with DRT-1231 on a pin next to a changed cell, on a
-# net that repair never touched. Those nets lose their wires too, and the
-# router runs again, up to five times.
-proc route_changes {{stem 6_0_eco}} {
-  set block [ord::get_db_block]
+# The router can stop with DRT-1231 (a pin without access point) on a net
+# that the ECO never touched. In release run 3 (runs/14-release.rst) it
+# stopped so on the SI pins of three flops that no changed cell adjoined.
+# Each SI pin of SDFHx1 has an M2 shape, and on each of the three the base
+# route's M2 wire of the pin's own net crossed a gcell line inside that
+# shape, with every access point of the pin on the other side of the line.
+# A routing worker whose edge lies on that line then holds the wire's end on
+# the pin but none of its access points, and stops. A detailed_route run
+# again in the same session starts from the stopped run's state: there it
+# stayed at 7,065 violations. So each stop ends the session. The stopped pins
+# are appended to the stage's list of stops, and the make recipe starts the
+# routing session again from the database written before the route, with
+# the wires of the stopped pins' nets removed.
+proc stops_file {stem} {
+  return $::env(RESULTS_DIR)/${stem}_stops.txt
+}
+
+proc route_changes {stem} {
   set arguments [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {log_cmd detailed_route {*}$arguments} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      check_route_violations $::env(REPORTS_DIR)/${stem}_drc.rpt
-      return
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {$attempt == 6 || $pins eq ""} {
-      error $message
-    }
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$arguments} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    check_route_violations $::env(REPORTS_DIR)/${stem}_drc.rpt
+    return
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {$pins ne ""} {
+    set file [open [stops_file $stem] a]
     foreach {line pin} $pins {
-      set net [[$block findITerm $pin] getNet]
-      puts "DRT-1231 on [$net getName], its wire is removed"
-      destroy_wire $net
+      puts $file $pin
+    }
+    close $file
+  }
+  error $message
+}
+
+# The wires of the nets on the pins that earlier routing sessions of the
+# stage stopped on
+proc remove_stopped_wires {stem} {
+  set file [stops_file $stem]
+  if {![file exists $file]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set handle [open $file]
+  set pins [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO route: stopped pin $pin is not in the database"
+    }
+    set net [$iterm getNet]
+    puts "ECO route: DRT-1231 earlier on $pin, the wire of [$net getName] is removed"
+    destroy_wire $net
+  }
+}
+
+proc layer_name {layer} {
+  if {$layer eq "NULL"} {
+    return ""
+  }
+  return [$layer getName]
+}
+
+# M2 segments and points of a net's wire, each as {layer xa ya xb yb}
+proc m2_wire_pieces {wire} {
+  set pieces {}
+  if {![info exists ::m2_decoder]} {
+    set ::m2_decoder [odb::dbWireDecoder]
+  }
+  set decoder $::m2_decoder
+  $decoder begin $wire
+  set layer ""
+  set last ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+        $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [layer_name [$decoder getLayer]]
+      set last ""
+      if {$op == $odb::dbWireDecoder_JUNCTION} {
+        catch {set last [$decoder getPoint]}
+      }
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set layer [layer_name [$decoder getLayer]]
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$layer eq "M2"} {
+        if {$last ne ""} {
+          lappend pieces [list {*}$last {*}$point]
+        } else {
+          lappend pieces [list {*}$point {*}$point]
+        }
+      }
+      set last $point
     }
   }
+  return $pieces
+}
+
+# Nets whose wire meets one of their own pins' M2 shapes on a gcell line.
+# That is the pattern of release run 3's three stops (see route_changes):
+# all three were among the 73 nets that this scan found in that run's
+# routed base. Routed again from their guides, such nets seldom come back
+# in the same form, so the routing stage removes their wires first. Clock
+# nets keep theirs, so that the tree's wiring stands; a stop on one is
+# handled as any other stop.
+proc gcell_line_pin_nets {} {
+  set block [ord::get_db_block]
+  set lines [lsort -integer [[$block getGCellGrid] getGridX]]
+  set shapes {}
+  set pieces {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![dict exists $shapes $name]} {
+      set terms {}
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] eq "M2"} {
+              dict lappend terms [$mterm getName] \
+                [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+          }
+        }
+      }
+      dict set shapes $name $terms
+    }
+    set terms [dict get $shapes $name]
+    if {$terms eq ""} {
+      continue
+    }
+    lassign [$inst getLocation] ox oy
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    dict for {term boxes} $terms {
+      set net [[$inst findITerm $term] getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set net_name [$net getName]
+      if {[dict exists $nets $net_name]} {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box a b c d
+        switch $orient {
+          R0 {set x0 [expr {$ox + $a}]; set x1 [expr {$ox + $c}]; set y0 [expr {$oy + $b}]; set y1 [expr {$oy + $d}]}
+          MX {set x0 [expr {$ox + $a}]; set x1 [expr {$ox + $c}]; set y0 [expr {$oy + $height - $d}]; set y1 [expr {$oy + $height - $b}]}
+          MY {set x0 [expr {$ox + $width - $c}]; set x1 [expr {$ox + $width - $a}]; set y0 [expr {$oy + $b}]; set y1 [expr {$oy + $d}]}
+          R180 {set x0 [expr {$ox + $width - $c}]; set x1 [expr {$ox + $width - $a}]; set y0 [expr {$oy + $height - $d}]; set y1 [expr {$oy + $height - $b}]}
+          default {error "gcell_line_pin_nets: orientation $orient of [$inst getName]"}
+        }
+        set crossed {}
+        foreach x $lines {
+          if {$x >= $x0 && $x <= $x1} {
+            lappend crossed $x
+          }
+        }
+        if {$crossed eq ""} {
+          continue
+        }
+        if {![dict exists $pieces $net_name]} {
+          dict set pieces $net_name [m2_wire_pieces [$net getWire]]
+        }
+        foreach piece [dict get $pieces $net_name] {
+          lassign $piece xa ya xb yb
+          if {$ya < $y0 || $ya > $y1 || $yb < $y0 || $yb > $y1} {
+            continue
+          }
+          foreach x $crossed {
+            if {$x >= min($xa, $xb) && $x <= max($xa, $xb)} {
+              dict set nets $net_name 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc remove_gcell_line_pin_wires {} {
+  set block [ord::get_db_block]
+  set names [gcell_line_pin_nets]
+  foreach name $names {
+    destroy_wire [$block findNet $name]
+  }
+  puts "ECO route: [llength $names] nets meet their pins' M2 shapes on a gcell line, their wires are removed"
+}
+
+# The end of a stage's edits: the changed nets' global routes, and the
+# database written for the routing stage, which runs in a session of its own
+proc write_for_route {stem} {
+  log_cmd global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
+  write_db $::env(RESULTS_DIR)/${stem}_preroute.odb
 }
 
 # The final report's SPEF is read for each corner. Without one, the
@@ -160,8 +289,6 @@ proc read_corner_parasitics {spef} {
 # wire into long paths, which cost run 11's first ECOs their min-area and
 # via-enclosure metal.
 proc route_and_write {stem} {
-  log_cmd global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
   route_changes $stem
   for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
     if {![check_antennas]} {

@@ -75,6 +75,7 @@ eco-function: eco-function-synth $(ECO_FUNCTION_FROM_RESULTS)/6_final.odb
 	  ECO_FUNCTION_SETUP_MARGIN=$(ECO_FUNCTION_SETUP_MARGIN) \
 	  ECO_NETLIST=$(ECO_FUNCTION_SYNTH_RESULTS)/1_synth.odb run \
 	  RUN_SCRIPT=$(MECC_ROOT)/flow/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco_function
+	$(call eco_route,$(ECO_FUNCTION_ORFS),$(ECO_FUNCTION_RESULTS),6_0_eco_function)
 	$(ECO_FUNCTION_ORFS) do-6_report do-gds
 	cp $(ECO_FUNCTION_RESULTS)/6_1_fill.sdc $(ECO_FUNCTION_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory eco-function-count

@@ -969,34 +969,17 @@ proc legalize_changes {before} {
   check_placement -verbose
 }
 
-# Libraries
-source $::env(PLATFORM_TCL)
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $library
-  }
-}
-
-# Routed database
+# Start database, libraries and constraints
 set source_dir [file join [file dirname $::env(RESULTS_DIR)] $::env(ECO_FROM)]
 set source_stage [expr {[info exists ::env(ECO_FROM_STAGE)] ? $::env(ECO_FROM_STAGE) : "6_final"}]
-log_cmd read_db $source_dir/$source_stage.odb
-source $::env(SET_RC_TCL)
-set_dont_use $::env(DONT_USE_CELLS)
-define_process_corner -ext_model_index 0 X
+set eco_session_odb $source_dir/$source_stage.odb
+source $::env(MECC_ROOT)/flow/eco_session.tcl
 set ::db [ord::get_db]
 set ::block [ord::get_db_block]
 set ::inverter_master INVx2_ASAP7_75t_R
 set ::buffer_master BUFx2_ASAP7_75t_R
 lassign $::env(TIEHI_CELL_AND_PORT) ::tie_high
 lassign $::env(TIELO_CELL_AND_PORT) ::tie_low
-
-# Constraints on the built tree
-set ::clock_tree_built 1
-read_sdc $::env(MECC_ROOT)/constraints/mecc.sdc
-read_sdc $::env(MECC_SCAN_SDC)
-set_propagated_clock [all_clocks]
 set routed [file exists $source_dir/$source_stage.spef]
 if {$routed} {
   read_corner_parasitics $source_dir/$source_stage.spef
@@ -1521,5 +1504,6 @@ foreach name [dict keys $changed_nets] {
   destroy_wire [$::block findNet $name]
 }
 
-# Routing, fill and the result
-route_and_write 6_0_eco_function
+# The global routes of the changed nets, and the database for the routing
+# stage (flow/eco_route.tcl)
+write_for_route 6_0_eco_function
