@@ -75,38 +75,44 @@ ci:
 	test $$failed -eq 0
 
 # Revisions
-# The base revision is the flow's routed database after three rounds of the
-# routed timing ECO. The first round repairs on the routed parasitics with
-# Steiner estimates for the nets it changes, and those came out slower once
-# routed. The second round starts from the first's routed parasitics, so
-# only its own few changes are estimated. Both load the slow and fast
-# corners together, and there an input delay's reference pin gets a latency
-# at the fast corner that is not the fast corner's own, which hid input
-# ports' hold misses. The third round therefore repairs hold with the fast
-# corner alone. The write-reserve revision is patched into the third
-# round's database by script.
-# In the release run (runs/12-release.rst) the first round's estimates lost
-# 33 ps once routed and the second round's 18 ps, so the second round
-# repairs setup to a margin above both.
-BASE_ECO_SECOND_MARGIN := 40
+# The base revision is the flow's routed database after two rounds of the
+# routed timing ECO. The first repairs setup and hold on the routed
+# parasitics, with Steiner estimates for the nets it changes, and those
+# come out slower once routed: the rounds of runs 12 to 15 lost 18 to 33 ps
+# from their estimates. It therefore repairs setup to a margin of 40 ps; on
+# release run 3's routed base that one round read +8.7 ps after routing
+# (runs/15-release.rst), where runs 12 to 15 needed a second setup round
+# after a first one with a 10 ps margin. The first round loads the slow
+# and fast corners together, and there an input delay's reference pin gets
+# a latency at the fast corner that is not the fast corner's own, which hid
+# input ports' hold misses. The second round therefore repairs hold with
+# the fast corner alone. The write-reserve revision is patched into the
+# second round's database by script.
+BASE_ECO_MARGIN := 40
 BASE_ECO_FIRST := base_eco1
-BASE_ECO_SECOND := base_eco2
 BASE_VARIANT := base_eco
 RESERVE_VARIANT := reserve
 BASE_RESULTS := $(FLOW_WORK)/results/asap7/mecc/$(BASE_VARIANT)
 RESERVE_RESULTS := $(FLOW_WORK)/results/asap7/mecc/$(RESERVE_VARIANT)
 
-.PHONY: base-revision reserve-revision revisions-views views-base views-reserve signoff-base signoff-reserve
+.PHONY: base-revision routed-base reserve-revision revisions-views views-base views-reserve signoff-base signoff-reserve
+
+# The routed base as the first ECO round reads it: the flow's density fill
+# step after routing, without the final report and GDS (13 to 14 minutes in
+# runs 14 and 15), which nothing after the rounds reads. The round extracts
+# the database itself, since it finds no SPEF.
+routed-base: route
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	rm -f $(FLOW_RESULTS)/6_final.spef
+	cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_final.odb
 
 # Nothing else runs beside the base revision's ECO rounds, so their routing
-# takes the detailed router's thread count. The first two rounds skip the
+# takes the detailed router's thread count. The first round skips the
 # flow's report and GDS steps, which only the last round's readers need.
-base-revision: final
-	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_TO=$(BASE_ECO_FIRST) ECO_THREADS=$(ROUTE_THREADS) \
-	  ECO_REPORT=0
-	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_FIRST) ECO_TO=$(BASE_ECO_SECOND) \
-	  ECO_SETUP_MARGIN=$(BASE_ECO_SECOND_MARGIN) ECO_THREADS=$(ROUTE_THREADS) ECO_REPORT=0
-	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_SECOND) ECO_TO=$(BASE_VARIANT) CORNERS=fast \
+base-revision: routed-base
+	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_TO=$(BASE_ECO_FIRST) \
+	  ECO_SETUP_MARGIN=$(BASE_ECO_MARGIN) ECO_THREADS=$(ROUTE_THREADS) ECO_REPORT=0
+	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_FIRST) ECO_TO=$(BASE_VARIANT) CORNERS=fast \
 	  ECO_THREADS=$(ROUTE_THREADS)
 
 # The reserve revision's build is the longest path of make signoff, and only

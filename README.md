@@ -110,8 +110,8 @@ only, Debian's `rumur` package, which the target installs.
 | `make flow-step FLOW_STEP=do-cts` | one ORFS stage from its saved input, without the stages before it |
 | `make checks` | the own checks of doc/checks.rst on the final database |
 | `make checks-negative` | each own check on its failing case from tests/cases |
-| `make signoff` | both revisions from a clean checkout: the base to GDS and three rounds of its routed timing ECO (variants `base_eco1`, `base_eco2`, and `base_eco` with hold repaired at the fast corner alone), the write-reserve revision patched into it (variant `reserve`), each revision's whole sign-off run and own checks, and both revisions' views |
-| `make eco ECO_FROM=base ECO_TO=base_eco` | the timing ECO on a routed variant, written as a variant of its own with its report and GDS |
+| `make signoff` | both revisions from a clean checkout: the base routed, then two rounds of its routed timing ECO (variant `base_eco1` with setup repaired to a 40 ps margin, and `base_eco` with hold repaired at the fast corner alone), the write-reserve revision patched into it (variant `reserve`), each revision's whole sign-off run and own checks, and both revisions' views |
+| `make eco ECO_FROM=base ECO_TO=base_eco` | the timing ECO on a routed variant, written as a variant of its own with its report and GDS; its routing runs in OpenROAD sessions of its own (flow/eco_route.tcl), started again after a DRT-1231 stop |
 | `make eco-sources` | the write-reserve revision's RTL, bench and model: the patches in eco/ applied to a copy under build/eco |
 | `make reserve-revision` | the write-reserve ECO on the routed base revision (flow/eco_function.tcl), with its cell count against the budget of 300 |
 | `make views VIEWS_VARIANT=base_eco` | hand-off views of a revision: GDS, LEF, Liberty a corner, netlists, SPEF, SDC a mode; `make views-check` reads them back |
