@@ -11,16 +11,19 @@ ASAP7 for a 900 MHz core clock with nine SRAM macros.
 ![Routed base revision, M2 to M7 (release run)](doc/images/routed.png)
 
 **Status: not signed off; release 1.0 is not made.** The latest run to
-judge both revisions is the first release run (runs/12-release.rst), and
-the figures below are its own. The base revision's whole sign-off run
+judge both revisions is still the first release run (runs/12-release.rst),
+and the figures below are its own. The base revision's whole sign-off run
 passed 26 checks, routing, drc and lvs among them, and failed slack; the
 write-reserve revision failed electrical and had the base's slack misses.
-Every miss of that run has had a fix committed since:
+Every miss of that run has had a fix committed since, and no run has yet
+judged either revision with them:
 
-* Setup (-7.5 ps in run 12): the second ECO round repairs to a 40 ps margin.
-  On run 12's databases that round read +6.4 ps after routing, and
-  `signoff run --only slack` passed there (runs/13-release.rst).
-* Hold (-10.1 ps at FF in run 12): a third ECO round repairs hold with the
+* Setup (-7.5 ps in run 12): the first ECO round repairs setup to a 40 ps
+  margin. On release run 3's routed base that one round read +8.7 ps after
+  routing in the ECO's own timing (runs/15-release.rst); on run 12's
+  databases a round with that margin passed `signoff run --only slack`
+  (runs/13-release.rst).
+* Hold (-10.1 ps at FF in run 12): a second ECO round repairs hold with the
   fast corner alone, since with the slow and fast corners in one session an
   input delay's reference pin got a latency at the fast corner that is not
   the fast corner's own. On run 12's databases: +5.0, +10.4 and +15.0 ps at
@@ -28,19 +31,29 @@ Every miss of that run has had a fix committed since:
 * Electrical on the reserve revision: the reserve ECO takes the new flops'
   SE from their neighbour's leaf of the scan_en tree.
 
-No run has yet built both revisions with these fixes from a clean checkout.
-The second release run (runs/13-release.rst) was cut off when its machine
-was shut down. The third (runs/14-release.rst) built the flow from a clean
-clone and stopped in the base revision's first ECO round: its router
-stopped on pins without access point (DRT-1231), and the retry in the same
-session left a route with 7,065 violations, which the round then accepted.
-A round now fails on any violation left; a retry that works is open. Until
-a run gets past this, neither revision is judged with the fixes above.
+The router stops (DRT-1231) that ended release run 3 are understood and
+fixed (runs/15-release.rst). A pin with an M2 shape (SI, D, SE, A, B on some
+cells) whose own net's wire meets that shape on a gcell line stops a
+routing worker whose edge lies on that line, once an ECO leaves violations
+there. Each ECO stage now routes in an OpenROAD session of its own from
+the database written before the route, reroutes the nets with that pattern
+first, and starts a new session after a stop. On release run 3's base the
+old stop came back in the first session and the second routed clean; in
+release run 4 the first two ECO rounds routed in their first session.
 
-The clock insertion and skew targets stay open (signoff/pending). The
-flow alone took 2 h 6 min to the routed base in that run, and each ECO
-round about an hour with its router's stops, so a whole `make signoff` is
-longer than five hours on this machine.
+Release run 4 (runs/15-release.rst) started from a clean clone at the
+session's start, but the whole `make signoff` of that commit (flow, three
+ECO rounds, reserve revision, both sign-off runs) was longer than the
+session: it was stopped during the base revision's third round, and neither
+revision was judged. Its second round, with the 40 ps margin, ended at -5.5
+ps in the ECO's own timing, 46 ps below its estimate, for a cause not yet
+read; so setup closure by the margin alone is not shown. `make signoff` has
+since been cut to two ECO rounds, and the first round reads the routed base
+without the flow's final report; with the reserve revision routed on 14
+threads, a whole run is estimated at about five hours on this machine,
+which the next release run has to show.
+
+The clock insertion and skew targets stay open (signoff/pending).
 
 ![Clock tree of clk, release run: leaf drivers and their clusters](doc/images/clock_tree.png)
 
@@ -88,7 +101,7 @@ otherwise: "base" is variant `base_eco`, "reserve" is variant `reserve`.
 | Power | (reported) | 62.5 mW | 62.3 mW | sign-off (power) |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed slack | SIGNOFF FAIL, 26 passed; failed electrical; open slack | sign-off |
 | Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | passed at slow, typical and fast, 0.0 ps | checks/views.sh |
-| CI | under 180 min | 45 min (2,685 s), 5 of 5 steps, for `.ci/run` on a clean clone of commit bbb778e with an empty HOME, beside the third release run's flow (runs/14-release.rst) | | `.ci/run` |
+| CI | under 180 min | 63 min (3,758 s), 5 of 5 steps, for `.ci/run` on a clean clone of commit 1ae9064 with an empty HOME, at the lowest priority beside the fourth release run (runs/15-release.rst) | | `.ci/run` |
 
 ## Tools
 
