@@ -239,3 +239,19 @@ beside this run and the probes:
   (65 min);
 * commit 1ae9064, from 19:02: ``ci: 5 passed, 0 failed`` in 3,758 s
   (63 min).
+
+Sign-off on the two-round probe
+-------------------------------
+
+``signoff run signoff/mecc.toml -j 8 -D variant=m40h --only slack`` in the
+scratch copy (544 s, from 20:27), on the hold round's database after the
+flow's report and GDS steps:
+
+::
+
+    PASS  slack        36 of 36 items passed, 544 s
+    figures: period_ns=1.111 setup_slack_ns=0.008968 hold_slack_ns=0.004773
+
+So the two rounds of 1ae9064, on release run 3's routed base, passed every
+item of sign-off's slack check: setup +9.0 ps and hold +4.8 ps at worst.
+Only slack was judged on that database; it is a probe, not a release run.

@@ -137,9 +137,9 @@ corner. A dash means the stage that gives the figure was not reached.
    * - 15 fourth release run, from a clean clone; stopped at the session's end during the base revision's ECO rounds; DRT-1231 probe on run 14's base
      - 2e46c5c (RTL), bbe52b1 (flow) and 67f0160 (ECO)
      - the base revision's third ECO round; probe: one round with a 40 ps margin and a hold round on run 14's base
-     - -69.6 (routed base, before the rounds); -5.3 after the first round, -5.5 after the second (ECO's own timing); probe: +8.7 after its one round
+     - -69.6 (routed base, before the rounds); -5.3 after the first round, -5.5 after the second (ECO's own timing); probe: +8.7 after its one round, +9.0 in sign-off's slack check after its hold round
      - -7,233.0 (routed base)
-     - -9.3 (routed base, FF); +2.7 after the first round, +4.5 after the second; probe: -0.5 after its hold round
+     - -9.3 (routed base, FF); +2.7 after the first round, +4.5 after the second; probe: -0.5 after its hold round, +4.8 in sign-off's slack check
      - none
      - 0 router violations in the flow and in every ECO round
      - not read

@@ -19,10 +19,10 @@ Every miss of that run has had a fix committed since, and no run has yet
 judged either revision with them:
 
 * Setup (-7.5 ps in run 12): the first ECO round repairs setup to a 40 ps
-  margin. On release run 3's routed base that one round read +8.7 ps after
-  routing in the ECO's own timing (runs/15-release.rst); on run 12's
-  databases a round with that margin passed `signoff run --only slack`
-  (runs/13-release.rst).
+  margin. On release run 3's routed base that round and the hold round
+  after it passed `signoff run --only slack`, 36 of 36 items, setup +9.0 ps
+  and hold +4.8 ps at worst (runs/15-release.rst); in release run 4 a
+  round with that margin lost 46 ps to the route (below).
 * Hold (-10.1 ps at FF in run 12): a second ECO round repairs hold with the
   fast corner alone, since with the slow and fast corners in one session an
   input delay's reference pin got a latency at the fast corner that is not
