@@ -98,13 +98,14 @@ RESERVE_RESULTS := $(FLOW_WORK)/results/asap7/mecc/$(RESERVE_VARIANT)
 .PHONY: base-revision routed-base reserve-revision revisions-views views-base views-reserve signoff-base signoff-reserve
 
 # The routed base as the first ECO round reads it: the flow's density fill
-# step after routing, without the final report and GDS (13 to 14 minutes in
-# runs 14 and 15), which nothing after the rounds reads. The round extracts
-# the database itself, since it finds no SPEF.
+# step after routing and the database's extraction, without the final
+# report and GDS (13 to 14 minutes in runs 14 and 15), which nothing after
+# the rounds reads. The extraction runs in a session of its own, since it
+# changes the wires of the database it runs on (flow/extract.tcl).
 routed-base: route
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
-	rm -f $(FLOW_RESULTS)/6_final.spef
 	cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(MECC_ROOT)/flow/extract.tcl RUN_LOG_NAME_STEM=6_0_extract
 
 # Nothing else runs beside the base revision's ECO rounds, so their routing
 # takes the detailed router's thread count. The first round skips the

@@ -271,16 +271,26 @@ proc write_for_route {stem} {
   write_db $::env(RESULTS_DIR)/${stem}_preroute.odb
 }
 
-# The final report's SPEF is read for each corner. Without one, the
-# database is extracted here.
+# A SPEF is read for each corner. An edit stage reads one written by
+# another session: extraction changes the database's wires (see
+# route_and_write), and release run 5's first round, which extracted the
+# routed base in its own session, wrote that into its database before the
+# route, whose first pass then read 1.5 million violations.
 proc read_corner_parasitics {spef} {
   if {![file exists $spef]} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    error "No SPEF $spef: extract the database in a session that writes no database"
   }
   foreach corner $::env(CORNERS) {
     log_cmd read_spef -corner $corner $spef
   }
+}
+
+# Extraction at the end of a session, after its database is written
+proc extract_and_read_parasitics {spef} {
+  file delete $spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_corner_parasitics $spef
 }
 
 # Routing of the changed nets, antennas, fill, and the result written with
@@ -306,7 +316,6 @@ proc route_and_write {stem} {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
-  file delete $::env(RESULTS_DIR)/$stem.spef
-  read_corner_parasitics $::env(RESULTS_DIR)/$stem.spef
+  extract_and_read_parasitics $::env(RESULTS_DIR)/$stem.spef
   report_corner_timing after
 }
