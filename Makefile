@@ -47,9 +47,10 @@ picture: place
 	  openroad -no_splash -exit flow/write_def.tcl
 	python3 flow/layout_image.py build/picture/placed.def doc/images/placed.png
 
-# Routed picture for the README
-picture-routed: final
-	$(or $(PYTHON_EXE),python3) flow/routed_image.py $(FLOW_RESULTS)/6_final.gds doc/images/routed.png
+# Routed picture for the README: the base revision's GDS from make signoff
+picture-routed:
+	test -f $(BASE_RESULTS)/6_final.gds
+	$(or $(PYTHON_EXE),python3) flow/routed_image.py $(BASE_RESULTS)/6_final.gds doc/images/routed.png
 
 # Clock tree picture for the README
 picture-clock: cts

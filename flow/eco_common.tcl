@@ -271,6 +271,29 @@ proc write_for_route {stem} {
   write_db $::env(RESULTS_DIR)/${stem}_preroute.odb
 }
 
+# Steiner estimates of the nets that an ECO's repair changes, scaled to the
+# routed extraction. With the platform's signal wire RC, every signal net
+# estimated on release run 4's second-round database read endpoint slack
+# 60 ps (median of the 335 endpoints under 60 ps) better than its SPEF.
+# That round's repair reached +40.5 ps on estimates and -5.5 ps after the
+# route; estimating only the three nets that its changes touched on the
+# worst path moved that endpoint from -5.5 to +14.5 ps. Scales of
+# 1.5 (resistance) and 1.08 (capacitance) came from the same probe
+# (runs/16-release.rst): the capacitance scale equals the extracted wire
+# capacitance to the estimated, and the resistance scale centred the slack
+# difference. Scales of 1 keep the platform's values.
+proc scale_signal_wire_rc {} {
+  set kr $::env(MECC_ECO_WIRE_R_SCALE)
+  set kc $::env(MECC_ECO_WIRE_C_SCALE)
+  foreach scene [sta::scenes] {
+    set r [expr {[est::wire_signal_resistance $scene] * $kr}]
+    set c [expr {[est::wire_signal_capacitance $scene] * $kc}]
+    est::set_h_wire_signal_rc_cmd $scene $r $c
+    est::set_v_wire_signal_rc_cmd $scene $r $c
+    puts "ECO signal wire RC at $scene: [format %.4g $r] ohm/m, [format %.4g $c] F/m (scales $kr, $kc)"
+  }
+}
+
 # A SPEF is read for each corner. An edit stage reads one written by
 # another session: extraction changes the database's wires (see
 # route_and_write), and release run 5's first round, which extracted the
