@@ -5,7 +5,7 @@ Greenfly-MECC integration notes
 four media channels. The host side of the channel meets it on the west edge,
 the channel's media controller on the east edge and the register ring on the
 north edge. Test controls and scan ports are on the south edge. The macro is
-180.846 um wide and 269.190 um tall (the release run, runs/12-release.rst). Its signals route on M2 to M7
+180.846 um wide and 269.190 um tall (release 1.0, runs/16-release.rst). Its signals route on M2 to M7
 and its power mesh takes M8 and M9, and the abstract obstructs every layer
 that the block uses, so the top routes around the macro.
 
@@ -175,18 +175,19 @@ Clocks
    * - ``clk``
      - West, mid-height
      - 1.111 ns
-     - 301.8 / 239.3 / 203.1 ps
-     - 364.0 ps
+     - 302.2 / 239.6 / 203.4 ps
+     - 364.2 ps
    * - ``ring_clk``
      - North, centre
      - 10 ns, asynchronous to ``clk``
-     - 107.8 / 79.5 / 63.7 ps
+     - 108.0 / 79.6 / 63.7 ps
      - 120.9 ps
 
-The mean arrivals are sign-off's figures for the base revision of the
-release run. The latest sink is that run's own clock check (``checks/run.sh
-clock``) at SS with OCV, 255.9 to 364.0 ps over the flop and SRAM clock
-pins of ``clk`` (364.2 ps in the write-reserve revision). That is over the
+The mean arrivals are sign-off's figures for the base revision of release
+1.0 (release run 5, runs/16-release.rst). The latest sink is that run's own
+clock check (``checks/run.sh clock``) at SS with OCV, 256.5 to 364.2 ps over
+the flop and SRAM clock pins of ``clk`` (364.3 ps in the write-reserve
+revision). That is over the
 specification's 350 ps, and it is an open item of the block. Each clock port drives one BUFx16f beside the pin, so the top sees a
 small, fixed pin load (the ``capacitance`` of the clock pin in each model).
 
@@ -309,7 +310,7 @@ Power
 
 The supply pins are ``VDD`` and ``VSS`` on M9, eight straps each, 1.6 um
 wide and 21.6 um apart, running from 2.15 um to 267.04 um (``VDD``) and
-267.56 um (``VSS``) above the bottom edge, as the release run's abstract
+267.56 um (``VSS``) above the bottom edge, as release 1.0's abstract
 gives them. The ``VDD`` straps start at x = 10.36 um and the ``VSS`` straps at
 x = 6.76 um. The abstract obstructs M1 to M9 over the whole block apart from
 these pins, so the top's own M9 straps over the block must lie on them. The
@@ -317,7 +318,7 @@ block has no other supply.
 
 The specification limits the static drop to 2% of the supply on each rail,
 from the top's supply to every cell, and the drop inside the block adds to
-the drop in the top's grid. The release run's sign-off of the base revision fed the block at its eight
+the drop in the top's grid. Release 1.0's sign-off of the base revision fed the block at its eight
 M9 pin shapes on each net, with ideal supplies there, and measured:
 
 .. list-table::
@@ -333,7 +334,7 @@ M9 pin shapes on each net, with ideal supplies there, and measured:
      - 1.03% (7.18 mV), at WEAR
      - 0.97% (6.8 mV)
 
-The block drew 62.5 mW on the sign-off workload at TT (62.3 mW in the
+The block drew 62.6 mW on the sign-off workload at TT (62.4 mW in the
 write-reserve revision), of which about 45.6 mW is the SRAMs' estimate. The top's grid must therefore keep its own drop to the
 block's M9 pins within the right-hand column, with the block at that current.
 
@@ -392,6 +393,37 @@ specification's 2.5 mW. The port arcs of the timing models are not
 estimates, because every input path ends at a register and every output
 path starts at one without passing an SRAM. The clock arrivals at the SRAM
 clock pins are standard-cell delays and are not estimates either.
+
+Release 1.0
+-----------
+
+``make views`` in release run 5 (runs/16-release.rst) wrote both revisions'
+views from their final databases, and ``checks/views.sh`` read them back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base revision
+     - Write-reserve revision
+   * - Corners passed
+     - slow, typical, fast
+     - slow, typical, fast
+   * - Values compared a corner
+     - 4,696
+     - 4,696
+   * - Largest difference, model against block, no output load
+     - 0.0 ps at every corner
+     - 0.0 ps at every corner
+   * - Clock-to-output at 4 fF, model less block, at most
+     - -2.9 / -3.1 / -3.4 ps (slow / typical / fast)
+     - -2.9 / -3.1 / -3.4 ps
+   * - Clock insertion in the model, ``clk``, latest sink
+     - 330.9 / 267.1 / 230.3 ps
+     - 331.0 / 267.2 / 230.4 ps
+   * - Cells in ``mecc.v`` / ``mecc_pg.v``
+     - 94,320 / 239,131
+     - 94,378 / 239,227
 
 Trial runs
 ----------

@@ -33,7 +33,7 @@ while it ran, each before the first stage that reads what it changes:
   clock and slack rows with this run's figures, a slack row for the reserve
   revision, the SRAM row out) and a first draft of this record.
 
-The clone was not beside the project's shared folder, so sign-off's lock
+The clone was not where sign-off finds the locked limits, so its lock
 check had nothing to compare there (N/A). ``signoff lock`` in the working
 checkout passed (LOCK PASS, 0 of 1 locked files missing or changed).
 

@@ -2,7 +2,7 @@ Margin probes and an interrupted second release run
 =====================================================
 
 A second ``make signoff`` of both revisions was started in a clean clone of
-the repository beside the project's shared folder, with a build folder that
+the repository where sign-off finds the locked limits, with a build folder that
 started empty:
 
 ::

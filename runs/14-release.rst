@@ -2,7 +2,7 @@ Release run 3: both revisions from a clean clone
 ==================================================
 
 The third ``make signoff`` of both revisions. It ran in a clean
-clone of the repository beside the project's shared folder, on a machine
+clone of the repository where sign-off finds the locked limits, on a machine
 whose build folders had all been lost with the second release run
 (runs/13-release.rst), with a build folder that started empty. Every figure
 below comes from that clone unless a line says otherwise:

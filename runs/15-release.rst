@@ -4,8 +4,8 @@ Release run 4, and the DRT-1231 stops traced to their cause
 Two things ran side by side in this session: a probe of the ECO rounds'
 routing on release run 3's routed base (runs/14-release.rst), which found
 why its router stopped and tried the fix, and the fourth ``make signoff``
-of both revisions, in a clean clone of the repository beside the project's
-shared folder, with a build folder that started empty:
+of both revisions, in a clean clone of the repository where sign-off finds
+the locked limits, with a build folder that started empty:
 
 ::
 

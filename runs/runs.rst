@@ -143,6 +143,15 @@ corner. A dash means the stage that gives the figure was not reached.
      - none
      - 0 router violations in the flow and in every ECO round
      - not read
+   * - 16 fifth release run, from a clean clone; restarted once in the first ECO round; the run of release 1.0; probe: the ECO's wire estimates scaled to the extraction on run 15's base
+     - 2e46c5c (RTL), abd251a (flow) and 4459350 (ECO)
+     - both revisions: SIGNOFF PASS; probe: one calibrated 40 ps round and a hold round on run 15's base
+     - -72.0 (routed base, before the rounds); +6.6 after the first round (ECO's own timing); +6.6 (sign-off, SS); reserve +6.2 (sign-off, SS); probe: +43.2 on estimates and +44.3 after its route
+     - -7,392.7 (routed base)
+     - -8.3 (routed base, FF); -0.1 after the hold round (ECO's own timing); +5.0 (sign-off, FF); reserve +5.0 (sign-off, FF); probe: +0.8 after its hold round
+     - none
+     - 0 router violations in the flow and in every ECO round after the restart; sign-off routing, drc and lvs pass
+     - 13,731.9 (base, sign-off)
 
 Run 03 is the first mutant run and has no physical figures. Each run that
 decided something has its record beside this table.

@@ -8,54 +8,36 @@ pattern of e symbol errors and f erasures with 2e + f <= 16 is corrected, and a
 failed die costs eight erasures. The block is one flat level, `mecc`, built in
 ASAP7 for a 900 MHz core clock with nine SRAM macros.
 
-![Routed base revision, M2 to M7 (release run)](doc/images/routed.png)
+![Routed base revision, M2 to M7 (release 1.0, release run 5)](doc/images/routed.png)
 
-**Status: not signed off; release 1.0 is not made.** The latest run to
-judge both revisions is still the first release run (runs/12-release.rst),
-and the figures below are its own. The base revision's whole sign-off run
-passed 26 checks, routing, drc and lvs among them, and failed slack; the
-write-reserve revision failed electrical and had the base's slack misses.
-Every miss of that run has had a fix committed since, and no run has yet
-judged either revision with them:
+**Release 1.0 is commit 4459350.** Its `make signoff`, release run 5
+(runs/16-release.rst), gave SIGNOFF PASS for the base revision (`mecc`, 28
+checks passed) and SIGNOFF PASS for the write-reserve revision (`mecc_eco`, 29 checks passed). The own checks passed except the clock
+tree check: the specification's clock insertion (350 ps) and skew (80 ps)
+targets are still missed, at 364.2 ps and 107.7 ps, and stand in
+signoff/pending with their cause and six attempts. Against those two
+targets the block is not signed off; everything else is closed. `make signoff`
+ends with an error for that check alone, after every other part has run.
 
-* Setup (-7.5 ps in run 12): the first ECO round repairs setup to a 40 ps
-  margin. On release run 3's routed base that round and the hold round
-  after it passed `signoff run --only slack`, 36 of 36 items, setup +9.0 ps
-  and hold +4.8 ps at worst (runs/15-release.rst); in release run 4 a
-  round with that margin lost 46 ps to the route (below).
-* Hold (-10.1 ps at FF in run 12): a second ECO round repairs hold with the
-  fast corner alone, since with the slow and fast corners in one session an
-  input delay's reference pin got a latency at the fast corner that is not
-  the fast corner's own. On run 12's databases: +5.0, +10.4 and +15.0 ps at
-  FF, TT and SS.
-* Electrical on the reserve revision: the reserve ECO takes the new flops'
-  SE from their neighbour's leaf of the scan_en tree.
+The run started from a clean clone at abd251a. Its first ECO round's route
+met 1.5 million violations, because that round extracted the routed base
+in its own edit session, which changes the database's wires; 4459350
+extracts it in a session of its own, and `make signoff` was started again
+in the same clone, going on from the flow's routed base (4459350 changes no
+flow stage up to it). The figures below are from that run.
 
-The router stops (DRT-1231) that ended release run 3 are understood and
-fixed (runs/15-release.rst). A pin with an M2 shape (SI, D, SE, A, B on some
-cells) whose own net's wire meets that shape on a gcell line stops a
-routing worker whose edge lies on that line, once an ECO leaves violations
-there. Each ECO stage now routes in an OpenROAD session of its own from
-the database written before the route, reroutes the nets with that pattern
-first, and starts a new session after a stop. On release run 3's base the
-old stop came back in the first session and the second routed clean; in
-release run 4 the first two ECO rounds routed in their first session.
+Setup closes with the least margin: +6.6 ps at SS in sign-off. The ECO's
+repair estimates the nets it changes with the platform's wire RC; with
+every net so estimated, a path reads about 60 ps better than with the
+routed extraction, and a round loses 16 to 46 ps between estimate and
+route. With the wire RC
+scaled to the extraction (resistance x 1.5, capacitance x 1.08), a probe
+round on release run 4's base read +43.2 ps on estimates and +44.3 ps after
+its route (runs/16-release.rst). The scaling is in the repository after
+release 1.0 as MECC_ECO_WIRE_R_SCALE and MECC_ECO_WIRE_C_SCALE in
+flow/config.mk, set to 1 (off), since no release run has judged it.
 
-Release run 4 (runs/15-release.rst) started from a clean clone at the
-session's start, but the whole `make signoff` of that commit (flow, three
-ECO rounds, reserve revision, both sign-off runs) was longer than the
-session: it was stopped during the base revision's third round, and neither
-revision was judged. Its second round, with the 40 ps margin, ended at -5.5
-ps in the ECO's own timing, 46 ps below its estimate, for a cause not yet
-read; so setup closure by the margin alone is not shown. `make signoff` has
-since been cut to two ECO rounds, and the first round reads the routed base
-without the flow's final report; with the reserve revision routed on 14
-threads, a whole run is estimated at about five hours on this machine,
-which the next release run has to show.
-
-The clock insertion and skew targets stay open (signoff/pending).
-
-![Clock tree of clk, release run: leaf drivers and their clusters](doc/images/clock_tree.png)
+![Clock tree of clk, release 1.0: leaf drivers and their clusters](doc/images/clock_tree.png)
 
 ## RTL
 
@@ -69,39 +51,40 @@ eco/ that `make eco-sources` applies to a copy under build/eco.
 
 ## Targets and results
 
-Figures are from the release run (runs/12-release.rst) unless the row says
-otherwise: "base" is variant `base_eco`, "reserve" is variant `reserve`.
+Figures are from release run 5 (runs/16-release.rst), the run of release
+1.0 (commit 4459350), unless the row says otherwise: "base" is variant
+`base_eco`, "reserve" is variant `reserve`.
 
 | Target | Specification | Base | Reserve | Run |
 |---|---|---|---|---|
-| Read throughput | at most 4.0 cycles a line | 4.000 | 4.000 | bench `test=workload`, sign-off |
-| Write throughput | at most 4.0 cycles a line | 4.000 | 4.000 | bench `test=workload`, sign-off |
-| Clean-read latency | at most 7 cycles | 5 | 5 | bench `test=workload`, sign-off |
-| Bench runs | all pass | 12 of 12 on RTL, synthesized and final netlists (bench 16 items, gatesim 24) | 12 of 12 (`full,reserve` among them), and on both netlists | sign-off (bench, gatesim) |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% (1,050 lines) and 100% (521 branches) | sign-off (coverage) |
-| Mutants | at least 85% all, 70% control | 90% (27 of 30) and 95% (19 of 20); survivors in doc/verification.rst | 90% and 95% | sign-off (mutants) |
-| Cell count | about 50,000 (the specification's estimate) | 87,524 synthesized at P = 5 (plan corrected, DR-11) | 87,189 in its spliced synthesis netlist | sign-off (figures) |
-| ECO budget | at most 300 cells added, moved or removed | - | 134 (96 added, 0 moved, 38 removed) | checks/eco_count.tcl |
-| Setup at SS | 0 | -7.5 ps in func, 9 endpoints; open | -5.2 ps, 4 endpoints; open | sign-off (slack) |
-| Hold | 0 at every corner | -10.1 ps at FF (146 endpoints), -3.7 ps at TT (12); open | -10.2 ps at FF (151), -3.8 ps at TT (10); open | sign-off (slack) |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass | fail: 430 ps slew on the new flops' SE pins (script fixed, not rebuilt) | sign-off (electrical) |
-| Clock slew | 60 ps at TT | pass | pass | sign-off (clocks) |
-| Frozen tree, placement, pins, outline | as the base | - | pass, 0 changes outside the 41 listed names | sign-off (frozen) |
-| Outline | 1.5 tall to 1 wide, 54% start | 176.526 x 264.870 um core, 54.0% at start, 55.6% routed | same core, 55.6% routed | checks/run.sh outline |
+| Read throughput | at most 4.0 cycles a line | 4.000 | 4.000 | bench `test=workload`, sign-off (goals) |
+| Write throughput | at most 4.0 cycles a line | 4.000 | 4.000 | bench `test=workload`, sign-off (goals) |
+| Clean-read latency | at most 7 cycles | 5 | 5 | bench `test=workload`, sign-off (goals) |
+| Bench runs | all pass | 12 of 12 on RTL, synthesized and final netlists (bench 16 items, gatesim 24) | 12 of 12 (`full,reserve` among them), on RTL and both netlists (bench 16 items, gatesim 24) | sign-off (bench, gatesim) |
+| Coverage | 90% of lines and branches | 100% (1,047 lines) and 100% (515 branches) | 100% (1,050 lines) and 100% (521 branches) | sign-off (coverage) |
+| Mutants | at least 85% all, 70% control | 90% (27 of 30) and 95% (19 of 20); survivors in doc/verification.rst | 90% (27 of 30) and 95% (19 of 20) | sign-off (mutants) |
+| Cell count | about 50,000 (the specification's estimate) | 87,524 synthesized at P = 5 (plan corrected, DR-11); 80,611 placed, buffers and ties aside | 87,189 in its spliced synthesis netlist; 80,221 placed, buffers and ties aside | sign-off (figures, size) |
+| ECO budget | at most 300 cells added, moved or removed | - | 134 (96 added, 0 moved, 38 removed; 3 resized in place) | checks/eco_count.tcl |
+| Setup at SS | 0 | +6.6 ps in func (u_host_if/cmd_addr[11] to u_tracker/prev[38][3]) | +6.2 ps in func (the same path) | sign-off (slack) |
+| Hold | 0 at every corner | +5.0 ps at FF (an SRAM write-data pin), +10.5 ps at TT, +15.6 ps at SS | +5.0 ps at FF, +10.5 ps at TT, +15.6 ps at SS | sign-off (slack) |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass: 0 pins over, worst slew 270.6 of 320 ps, worst load 18.0 of 23.04 fF | pass: 0 pins over, worst slew 299.6 of 320 ps (an ECO cell), worst load 18.0 of 23.04 fF | sign-off (electrical) |
+| Clock slew | 60 ps at TT | 50.8 ps | 50.8 ps | sign-off (clocks) |
+| Frozen tree, placement, pins, outline | as the base | - | pass: 0 changes to the tree, placement, pins and outline outside the listed names | sign-off (frozen) |
+| Outline | 1.5 tall to 1 wide, 54% start | 176.526 x 264.870 um core, 54.0% at start, 55.7% routed | same core, 55.7% routed | checks/run.sh outline |
 | Die area (goal) | at most 49,400 um2 | 48,682 um2 | 48,682 um2 | sign-off (goals) |
-| SLVT share | at most 35% of cells | 24.2% | 24.2% | checks/run.sh slvt |
+| SLVT share | at most 35% of cells | 24.3% | 24.3% | checks/run.sh slvt |
 | Scan | every flop on a chain of one clock | 8 chains, 12,928 flops, shift passes on the routed netlist | 8 chains, 12,931 flops, shift passes | checks/run.sh scan |
-| Clock insertion | 350 ps to every sink | 364.0 ps at SS; open | 364.2 ps; open | checks/run.sh clock |
-| Clock skew | 80 ps | 108.1 ps at SS with OCV; open | 108.3 ps; open | checks/run.sh clock |
+| Clock insertion | 350 ps to every sink | 364.2 ps at SS; open | 364.3 ps; open | checks/run.sh clock |
+| Clock skew | 80 ps | 107.7 ps at SS with OCV; open | 107.7 ps; open | checks/run.sh clock |
 | SRAM hold (DR-12) | at least 0 at FF | 5.0 ps | 5.0 ps | checks/run.sh sram |
 | No unknown control output after reset | Icarus, four-state | passed on RTL and routed netlist | passed on RTL and routed netlist | checks/run.sh reset |
 | Global route | no overflow | none | - | flow, base |
 | Detailed route, DRC, LVS | clean | routing, drc and lvs pass | routing, drc and lvs pass | sign-off |
-| Static IR drop | 2% per rail | 1.42% VDD (9.97 mV), 1.03% VSS | 1.42% VDD, 1.02% VSS | sign-off (ir) |
-| Power | (reported) | 62.5 mW | 62.3 mW | sign-off (power) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed slack | SIGNOFF FAIL, 26 passed; failed electrical; open slack | sign-off |
-| Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | passed at slow, typical and fast, 0.0 ps | checks/views.sh |
-| CI | under 180 min | 63 min (3,758 s), 5 of 5 steps, for `.ci/run` on a clean clone of commit 1ae9064 with an empty HOME, at the lowest priority beside the fourth release run (runs/15-release.rst) | | `.ci/run` |
+| Static IR drop | 2% per rail | 1.42% VDD (9.97 mV), 1.03% VSS | 1.42% VDD (9.97 mV), 1.02% VSS | sign-off (ir) |
+| Power | (reported) | 62.6 mW at TT | 62.4 mW at TT | sign-off (power) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | sign-off |
+| Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | passed at slow, typical and fast, largest arc difference 0.0 ps | checks/views.sh |
+| CI | under 180 min | 48 min (2,872 s), 5 of 5 steps, for `.ci/run` on a clean clone of commit 1186773 (the code of this landing) with an empty HOME, at the lowest priority beside release run 5's sign-off runs; 39 min (2,320 s) on 4459350 | | `.ci/run` |
 
 ## Tools
 
