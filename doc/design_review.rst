@@ -138,7 +138,9 @@ it. A cover marked open has not been run yet.
        both revisions: worst 5.0 ps at FF on
        ``u_remap/u_map/u_macro/wd_in[59]`` and 52.9 ps at SS, with the flops'
        mean clock arrival at 203.0 ps at FF. The item is closed with that
-       figure
+       figure. In release 1.0 (release run 5, runs/16-release.rst) it
+       passed on both revisions at 5.0 ps at FF
+       (``u_line_store/u_raw2/u_macro/wd_in[19]``) and 52.0 ps at SS
    * - DR-13
      - A write W of line X has its media command taken while
        ``media_wr_ready`` stays low for 30 cycles, and a read R of X follows.

@@ -657,7 +657,9 @@ As built in the release run (runs/12-release.rst), on that run's own
 tree: the three flops joined ``clknet_leaf_clk_134``, the leaf of
 ``control[3]``, and follow ``control[3]`` on its chain; the patch added 96
 cells, removed 38 that it left without loads, resized 1 and moved none, and
-222 nets were rerouted. The names above are run 10's.
+222 nets were rerouted. The names above are run 10's. In release 1.0
+(release run 5, runs/16-release.rst) the patch added 96 cells, removed 38,
+resized 3 in place and moved none: 134 of the budget of 300.
 
 The ``[frozen]`` table starts from the base revision's routed database and
 keeps the ports, pins, pin order, outline and clock tree. Its clock tree item

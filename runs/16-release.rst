@@ -1,5 +1,5 @@
 Release run 5, the extraction trap, and the ECO's wire estimates
-===============================================================
+================================================================
 
 Three things ran in this session: the fifth ``make signoff`` of both
 revisions, in a clean clone of the repository where sign-off finds the locked
