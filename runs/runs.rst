@@ -152,6 +152,15 @@ corner. A dash means the stage that gives the figure was not reached.
      - none
      - 0 router violations in the flow and in every ECO round after the restart; sign-off routing, drc and lvs pass
      - 13,731.9 (base, sign-off)
+   * - 18 clock structures: release 1.0's routed base by the new clock check; probes A, B and C at the tree on the committed placement; A routed in a copy of the repository
+     - 2e46c5c (RTL), a1ab1b2 and 60e536a (flow)
+     - A: routed base (no ECO round); B and C: clock tree
+     - A: -27.0 (routed base, before any ECO round)
+     - not read
+     - A: -26.9 (SRAM hold check, FF, before any ECO round)
+     - none (A)
+     - 0 router violations (A)
+     - not read
 
 Run 03 is the first mutant run and has no physical figures. Record 17 is
 a fit of the wire estimates on release 1.0's routed base and has no run of
