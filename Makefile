@@ -154,9 +154,8 @@ base-revision: routed-base
 	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_FIRST) ECO_TO=$(BASE_VARIANT) CORNERS=fast \
 	  ECO_THREADS=$(ROUTE_THREADS)
 
-# The reserve revision's build is the longest path of make signoff, and only
-# side jobs at a lower priority run beside it, so it routes with the
-# detailed router's thread count.
+# Nothing runs beside the reserve revision's build in make signoff, so it
+# routes with the detailed router's thread count.
 reserve-revision: eco-sources
 	$(MAKE) --no-print-directory eco-function ECO_FROM=$(BASE_VARIANT) \
 	  ECO_FUNCTION_TO=$(RESERVE_VARIANT) ECO_FUNCTION_RTL=$(CURDIR)/$(ECO_SOURCES)/rtl \
@@ -180,8 +179,8 @@ SIGNOFF_FLAGS ?=
 
 # The own checks run beside the sign-off run, with their output in a log
 # under build/checks that is shown when they end. The reserve revision's
-# sign-off run is the last step of make signoff, with only the reserve's
-# views beside it, so it takes more jobs.
+# sign-off run is the last step of make signoff, with nothing else beside
+# it once the views are done, so it takes more jobs.
 RESERVE_JOBS ?= 12
 signoff-base:
 	mkdir -p build/checks
@@ -206,22 +205,23 @@ signoff-reserve:
 	exit $$status
 
 # Everything from a clean checkout: both revisions to GDS, their sign-off
-# runs, own checks and hand-off views. Once the base revision is routed, its
-# sign-off run and its views run beside the reserve revision's build, and the
-# reserve's views beside its sign-off run. The side jobs run at a lower
-# scheduling priority, so that the reserve revision's path, which is the
-# longest, keeps its cores; priority changes no result. Each side job writes
-# a log under build/, shown when it ends.
+# runs, own checks and hand-off views. Nothing runs beside a detailed route:
+# with the clock tree's spacing rule a route of this design takes up to
+# 37 GB, and in run 19 the kernel killed the reserve revision's route
+# beside the base revision's sign-off run (about 19 GB with its sessions)
+# and views (runs/19-release-candidate.rst). So the reserve revision is
+# built right after the base revision, then the base revision's sign-off
+# run goes with both revisions' views beside it at a lower scheduling
+# priority, which changes no result, and the reserve's sign-off run comes
+# last. Each side job writes a log under build/, shown when it ends.
 signoff:
 	$(MAKE) --no-print-directory base-revision
 	mkdir -p build
 	status=0; \
-	nice -n 10 $(MAKE) --no-print-directory signoff-base > build/signoff-base.log 2>&1 & base=$$!; \
-	nice -n 10 $(MAKE) --no-print-directory views-base > build/views-base.log 2>&1 & vbase=$$!; \
 	$(MAKE) --no-print-directory reserve-revision || status=1; \
+	nice -n 10 $(MAKE) --no-print-directory views-base > build/views-base.log 2>&1 & vbase=$$!; \
 	nice -n 10 $(MAKE) --no-print-directory views-reserve > build/views-reserve.log 2>&1 & vreserve=$$!; \
-	wait $$base || status=1; \
-	cat build/signoff-base.log; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-reserve || status=1; \
 	wait $$vbase || status=1; \
 	cat build/views-base.log; \
