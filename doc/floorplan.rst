@@ -425,6 +425,18 @@ read release 1.0's tree at 313.3 ps, 50 ps under its routed figure, because
 they take M6 and M7 where that tree routes on M5 and M6, so only a routed
 probe judges A (runs/18-clock-structures.rst).
 
+A routed to 329.6 ps, 60.0 ps and 86.6 ps in run 18's probe, and to 315.8
+ps, 56.3 ps and 81.9 ps in run 19's base revision, so the OCV skew still
+misses by 1.9 ps (runs/19-release-candidate.rst). In run 19 the bottom
+buffers' inputs arrive between 192.2 and 220.5 ps at SS. Each joins its
+nearest level-2 tap, so tap ``clknet_clk_2_11``, over the tracker's dense
+rows, drives 20 of the 150 bottom buffers (others drive 2 to 13), and its
+bottom buffers are up to 28 ps later than the earliest tap's. Below the
+first level, the late and early derates add about 26 ps to the global
+skew. The SRAM ``u_line_store/u_wm0`` hangs on a bottom buffer of the late
+tap ``clknet_clk_2_10`` and is clocked 19.3 ps after its flops' mean at FF,
+which leaves its write-data pins the least hold slack of the block.
+
 Release 1.0's tree and earlier attempts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

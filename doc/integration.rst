@@ -227,7 +227,10 @@ The top matches the ``clk`` insertion delay of the revision that it places,
 corner by corner. Release 1.0's figures, from release run 5, are in section
 Release 1.0 below. The figures of the revisions rebuilt from the new base are pending, and the
 table below is filled from that rebuild's ``make signoff``, with its run
-record named. Each figure is the ``max_clock_tree_path`` of ``clk`` in that
+record named. Run 19 (runs/19-release-candidate.rst) built the base
+revision on the new tree, and its views check passed, but that revision
+failed sign-off on hold, so its figures are shown for planning only and
+no view of it is handed over. Each figure is the ``max_clock_tree_path`` of ``clk`` in that
 corner's model, as ``checks/views.sh`` prints it (``Clock insertion in the
 slow model``).
 
@@ -238,13 +241,13 @@ slow model``).
      - Base revision
      - Write-reserve revision
    * - SS (``mecc_slow.lib``)
-     - pending
+     - pending; 284.9 ps in run 19, not signed off
      - pending
    * - TT (``mecc_typical.lib``)
-     - pending
+     - pending; 226.0 ps in run 19, not signed off
      - pending
    * - FF (``mecc_fast.lib``)
-     - pending
+     - pending; 193.1 ps in run 19, not signed off
      - pending
 
 Port budgets

@@ -161,6 +161,15 @@ corner. A dash means the stage that gives the figure was not reached.
      - none (A)
      - 0 router violations (A)
      - not read
+   * - 19 release candidate 1.1 from a clean clone; base revision failed hold, write-reserve route killed for memory; probes: further hold rounds on its databases
+     - 2e46c5c (RTL), 1b72cd0 (flow and ECO)
+     - base revision: sign-off run (SIGNOFF FAIL, slack); write-reserve revision: detailed route killed
+     - -23.7 (routed base, before the rounds); +19.6 after the first round (ECO's own timing); +19.5 (sign-off, SS)
+     - -351.2 (routed base)
+     - -20.0 (routed base, FF); -5.2 after the hold round (ECO's own timing); -5.2 (sign-off, FF); probe: -4.8 after a third round (sign-off's slack check)
+     - none
+     - 0 router violations in the flow and in both rounds; sign-off routing, drc and lvs pass
+     - 13,726 (base, sign-off)
 
 Run 03 is the first mutant run and has no physical figures. Record 17 is
 a fit of the wire estimates on release 1.0's routed base and has no run of

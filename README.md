@@ -39,11 +39,33 @@ fitted values yet.
 Since release 1.0 the clock check measures insertion, global skew and OCV
 skew with the common path's credit (doc/checks.rst); release 1.0's routed
 base reads 363.2, 66.3 and 94.7 ps at SS by them. A new tree, an H-tree
-with double spacing on M6 and M7, read 329.6, 60.0 and 86.6 ps on its
-routed base, and `signoff run --only clocks` passed on it
-(runs/18-clock-structures.rst). Views are made by revision name (`make
-views` gives the signed-off base revision). Release 1.1 has not been built.
-CI: `.ci/run` passed 5 of 5 in 1,203 s on commit 239c498.
+with double spacing on M6 and M7, read 329.6, 60.0 and 86.6 ps on a routed
+probe (runs/18-clock-structures.rst). Views are made by revision name (`make
+views` gives the signed-off base revision).
+
+Release 1.1 has not been built. Run 19, one `make signoff` from a clean
+clone of commit 1b72cd0 meant as release 1.1, is a release candidate only
+(runs/19-release-candidate.rst):
+
+- The base revision read 315.8 ps insertion, 56.3 ps global skew and
+  81.9 ps OCV skew at SS, so the clock insertion and global skew targets
+  are met and the OCV skew misses by 1.9 ps (signoff/pending). Setup
+  closed at +19.5 ps at SS, against +6.6 ps in release 1.0, with the
+  fitted wire estimates. Sign-off failed on hold at FF: -5.2 ps at two
+  write-data pins of the SRAM `u_line_store/u_wm0`, whose clock comes
+  19.3 ps after its flops' mean. Every other sign-off check passed.
+- The write-reserve revision was not built: the kernel killed its detailed
+  route for memory (37.7 GB for a route of this design) beside the base
+  revision's sign-off run. make signoff now builds it with nothing beside
+  it.
+- A third hold round on that base fixed the two pins and left three others
+  of the same SRAM at -4.8 ps (sign-off's slack check). Two of their
+  flops' output nets had no edit and came back from routing shorter
+  (8.5 fF before, 5.4 fF after, on `wd_in[68]`'s). A 20 ps hold margin
+  stopped detailed placement with 1,831 hold buffers.
+
+Closing hold at that SRAM's pins, and the skew, come before the next
+release run. CI: `.ci/run` passed 5 of 5 in 1,203 s on commit 239c498.
 
 ![Clock tree of clk, release 1.0: leaf drivers and their clusters](doc/images/clock_tree.png)
 
