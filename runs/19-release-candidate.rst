@@ -232,3 +232,39 @@ Probes on this run's databases
 * A route of the third round's edits with the gcell-line removal off was
   started and stopped before its end, once the list above showed that the
   two nets were not in it.
+* **18 ps of hold uncertainty at the SRAM clock pins** in the hold round
+  (the SDC's 8 ps and 10 more, set in the ECO session only by
+  ``set_clock_uncertainty -hold`` on the nine SRAM ``clk`` pins), from
+  ``base_eco1`` with the fast corner alone, as the second round would run
+  (edit 00:58 to 01:00, route to 01:28, 14 threads). The repair found 1,153
+  endpoints under the margin and inserted 1,012 hold buffers (2,416 cells
+  new or changed, 6,715 nets to reroute); detailed placement passed and the
+  route ended with 0 violations. After routing the ECO read::
+
+      ECO after fast hold: worst -4.7 ps, total -4.7 ps, 1 endpoints failing
+
+  The miss is ``u_line_store/u_wm0/u_macro/wd_in[86]``, a pin that the
+  round did not repair: in ``base_eco1`` it had +19.6 ps. Its flop's output
+  net, which runs 41 um to an inverter at the SRAM's edge, loaded the flop
+  with 11.5 fF there and 5.4 fF after this round's route, and the path
+  came 23.4 ps faster. The code of this probe was not committed.
+
+What the probes show
+--------------------
+
+Each hold round's route changes the wires of nets that it did not edit
+near the SRAM ``u_wm0``: in detailed routing's repair passes the router
+rips up and routes again the wires around its violations (6,146 after the
+first pass of the last probe's route). The flops that feed that SRAM's
+write data sit about 41 um from its pins, and two of their output nets
+lost 3.2 and 6.1 fF between routes, which made those paths 12 and 23.4 ps
+faster at FF. A repair with 10 ps of extra margin at the SRAMs, which put
+in 1,012 hold buffers, did not cover it. Two ways out are open, neither tried: clock the SRAMs
+ahead of their flops, as item DR-12 of the design review asks (structure
+C above clocks them about 35 ps early at SS on estimates), or keep the
+routes of those nets from changing in the rounds.
+
+Not done in this session: release 1.1 (a whole ``make signoff``), the
+write-reserve revision on the new base, the base and reserve views for
+the top, and a routed probe of a tree whose level-2 taps share the bottom
+buffers by load.

@@ -62,10 +62,15 @@ clone of commit 1b72cd0 meant as release 1.1, is a release candidate only
   of the same SRAM at -4.8 ps (sign-off's slack check). Two of their
   flops' output nets had no edit and came back from routing shorter
   (8.5 fF before, 5.4 fF after, on `wd_in[68]`'s). A 20 ps hold margin
-  stopped detailed placement with 1,831 hold buffers.
+  stopped detailed placement with 1,831 hold buffers. A hold round with
+  18 ps of hold uncertainty at the SRAM clock pins routed clean and left
+  one pin of that SRAM at -4.7 ps, one that had +19.6 ps before the round
+  and that the round did not touch.
 
-Closing hold at that SRAM's pins, and the skew, come before the next
-release run. CI: `.ci/run` passed 5 of 5 in 1,203 s on commit 239c498.
+Hold at that SRAM's write-data pins moves by up to 23 ps from one route to
+the next, so it needs the SRAMs clocked ahead of their flops (item DR-12 of
+the design review) or routes that the rounds leave alone. That, and the
+OCV skew, come before the next release run. CI: `.ci/run` passed 5 of 5 in 1,203 s on commit 239c498.
 
 ![Clock tree of clk, release 1.0: leaf drivers and their clusters](doc/images/clock_tree.png)
 
