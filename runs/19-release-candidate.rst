@@ -262,7 +262,11 @@ faster at FF. A repair with 10 ps of extra margin at the SRAMs, which put
 in 1,012 hold buffers, did not cover it. Two ways out are open, neither tried: clock the SRAMs
 ahead of their flops, as item DR-12 of the design review asks (structure
 C above clocks them about 35 ps early at SS on estimates), or keep the
-routes of those nets from changing in the rounds.
+routes of those nets from changing in the rounds, for example by marking
+the wires of unedited nets as fixed before a round's route. Whether the
+detailed router in its incremental mode keeps fixed wires was not checked
+here; an OpenROAD issue (number 5137, "New Incremental Routing broke
+detailed routing") reports a version that routed them again.
 
 Not done in this session: release 1.1 (a whole ``make signoff``), the
 write-reserve revision on the new base, the base and reserve views for
