@@ -268,6 +268,15 @@ detailed router in its incremental mode keeps fixed wires was not checked
 here; an OpenROAD issue (number 5137, "New Incremental Routing broke
 detailed routing") reports a version that routed them again.
 
+The write-reserve revision's build was started again from run 19's base
+revision at about 01:38 (``make reserve-revision ROUTE_THREADS=7`` in the run's
+clone, beside CI). Its edit repeated run 19's figures (96 cells added, 1
+moved, 38 removed, 1 resized and 1 rewired, by the ECO's own summary; 42
+names in its [frozen] exceptions; 223 nets to reroute). Its route had
+finished its first pass (2,374 violations) when it was stopped at about
+02:23 so that the session could land; checks/eco_count.tcl did not run on
+it.
+
 Not done in this session: release 1.1 (a whole ``make signoff``), the
 write-reserve revision on the new base, the base and reserve views for
 the top, and a routed probe of a tree whose level-2 taps share the bottom

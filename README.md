@@ -70,7 +70,7 @@ clone of commit 1b72cd0 meant as release 1.1, is a release candidate only
 Hold at that SRAM's write-data pins moves by up to 23 ps from one route to
 the next, so it needs the SRAMs clocked ahead of their flops (item DR-12 of
 the design review) or routes that the rounds leave alone. That, and the
-OCV skew, come before the next release run. CI: `.ci/run` passed 5 of 5 in 1,203 s on commit 239c498.
+OCV skew, come before the next release run. CI: `.ci/run` passed 5 of 5 in 1,376 s on a clean clone of commit 9af3b59 with an empty HOME, beside a probe's edit and route (the commits after it change only docs and records).
 
 ![Clock tree of clk, release 1.0: leaf drivers and their clusters](doc/images/clock_tree.png)
 
