@@ -76,6 +76,31 @@ proc mecc_clock_off_macros {x y} {
   return [list $x $y]
 }
 
+# A tap's bottom buffers, halved across the longer side of their box until
+# each half loads a driver at the tap with at most max_load fF. Each half
+# gets a driver of its own at the tap, so that a tap in dense logic (20 of
+# 150 bottom buffers on one tap in release run 19, whose inputs came 28 ps
+# after the earliest tap's when routed) drives no more than the others.
+proc mecc_clock_tap_groups {x y items max_load} {
+  mecc_clock_use_wire upper
+  set items [lmap item $items {
+    lreplace $item 3 3 [mecc_clock_input_cap [[[[lindex $item 0] getInst] getMaster] getName]]
+  }]
+  set groups {}
+  set pending [list $items]
+  while {[llength $pending] > 0} {
+    set group [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[llength $group] > 1 && [mecc_clock_load $x $y $group] > $max_load} {
+      lappend pending {*}[mecc_clock_halves $group]
+    } else {
+      lappend groups $group
+    }
+  }
+  mecc_clock_use_wire lower
+  return $groups
+}
+
 proc mecc_clock_htree {clock bottoms depth} {
   set block [ord::get_db_block]
   set xs [lmap item $bottoms {lindex $item 1}]
@@ -131,13 +156,22 @@ proc mecc_clock_htree {clock bottoms depth} {
       if {[llength $children] > 0} {
         lassign $site x y
         set name "${clock}_${level}_$index"
-        set buffer [mecc_clock_driver BUFx24_ASAP7_75t_L "clkbuf_$name" "clknet_$name" $children $x $y]
-        dict lappend ::mecc_clock_nodes $level [list $buffer $children]
-        if {$level > 0} {
-          set parent [expr {[llength $parents] - 1}]
-          lset parents $parent [concat [lindex $parents $parent] [list [list [$buffer findITerm A] $x $y 0.0]]]
-        } else {
-          set root $buffer
+        set groups [list $children]
+        if {$level == $depth} {
+          set groups [mecc_clock_tap_groups $x $y $children $::env(MECC_CLOCK_TAP_LOAD)]
+        }
+        set copy 0
+        foreach group $groups {
+          set suffix [expr {$copy == 0 ? "" : "_$copy"}]
+          set buffer [mecc_clock_driver BUFx24_ASAP7_75t_L "clkbuf_$name$suffix" "clknet_$name$suffix" $group $x $y]
+          dict lappend ::mecc_clock_nodes $level [list $buffer $group]
+          if {$level > 0} {
+            set parent [expr {[llength $parents] - 1}]
+            lset parents $parent [concat [lindex $parents $parent] [list [list [$buffer findITerm A] $x $y 0.0]]]
+          } else {
+            set root $buffer
+          }
+          incr copy
         }
       }
       incr index

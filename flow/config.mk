@@ -111,6 +111,13 @@ export MECC_SRAM_CLOCK_TAP ?= 0
 export MECC_CLOCK_TOP_STYLE ?= htree
 export MECC_CLOCK_HTREE_DEPTH ?= 2
 export MECC_CLOCK_NDR ?= 1
+# Most load (fF) of one driver at an H-tree tap, wire and bottom buffers'
+# inputs. A tap with more is split into drivers of its own at its site
+# (flow/clock_top.tcl, mecc_clock_tap_groups). At 40, 7 of the 16 taps of
+# clk split in two, and the routed tree on release run 19's placement read
+# 46.0 ps of global and 71.7 ps of OCV skew at SS, against 56.1 and 81.8
+# ps without the split (runs/20-tap-split.rst).
+export MECC_CLOCK_TAP_LOAD ?= 40
 export MECC_CLOCK_WIRE_UPPER ?= 0.0122 0.130
 export MECC_CLOCK_WIRE_LOWER ?= 0.0122 0.162
 export MECC_CLOCK_PORT_BUFFER = BUFx16f_ASAP7_75t_L
