@@ -89,6 +89,14 @@ ci:
 # the fast corner alone. The write-reserve revision is patched into the
 # second round's database by script.
 BASE_ECO_MARGIN := 40
+# Hold uncertainty (ps, against the SDC's 8) at the SRAM clock pins in each
+# round's hold repair. Every SRAM input is left near the repair's margin,
+# and each round's route moves unedited wires beside the pin edges by up to
+# about 20 ps (runs/19-release-candidate.rst). The first round, whose route
+# is the larger, takes the SRAM inputs to 20 ps over the margin, and the
+# second puts back 12 ps where that route took more.
+BASE_ECO_SRAM_HOLD_FIRST := 28
+BASE_ECO_SRAM_HOLD := 20
 BASE_ECO_FIRST := base_eco1
 BASE_VARIANT := base_eco
 RESERVE_VARIANT := reserve
@@ -150,9 +158,10 @@ wire-fit-slack:
 # flow's report and GDS steps, which only the last round's readers need.
 base-revision: routed-base
 	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_TO=$(BASE_ECO_FIRST) \
-	  ECO_SETUP_MARGIN=$(BASE_ECO_MARGIN) ECO_THREADS=$(ROUTE_THREADS) ECO_REPORT=0
+	  ECO_SETUP_MARGIN=$(BASE_ECO_MARGIN) ECO_THREADS=$(ROUTE_THREADS) ECO_REPORT=0 \
+	  ECO_SRAM_HOLD_UNCERTAINTY=$(BASE_ECO_SRAM_HOLD_FIRST)
 	$(MAKE) --no-print-directory eco ECO_FROM=$(BASE_ECO_FIRST) ECO_TO=$(BASE_VARIANT) CORNERS=fast \
-	  ECO_THREADS=$(ROUTE_THREADS)
+	  ECO_THREADS=$(ROUTE_THREADS) ECO_SRAM_HOLD_UNCERTAINTY=$(BASE_ECO_SRAM_HOLD)
 
 # Nothing runs beside the reserve revision's build in make signoff, so it
 # routes with the detailed router's thread count.

@@ -9,6 +9,11 @@ ECO_SETUP_MARGIN ?= 10
 
 ECO_FROM_RESULTS = $(FLOW_WORK)/results/asap7/mecc/$(ECO_FROM)
 ECO_TO_RESULTS = $(FLOW_WORK)/results/asap7/mecc/$(ECO_TO)
+# Hold uncertainty (ps) at the SRAM clock pins for the round's hold repair;
+# empty keeps the SDC's (flow/eco_common.tcl, set_sram_hold_uncertainty).
+ECO_SRAM_HOLD_UNCERTAINTY ?=
+export MECC_ECO_SRAM_HOLD_UNCERTAINTY = $(ECO_SRAM_HOLD_UNCERTAINTY)
+
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_TO) NUM_CORES=$(ECO_THREADS)
 
 # Routing sessions of a stage, each from the database written before the

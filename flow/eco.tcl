@@ -30,6 +30,7 @@ proc design_is_routed {args} {
 }
 source $::env(MECC_ROOT)/flow/eco_design.tcl
 repair_timing_helper -setup -max_iterations $::env(MECC_SETUP_REPAIR_ITERATIONS)
+set_sram_hold_uncertainty
 repair_timing_helper -hold
 rename design_is_routed ""
 rename routed_check design_is_routed

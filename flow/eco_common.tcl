@@ -314,3 +314,31 @@ proc route_and_write {stem} {
   extract_and_read_parasitics $::env(RESULTS_DIR)/$stem.spef
   report_corner_timing after
 }
+
+# Hold uncertainty at the SRAM clock pins for a round's hold repair, in ps,
+# from MECC_ECO_SRAM_HOLD_UNCERTAINTY; unset or empty keeps the SDC's 8 ps.
+# Every SRAM input needs hold buffers, so the hold repair leaves each one
+# near its margin, and a round's route moves wires that the round did not
+# edit beside the SRAMs' pin edges: in release run 19 (runs/19-release-
+# candidate.rst) two write-data pins that the last round left at +5.0 ps
+# read -5.2 ps after its route, and a probe with 18 ps here left an
+# unedited pin at -4.7 ps. Only the edit session sees this setting, so the
+# round's own report after its route reads the SDC's.
+proc set_sram_hold_uncertainty {} {
+  if {![info exists ::env(MECC_ECO_SRAM_HOLD_UNCERTAINTY)]
+      || $::env(MECC_ECO_SRAM_HOLD_UNCERTAINTY) eq ""} {
+    return
+  }
+  set uncertainty $::env(MECC_ECO_SRAM_HOLD_UNCERTAINTY)
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [get_pins "[$inst getName]/clk"]
+    }
+  }
+  if {$pins eq ""} {
+    error "set_sram_hold_uncertainty: no SRAM clock pin"
+  }
+  set_clock_uncertainty -hold $uncertainty $pins
+  puts "ECO hold uncertainty at [llength $pins] SRAM clock pins: $uncertainty ps"
+}
