@@ -292,7 +292,13 @@ level-1 branches are about 44 + 66 um and the level-2 branches about
 22 + 33 um. Eight of the 16 level-2 sites fall on the SRAM columns, and
 each of them moves sideways out of its macro, towards the core's centre
 line, so that the taps of the west and east columns move alike. Each bottom
-buffer then hangs on its nearest tap, 1 to 16 of them on a tap.
+buffer then hangs on its nearest tap, and a tap whose bottom buffers and
+wire would load one driver with more than 40 fF (``MECC_CLOCK_TAP_LOAD``)
+is split: its bottom buffers are halved across the longer side of their box
+until each half loads at most that, and each half gets a driver of its own
+at the tap's site (``mecc_clock_tap_groups`` in ``flow/clock_top.tcl``).
+On run 19's placement 7 of the 16 taps split in two, so the level has 23
+drivers of 2 to 10 bottom buffers each.
 
 The clock nets are routed on M6 and M7 (``MIN_CLK_ROUTING_LAYER``,
 ``MAX_CLK_ROUTING_LAYER``), whose resistance is 11.9 and 12.5 ohm/um in the
@@ -436,6 +442,16 @@ first level, the late and early derates add about 26 ps to the global
 skew. The SRAM ``u_line_store/u_wm0`` hangs on a bottom buffer of the late
 tap ``clknet_clk_2_10`` and is clocked 19.3 ps after its flops' mean at FF,
 which leaves its write-data pins the least hold slack of the block.
+
+The split taps came from that reading. Built and routed on run 19's
+placement in a probe (runs/20-tap-split.rst), the tree reads 308.8 ps of
+insertion, 46.0 ps of global skew and 71.7 ps of OCV skew at SS by the
+clock check, and 208.9, 44.1 and 59.3 ps at FF, before any ECO round. The
+bottom buffers' inputs now arrive between 188.1 and 216.0 ps, and the
+latest of them hang on taps 2_8 and 2_10, whose farthest bottom buffers lie
+73 um away. On placement estimates the split changes
+nothing (43.5 against 43.2 ps of global skew): the estimate gives the tap's
+wire 5.9 ps where the routed net of tap 2_11 took 19.4 ps.
 
 Release 1.0's tree and earlier attempts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -229,8 +229,11 @@ Release 1.0 below. The figures of the revisions rebuilt from the new base are pe
 table below is filled from that rebuild's ``make signoff``, with its run
 record named. Run 19 (runs/19-release-candidate.rst) built the base
 revision on the new tree, and its views check passed, but that revision
-failed sign-off on hold, so its figures are shown for planning only and
-no view of it is handed over. Each figure is the ``max_clock_tree_path`` of ``clk`` in that
+failed sign-off on hold. Run 20 (runs/20-tap-split.rst) probed the split
+clock taps from run 19's placement in a copy of the repository; its base
+revision passed sign-off but was not built by ``make signoff`` from a clean
+clone. Both runs' figures are shown for planning only, and no view of
+either is handed over. Each figure is the ``max_clock_tree_path`` of ``clk`` in that
 corner's model, as ``checks/views.sh`` prints it (``Clock insertion in the
 slow model``).
 
@@ -241,13 +244,13 @@ slow model``).
      - Base revision
      - Write-reserve revision
    * - SS (``mecc_slow.lib``)
-     - pending; 284.9 ps in run 19, not signed off
+     - pending; 281.4 ps in run 20 (probe), 284.9 ps in run 19
      - pending
    * - TT (``mecc_typical.lib``)
-     - pending; 226.0 ps in run 19, not signed off
+     - pending; 225.8 ps in run 20 (probe), 226.0 ps in run 19
      - pending
    * - FF (``mecc_fast.lib``)
-     - pending; 193.1 ps in run 19, not signed off
+     - pending; 194.1 ps in run 20 (probe), 193.1 ps in run 19
      - pending
 
 Port budgets

@@ -170,6 +170,15 @@ corner. A dash means the stage that gives the figure was not reached.
      - none
      - 0 router violations in the flow and in both rounds; sign-off routing, drc and lvs pass
      - 13,726 (base, sign-off)
+   * - 20 split clock taps and SRAM hold margin: probe from run 19's placement in a copy of the repository, both base ECO rounds, base sign-off run not recorded
+     - 2e46c5c (RTL), aed03df (flow and ECO)
+     - base revision: sign-off run (SIGNOFF PASS, not recorded)
+     - -23.5 (routed base, before the rounds); +25.2 after the first round (ECO's own timing); +25.2 (sign-off, SS)
+     - -256.8 (routed base)
+     - -16.8 (routed base, FF); +4.0 after the hold round (ECO's own timing); +5.3 (sign-off, FF)
+     - none
+     - 0 router violations in the flow and in both rounds; sign-off routing, drc and lvs pass
+     - 13,942 (base, sign-off)
 
 Run 03 is the first mutant run and has no physical figures. Record 17 is
 a fit of the wire estimates on release 1.0's routed base and has no run of

@@ -45,32 +45,30 @@ views` gives the signed-off base revision).
 
 Release 1.1 has not been built. Run 19, one `make signoff` from a clean
 clone of commit 1b72cd0 meant as release 1.1, is a release candidate only
-(runs/19-release-candidate.rst):
+(runs/19-release-candidate.rst): its base revision read 315.8 ps insertion,
+56.3 ps global skew and 81.9 ps OCV skew at SS (the OCV skew misses by 1.9
+ps), closed setup at +19.5 ps, and failed sign-off on hold at FF by 5.2 ps
+at two write-data pins of the SRAM `u_line_store/u_wm0`; the kernel killed
+its write-reserve revision's detailed route for memory, so make signoff now
+builds that revision with nothing beside it.
 
-- The base revision read 315.8 ps insertion, 56.3 ps global skew and
-  81.9 ps OCV skew at SS, so the clock insertion and global skew targets
-  are met and the OCV skew misses by 1.9 ps (signoff/pending). Setup
-  closed at +19.5 ps at SS, against +6.6 ps in release 1.0, with the
-  fitted wire estimates. Sign-off failed on hold at FF: -5.2 ps at two
-  write-data pins of the SRAM `u_line_store/u_wm0`, whose clock comes
-  19.3 ps after its flops' mean. Every other sign-off check passed.
-- The write-reserve revision was not built: the kernel killed its detailed
-  route for memory (37.7 GB for a route of this design) beside the base
-  revision's sign-off run. make signoff now builds it with nothing beside
-  it.
-- A third hold round on that base fixed the two pins and left three others
-  of the same SRAM at -4.8 ps (sign-off's slack check). Two of their
-  flops' output nets had no edit and came back from routing shorter
-  (8.5 fF before, 5.4 fF after, on `wd_in[68]`'s). A 20 ps hold margin
-  stopped detailed placement with 1,831 hold buffers. A hold round with
-  18 ps of hold uncertainty at the SRAM clock pins routed clean and left
-  one pin of that SRAM at -4.7 ps, one that had +19.6 ps before the round
-  and that the round did not touch.
+Two changes followed, and run 20 (runs/20-tap-split.rst) probed them from
+run 19's placement in a copy of the repository:
 
-Hold at that SRAM's write-data pins moves by up to 23 ps from one route to
-the next, so it needs the SRAMs clocked ahead of their flops (item DR-12 of
-the design review) or routes that the rounds leave alone. That, and the
-OCV skew, come before the next release run. CI: `.ci/run` passed 5 of 5 in 1,376 s on a clean clone of commit 9af3b59 with an empty HOME, beside a probe's edit and route (the commits after it change only docs and records).
+- A clock tap that would drive more than 40 fF is split into drivers of
+  its own at the tap's site (`MECC_CLOCK_TAP_LOAD`). The routed base read
+  308.8 ps insertion, 46.0 ps global and 71.7 ps OCV skew at SS.
+- Both base-revision ECO rounds repair hold at the SRAM inputs against 28
+  and 20 ps of hold uncertainty at the SRAM clock pins, because each
+  round's route moves unedited wires beside the SRAMs' pin edges.
+
+The probe's base revision after both rounds gave SIGNOFF PASS (28 checks,
+not recorded): setup +25.2 ps at SS, hold +5.3 ps at FF, clock slew 53.4 ps
+at TT, 62.7 mW. Every own check passed, the clock check at 312.1 ps
+insertion, 48.8 ps global and 74.6 ps OCV skew at SS, and the SRAM hold
+check at +17.1 ps. This is not a release: release 1.1 needs one
+uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a clean clone,
+about 4.5 hours, and until then signoff/pending keeps its clock row.
 
 ![Clock tree of clk, release 1.0: leaf drivers and their clusters](doc/images/clock_tree.png)
 
