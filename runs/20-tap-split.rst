@@ -228,3 +228,35 @@ the repository, not from one ``make signoff`` on a clean clone, and
 nothing here was recorded with ``--record``. The SRAM hold margin is set
 from one database's spread (12.3 ps lost to the first round's route at the
 worst SRAM input); another placement or tree can lose more.
+
+The write-reserve revision on the probe's base
+----------------------------------------------
+
+``make reserve-revision`` in the probe's copy, with nothing beside it
+(05:42 to 06:41), patched the probe's base revision: 96 cells added, 1
+moved, 38 removed, 1 resized and 1 rewired, 223 nets rerouted, the same
+counts as run 19's edit. Its route took 1,865 s with 14 threads, ended
+with 0 violations and peaked at 39.1 GB; the round's own report after it
+read setup +26.3 ps at SS and hold +5.1 ps at FF.
+
+``make signoff-reserve`` (``signoff run`` at -j 12, own checks and the ECO
+count beside it), 06:41 to 07:08, with CI's clean-clone run beside it::
+
+    FAIL  frozen       4 of 5 items passed
+          fail placement: 1 changes: u_tracker._36131_ (was 93.096 183.87 MX,
+          is 93.042 183.87 MX)
+    figures: ... cell_area_um2=13949 ... power_mw=62.495 period_ns=1.111
+      setup_slack_ns=0.026316 hold_slack_ns=0.005133 ... eco_cells=135
+    SIGNOFF FAIL mecc_eco (not signed off): 28 passed; failed: frozen;
+      not applicable: lock, antenna, rebuilt, levels, faults
+
+The one moved cell is in the list that the edit printed for this base (42
+names), and the configuration's list was run 11's (41 names, without it).
+signoff/mecc_eco.toml now carries the printed list; ``signoff run ...
+--only frozen`` on the same databases then passed 5 of 5 items. The other
+28 checks passed as above, with clock slew 53.4 ps at TT. ECO count
+(``checks/eco_count.tcl``): 96 added, 1 moved, 38 removed, 6 resized in
+place, 135 of 300. Own checks on the revision: scan shift (8 chains,
+12,931 flops), reset, SLVT (23.6%) and outline passed; clock tree at SS
+312.4 ps insertion, 49.2 ps global and 75.0 ps OCV skew (passed), at FF
+211.9, 46.9 and 62.1 ps; SRAM hold at FF +17.1 ps (passed).

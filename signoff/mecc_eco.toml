@@ -19,9 +19,9 @@ gds = "build/flow/results/asap7/mecc/$variant/6_final.gds"
 # the clock leaf of CTRL's other flops, and the other names are the gates
 # and placement buffers that the patch leaves without loads. The names
 # follow the start database, and the ECO log prints this list for each
-# run. The list below is the one printed for run 11's routed base revision
-# (base_eco), and the patch on that run's clock-tree database gave the
-# same list.
+# run. The list below is the one printed for run 20's base revision
+# (runs/20-tap-split.rst): run 11's list with u_tracker/_36131_, which
+# the legalization of the patch's cells moves by one site on that base.
 [frozen]
 start = "build/flow/results/asap7/mecc/$from/6_final.odb"
 keep = ["clock_tree", "placement", "pins", "outline"]
@@ -29,6 +29,7 @@ except = [
   "u_regs/control\\[4\\]$_SDFFE_PP0P_",
   "u_regs/control\\[5\\]$_SDFFE_PP0P_",
   "u_regs/control\\[6\\]$_SDFFE_PP0P_",
+  "u_tracker/_36131_",
   "u_regs/place10426",
   "u_tracker/place10384",
   "u_tracker/place8299",
