@@ -170,9 +170,9 @@ corner. A dash means the stage that gives the figure was not reached.
      - none
      - 0 router violations in the flow and in both rounds; sign-off routing, drc and lvs pass
      - 13,726 (base, sign-off)
-   * - 20 split clock taps and SRAM hold margin: probe from run 19's placement in a copy of the repository, both base ECO rounds, base sign-off run not recorded
+   * - 20 split clock taps and SRAM hold margin: probe from run 19's placement in a copy of the repository, both base ECO rounds and the write-reserve revision, sign-off runs not recorded
      - 2e46c5c (RTL), aed03df (flow and ECO)
-     - base revision: sign-off run (SIGNOFF PASS, not recorded)
+     - base revision: sign-off run (SIGNOFF PASS, not recorded); write-reserve revision: sign-off run (SIGNOFF FAIL on frozen, one moved cell missing from the list, which 3218ff7 adds; frozen alone then passed)
      - -23.5 (routed base, before the rounds); +25.2 after the first round (ECO's own timing); +25.2 (sign-off, SS)
      - -256.8 (routed base)
      - -16.8 (routed base, FF); +4.0 after the hold round (ECO's own timing); +5.3 (sign-off, FF)

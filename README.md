@@ -66,9 +66,17 @@ The probe's base revision after both rounds gave SIGNOFF PASS (28 checks,
 not recorded): setup +25.2 ps at SS, hold +5.3 ps at FF, clock slew 53.4 ps
 at TT, 62.7 mW. Every own check passed, the clock check at 312.1 ps
 insertion, 48.8 ps global and 74.6 ps OCV skew at SS, and the SRAM hold
-check at +17.1 ps. This is not a release: release 1.1 needs one
-uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a clean clone,
-about 4.5 hours, and until then signoff/pending keeps its clock row.
+check at +17.1 ps. The write-reserve revision built on it passed every
+sign-off check but frozen (setup +26.3 ps, hold +5.1 ps, 135 of 300 ECO
+cells): one cell that its edit moves on the new base was missing from the
+frozen list, which now carries the list that the edit prints, and the
+frozen check alone then passed. This is not a release: release 1.1 needs
+one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a clean clone
+beside the specification's lock, about 4.5 hours, and until then
+signoff/pending keeps its clock row. CI: `.ci/run` passed 5 of 5 in
+1,860 s on a clean clone of commit 2972aee with an empty HOME, beside the
+reserve revision's sign-off run (the commits after it change the reserve's
+frozen list and records only).
 
 ![Clock tree of clk, release 1.0: leaf drivers and their clusters](doc/images/clock_tree.png)
 
