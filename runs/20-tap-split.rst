@@ -11,6 +11,14 @@ global route and detailed route ran with the thread counts that ``make``
 gives them (8, 14 and 14). Everything below is from the probe's logs and
 databases.
 
+To check that stand-in, a clean clone of commit db0e412 ran ``make place``
+(07:23 to 07:45). Its ``3_place.odb`` and run 19's hold the same 94,463
+instances with the same master, location and orientation in each (a probe
+script listed them from both; the sorted lists have the same MD5). The
+synthesis netlists differ only in the source paths of their ``src``
+attributes, and the databases' SHA-1 sums in the flow's log differ as well,
+so those sums do not show whether two clones built the same design.
+
 Why
 ---
 
