@@ -62,7 +62,7 @@ check-floorplan: place
 	$(MAKE) floorplan-check
 
 # The test command CI runs: every step runs, and the last line counts them
-CI_STEPS := lint mutants coverage early check-floorplan
+CI_STEPS := lint eco-function-frozen-test mutants coverage early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -22,7 +22,7 @@ ECO_FUNCTION_FROM_RESULTS = $(FLOW_WORK)/results/asap7/mecc/$(ECO_FROM)
 ECO_FUNCTION_RESULTS = $(FLOW_WORK)/results/asap7/mecc/$(ECO_FUNCTION_TO)
 ECO_FUNCTION_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_FUNCTION_TO) NUM_CORES=$(ECO_FUNCTION_THREADS)
 
-.PHONY: eco-function eco-function-synth eco-function-count
+.PHONY: eco-function eco-function-synth eco-function-count eco-function-frozen eco-function-frozen-test
 
 # The revision's synthesis netlist is the start's own 1_2_yosys.v with the
 # modules of the changed units taken from a synthesis of the patched copy.
@@ -78,7 +78,31 @@ eco-function: eco-function-synth $(ECO_FUNCTION_FROM_RESULTS)/6_final.odb
 	$(call eco_route,$(ECO_FUNCTION_ORFS),$(ECO_FUNCTION_RESULTS),6_0_eco_function)
 	$(ECO_FUNCTION_ORFS) do-6_report do-gds
 	cp $(ECO_FUNCTION_RESULTS)/6_1_fill.sdc $(ECO_FUNCTION_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory eco-function-frozen
 	$(MAKE) --no-print-directory eco-function-count
+
+# The [frozen] except list of the revision's sign-off configuration, from
+# the list that this build's edit printed (flow/frozen_except.py)
+eco-function-frozen:
+	python3 $(MECC_ROOT)/flow/frozen_except.py \
+	  $(FLOW_WORK)/logs/asap7/mecc/$(ECO_FUNCTION_TO)/6_0_eco_function.log \
+	  $(ECO_FUNCTION_RESULTS)/frozen_except.toml
+
+# The list writer on its cases: the good list is written, and a miscounted
+# or truncated list stops it
+eco-function-frozen-test:
+	mkdir -p $(MECC_ROOT)/build/unit
+	python3 $(MECC_ROOT)/flow/frozen_except.py $(MECC_ROOT)/tests/cases/frozen_except_good.txt \
+	  $(MECC_ROOT)/build/unit/frozen_except_good.toml
+	test "$$(grep -c '^  \"' $(MECC_ROOT)/build/unit/frozen_except_good.toml)" = 4
+	for bad in miscount truncated; do \
+	  if python3 $(MECC_ROOT)/flow/frozen_except.py $(MECC_ROOT)/tests/cases/frozen_except_$$bad.txt \
+	    $(MECC_ROOT)/build/unit/frozen_except_$$bad.toml; then \
+	    echo "frozen_except.py wrote the $$bad case"; exit 1; \
+	  fi; \
+	  test ! -f $(MECC_ROOT)/build/unit/frozen_except_$$bad.toml; \
+	done
+	@echo "frozen except writer: good case written, miscount and truncated cases refused"
 
 # Cells added, moved and removed against the start database
 eco-function-count:
