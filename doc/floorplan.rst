@@ -453,6 +453,12 @@ latest of them hang on taps 2_8 and 2_10, whose farthest bottom buffers lie
 nothing (43.5 against 43.2 ps of global skew): the estimate gives the tap's
 wire 5.9 ps where the routed net of tap 2_11 took 19.4 ps.
 
+Built by ``make signoff`` from a clean clone in run 21
+(runs/21-release-candidate.rst), the base revision after both ECO rounds
+reads 310.5 ps of insertion, 46.4 ps of global skew and 72.7 ps of OCV skew
+at SS (210.4, 45.2 and 60.4 ps at FF), and the write-reserve revision
+310.8, 46.7 and 72.9 ps at SS, against the specification's 350 and 80 ps.
+
 Release 1.0's tree and earlier attempts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

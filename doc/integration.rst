@@ -226,14 +226,15 @@ Insertion delay to match
 The top matches the ``clk`` insertion delay of the revision that it places,
 corner by corner. Release 1.0's figures, from release run 5, are in section
 Release 1.0 below. The figures of the revisions rebuilt from the new base are pending, and the
-table below is filled from that rebuild's ``make signoff``, with its run
+table below is filled from release 1.1's ``make signoff``, with its run
 record named. Run 19 (runs/19-release-candidate.rst) built the base
-revision on the new tree, and its views check passed, but that revision
-failed sign-off on hold. Run 20 (runs/20-tap-split.rst) probed the split
-clock taps from run 19's placement in a copy of the repository; its base
-revision passed sign-off but was not built by ``make signoff`` from a clean
-clone. Both runs' figures are shown for planning only, and no view of
-either is handed over. Each figure is the ``max_clock_tree_path`` of ``clk`` in that
+revision on the first H-tree and failed sign-off on hold. Run 20
+(runs/20-tap-split.rst) probed the split clock taps from run 19's placement
+in a copy of the repository. Run 21 (runs/21-release-candidate.rst) built
+both revisions by ``make signoff`` from a clean clone; its base revision
+passed sign-off and its write-reserve revision failed on one name of the
+frozen check's list, so it is not a release either. These runs' figures
+are shown for planning only, and no view of them is handed over. Each figure is the ``max_clock_tree_path`` of ``clk`` in that
 corner's model, as ``checks/views.sh`` prints it (``Clock insertion in the
 slow model``).
 
@@ -244,14 +245,14 @@ slow model``).
      - Base revision
      - Write-reserve revision
    * - SS (``mecc_slow.lib``)
-     - pending; 281.4 ps in run 20 (probe), 284.9 ps in run 19
-     - pending
+     - pending; 279.9 ps in run 21, 281.4 ps in run 20 (probe), 284.9 ps in run 19
+     - pending; 280.1 ps in run 21
    * - TT (``mecc_typical.lib``)
-     - pending; 225.8 ps in run 20 (probe), 226.0 ps in run 19
-     - pending
+     - pending; 224.6 ps in run 21, 225.8 ps in run 20 (probe), 226.0 ps in run 19
+     - pending; 224.8 ps in run 21
    * - FF (``mecc_fast.lib``)
-     - pending; 194.1 ps in run 20 (probe), 193.1 ps in run 19
-     - pending
+     - pending; 193.1 ps in run 21, 194.1 ps in run 20 (probe), 193.1 ps in run 19
+     - pending; 193.3 ps in run 21
 
 Port budgets
 ------------

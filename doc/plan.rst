@@ -665,6 +665,11 @@ The ``[frozen]`` table starts from the base revision's routed database and
 keeps the ports, pins, pin order, outline and clock tree. Its clock tree item
 compares sinks, so the three new sinks are listed as exceptions with this
 reason. The ECO's own targets hold cells added plus cells moved to 300.
+The except list is not committed: the edit prints the names that it adds as
+sinks, moves or removes, and the build writes them into a file that the
+revision's sign-off configuration includes (``flow/frozen_except.py``),
+because which neighbour cells the patch's legalization moves depends on the
+base revision that the build made (runs/21-release-candidate.rst).
 
 Verification
 ~~~~~~~~~~~~

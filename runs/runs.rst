@@ -179,6 +179,15 @@ corner. A dash means the stage that gives the figure was not reached.
      - none
      - 0 router violations in the flow and in both rounds; sign-off routing, drc and lvs pass
      - 13,942 (base, sign-off)
+   * - 21 release candidate 1.1 from a clean clone; base revision SIGNOFF PASS, write-reserve revision failed frozen on one listed name that its edit did not move
+     - 2e46c5c (RTL), 5ed870c (flow and ECO)
+     - base revision: sign-off run (SIGNOFF PASS, recorded in the clone only); write-reserve revision: sign-off run (SIGNOFF FAIL on frozen; with 467bcd7's generated list, frozen alone then passed)
+     - -22.1 (routed base, before the rounds); +23.8 after the first round (ECO's own timing); +23.8 (sign-off, SS); reserve +23.7
+     - -218.1 (routed base)
+     - -17.3 (routed base, FF); +3.0 after the hold round (ECO's own timing); +3.1 (sign-off, FF); reserve +3.2
+     - none
+     - 0 router violations in the flow, both rounds and the reserve; sign-off routing, drc and lvs pass
+     - 13,940 (base, sign-off); 13,947 (reserve)
 
 Run 03 is the first mutant run and has no physical figures. Record 17 is
 a fit of the wire estimates on release 1.0's routed base and has no run of

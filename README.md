@@ -8,7 +8,7 @@ pattern of e symbol errors and f erasures with 2e + f <= 16 is corrected, and a
 failed die costs eight erasures. The block is one flat level, `mecc`, built in
 ASAP7 for a 900 MHz core clock with nine SRAM macros.
 
-![Routed base revision, M2 to M7 (release 1.0, release run 5)](doc/images/routed.png)
+![Routed base revision, M2 to M7 (run 21, release candidate)](doc/images/routed.png)
 
 **Release 1.0 is commit 4459350.** Its `make signoff`, release run 5
 (runs/16-release.rst), gave SIGNOFF PASS for the base revision (`mecc`, 28
@@ -43,42 +43,37 @@ with double spacing on M6 and M7, read 329.6, 60.0 and 86.6 ps on a routed
 probe (runs/18-clock-structures.rst). Views are made by revision name (`make
 views` gives the signed-off base revision).
 
-Release 1.1 has not been built. Run 19, one `make signoff` from a clean
-clone of commit 1b72cd0 meant as release 1.1, is a release candidate only
-(runs/19-release-candidate.rst): its base revision read 315.8 ps insertion,
-56.3 ps global skew and 81.9 ps OCV skew at SS (the OCV skew misses by 1.9
-ps), closed setup at +19.5 ps, and failed sign-off on hold at FF by 5.2 ps
-at two write-data pins of the SRAM `u_line_store/u_wm0`; the kernel killed
-its write-reserve revision's detailed route for memory, so make signoff now
-builds that revision with nothing beside it.
+Release 1.1 has not been built. Run 19, from a clean clone of commit
+1b72cd0, failed hold at FF by 5.2 ps at two SRAM write-data pins
+(runs/19-release-candidate.rst). Two changes followed, probed in run 20
+(runs/20-tap-split.rst): a clock tap that would drive more than 40 fF is
+split into drivers of its own at the tap's site (`MECC_CLOCK_TAP_LOAD`),
+and both base-revision ECO rounds repair hold at the SRAM inputs against
+28 and 20 ps of hold uncertainty at the SRAM clock pins.
 
-Two changes followed, and run 20 (runs/20-tap-split.rst) probed them from
-run 19's placement in a copy of the repository:
+Run 21 (runs/21-release-candidate.rst) was one uninterrupted `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit 5ed870c beside the
+specification's lock (3 h 29 min):
 
-- A clock tap that would drive more than 40 fF is split into drivers of
-  its own at the tap's site (`MECC_CLOCK_TAP_LOAD`). The routed base read
-  308.8 ps insertion, 46.0 ps global and 71.7 ps OCV skew at SS.
-- Both base-revision ECO rounds repair hold at the SRAM inputs against 28
-  and 20 ps of hold uncertainty at the SRAM clock pins, because each
-  round's route moves unedited wires beside the SRAMs' pin edges.
+- The base revision gave SIGNOFF PASS (28 checks): setup +23.8 ps at SS,
+  hold +3.1 ps at FF, clock slew 53.3 ps at TT, 62.73 mW. All 6 own checks
+  passed. The clock check read 310.5 ps insertion, 46.4 ps global skew
+  and 72.7 ps OCV skew at SS, so the specification's 350 and 80 ps are
+  met.
+- The write-reserve revision passed 28 checks and failed one item of
+  frozen. The committed except list named a cell that run 20's edit had
+  moved and this build's edit did not (134 of 300 ECO cells, setup +23.7
+  ps, hold +3.2 ps). Its clock check read 310.8, 46.7 and 72.9 ps.
+- Since commit 467bcd7, each build writes the except list from the list
+  that its own edit prints (`flow/frozen_except.py`). With that list,
+  frozen alone passed on run 21's databases.
 
-The probe's base revision after both rounds gave SIGNOFF PASS (28 checks,
-not recorded): setup +25.2 ps at SS, hold +5.3 ps at FF, clock slew 53.4 ps
-at TT, 62.7 mW. Every own check passed, the clock check at 312.1 ps
-insertion, 48.8 ps global and 74.6 ps OCV skew at SS, and the SRAM hold
-check at +17.1 ps. The write-reserve revision built on it passed every
-sign-off check but frozen (setup +26.3 ps, hold +5.1 ps, 135 of 300 ECO
-cells): one cell that its edit moves on the new base was missing from the
-frozen list, which now carries the list that the edit prints, and the
-frozen check alone then passed. This is not a release: release 1.1 needs
-one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a clean clone
-beside the specification's lock, about 4.5 hours, and until then
+Run 21 is therefore not a release. Release 1.1 is the next uninterrupted
+`make signoff` from a clean clone of 467bcd7 or later, and until then
 signoff/pending keeps its clock row. CI: `.ci/run` passed 5 of 5 in
-1,860 s on a clean clone of commit 2972aee with an empty HOME, beside the
-reserve revision's sign-off run (the commits after it change the reserve's
-frozen list and records only).
+1,287 s on a clean clone of 5ed870c with an empty HOME.
 
-![Clock tree of clk, release 1.0: leaf drivers and their clusters](doc/images/clock_tree.png)
+![Clock tree of clk, run 21 (split-tap H-tree): taps, bottom buffers, leaf drivers and their clusters](doc/images/clock_tree.png)
 
 ## RTL
 
@@ -140,7 +135,7 @@ only, Debian's `rumur` package, which the target installs.
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench`: the twelve bench runs on the RTL |
 | `make mutants` | the same with the mutant check |
-| `make ci` | the test command CI runs (through `.ci/run`): lint, bench and mutants, coverage, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command CI runs (through `.ci/run`): lint, the frozen except list's writer on its cases from tests/cases, bench and mutants, coverage, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitch, placement |
 | `make unit` | the unit benches of the decoder, the codec and the control units |
 | `make model` | the code model's self-test, the tracker's Murphi models and the cycle model against the RTL |
@@ -150,7 +145,7 @@ only, Debian's `rumur` package, which the target installs.
 | `make signoff` | both revisions from a clean checkout: the base routed, then two rounds of its routed timing ECO (variant `base_eco1` with setup repaired to a 40 ps margin, and `base_eco` with hold repaired at the fast corner alone), the write-reserve revision patched into it (variant `reserve`), each revision's whole sign-off run and own checks, and both revisions' views |
 | `make eco ECO_FROM=base ECO_TO=base_eco` | the timing ECO on a routed variant, written as a variant of its own with its report and GDS; its routing runs in OpenROAD sessions of its own (flow/eco_route.tcl), started again after a DRT-1231 stop |
 | `make eco-sources` | the write-reserve revision's RTL, bench and model: the patches in eco/ applied to a copy under build/eco |
-| `make reserve-revision` | the write-reserve ECO on the routed base revision (flow/eco_function.tcl), with its cell count against the budget of 300 |
+| `make reserve-revision` | the write-reserve ECO on the routed base revision (flow/eco_function.tcl), with its cell count against the budget of 300 and the [frozen] except list that its sign-off configuration includes, written from the edit's printed list (`make eco-function-frozen`) |
 | `make views` | hand-off views of the signed-off base revision in build/views/base-revision: GDS, LEF, Liberty a corner, netlists, SPEF, SDC a mode; `make views-check` reads them back |
 | `make views VIEWS_REVISION=reserve` | the same for the write-reserve revision, in build/views/write-reserve-revision |
 | `make picture-routed`, `make picture-clock` | the routed picture and the clock-tree picture in doc/images |
