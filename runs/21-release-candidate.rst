@@ -164,5 +164,6 @@ Next
 ----
 
 Run 22 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
-467bcd7, started at 11:50 with nothing heavy beside it. Its record is
-written when it has ended.
+467bcd7, started at 11:50 with only CI beside it (``.ci/run`` passed 6 of
+6 in 1,090 s on a clean clone of 467bcd7, during run 22's synthesis and
+placement). Its record is written when it has ended.

@@ -70,8 +70,10 @@ specification's lock (3 h 29 min):
 
 Run 21 is therefore not a release. Release 1.1 is the next uninterrupted
 `make signoff` from a clean clone of 467bcd7 or later, and until then
-signoff/pending keeps its clock row. CI: `.ci/run` passed 5 of 5 in
-1,287 s on a clean clone of 5ed870c with an empty HOME.
+signoff/pending keeps its clock row. CI: `.ci/run` passed 6 of 6 in
+1,090 s on a clean clone of 467bcd7 with an empty HOME, beside run 22's
+synthesis and placement (5 of 5 in 1,287 s on 5ed870c, before the
+frozen list writer's step).
 
 ![Clock tree of clk, run 21 (split-tap H-tree): taps, bottom buffers, leaf drivers and their clusters](doc/images/clock_tree.png)
 
