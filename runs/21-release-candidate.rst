@@ -167,3 +167,13 @@ Run 22 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
 467bcd7, started at 11:50 with only CI beside it (``.ci/run`` passed 6 of
 6 in 1,090 s on a clean clone of 467bcd7, during run 22's synthesis and
 placement). Its record is written when it has ended.
+
+Run 22 does not repeat run 21 after global route. Both clones inserted
+5,168 hold buffers at the tree and global-routed 1,109,193 um, but the
+detailed routes part from the first iteration (32,726 against 32,115
+violations after iteration 0, both 14 threads), and run 22's routed base
+reads setup -27.8 ps at SS (23 endpoints) and hold -15.2 ps at FF (107
+endpoints) by the first ECO round's own timing, against -22.1 and -17.3 ps
+in run 21. So a release's slacks are those of its own run, and the ECO
+rounds' margins have to cover the spread between runs of detailed route.
+The cause within the router has not been looked for.
