@@ -66,8 +66,8 @@ parasitics. ``VIEWS_DIR`` writes the views to another folder.
        uses
      - ``write_abstract_lef -bloat_occupied_layers``
    * - ``mecc_slow.lib``, ``mecc_typical.lib``, ``mecc_fast.lib``
-     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 0 C) and FF (0.77 V,
-       25 C)
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C)
      - ``write_timing_model``, one OpenROAD session for each corner
    * - ``mecc.v``
      - Netlist without supplies or physical-only cells, for timing and
@@ -307,12 +307,12 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each enters a
 two-flop synchronizer in its own domain, so the top may drive them from any
-source. The block bounds the path from each pin to its synchronizer to one
-core period (1,111 ps) and does not check hold on it. A reset is asserted at
-the block's registers from the fourth rising edge of the domain's clock after
-the pin falls, and released the same number of edges after it rises.
+clock domain. The block bounds the path from each pin to its synchronizer to
+one core period (1,111 ps) and does not check hold on it. A reset is asserted
+at the block's registers from the fourth rising edge of the domain's clock
+after the pin falls, and released the same number of edges after it rises.
 
-The top must meet two rules that the block cannot check:
+The top must meet three rules that the block cannot check:
 
 - ``rst_n`` also resets the channel's media controller, from the same source,
   so that no media command, beat or tag is outstanding when the core leaves
@@ -320,6 +320,7 @@ The top must meet two rules that the block cannot check:
 - ``ring_rst_n`` is applied to every node of the ring and to the ring master
   at the same time, because a packet cut in half by the reset cannot be
   framed again.
+- At power-up, ``rst_n`` is released no earlier than ``ring_rst_n``.
 
 In test mode (``test_mode`` = 1) both synchronizers are bypassed, and the
 reset pins drive the registers' resets directly. They must then be held still

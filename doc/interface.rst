@@ -31,14 +31,16 @@ Clocks and resets
        synchronizer and one more register. ``host_cmd_ready`` is low from the
        third rising edge of ``clk`` after ``rst_n`` falls, the core's
        registers are reset from the fourth, and both are released the same
-       number of edges after ``rst_n`` rises. The channel's media controller
-       is reset by the same signal.
+       number of edges after ``rst_n`` rises. It must be held low for at
+       least four rising edges of its own clock, with that clock running. The
+       channel's media controller is reset by the same signal.
    * - ``ring_clk``
      - Register-ring clock, 10 ns (100 MHz), asynchronous to ``clk``.
    * - ``ring_rst_n``
      - Ring reset, asynchronous, active low, synchronized like ``rst_n`` in
        the ``ring_clk`` domain, with ``ring_in_ready`` in the place of
-       ``host_cmd_ready``.
+       ``host_cmd_ready``. It must be held low for at least four rising edges
+       of its own clock, with that clock running.
    * - ``test_mode``
      - 0 in functional operation. 1 selects test mode, in which both reset
        synchronizers are bypassed by their ports.
@@ -50,8 +52,9 @@ Clocks and resets
        ``scan_out`` is 0.
 
 Every transfer on a valid/ready port happens at a rising edge where both valid
-and ready are high. Every output is driven from a register. Every input is
-registered before use, except ``host_rsp_ready``, ``media_cmd_ready`` and
+and ready are high. The host may change or withdraw a command until it is
+taken. Every output is driven from a register. Every input is registered
+before use, except ``host_rsp_ready``, ``media_cmd_ready`` and
 ``media_wr_ready``, which load their own output registers directly.
 
 Ports
@@ -204,7 +207,8 @@ is a register, so it falls one cycle after the condition arises, and a command
 taken in that cycle is carried out like any other. ENABLE only gates
 the port: clearing it stops new commands, and every command already taken
 completes. While the tracker has room the engine takes one command in every
-cycle.
+cycle. While the four-entry queue of partial-write byte masks stays full,
+``host_cmd_ready`` is high at most every other cycle, for reads too.
 
 Host responses
 --------------
@@ -429,6 +433,8 @@ do unlisted addresses.
      - rw
      - 2
      - RETRY_LIMIT, the number of media reads repeated after a failed decode.
+       A new value applies to every later failed decode, also of lines in
+       flight.
    * -
      -
      - 6:4
@@ -460,13 +466,15 @@ do unlisted addresses.
      - 15:0
      - r, write clears
      - 0
-     - Lines reported corrected, saturating at 0xFFFF.
+     - Responses with status 01, those of partial writes included,
+       saturating at 0xFFFF.
    * - 0x05
      - UNCORRECTABLE
      - 15:0
      - r, write clears
      - 0
-     - Lines reported uncorrectable, saturating at 0xFFFF.
+     - Responses with status 10, those of partial writes included,
+       saturating at 0xFFFF.
    * - 0x08
      - MAP_INDEX
      - 9:0
@@ -511,11 +519,12 @@ four ``clk`` cycles of reaching the remap. A write changes only the addressed
 
 Each media write adds one to the WEAR entry of its physical region, saturating
 at 0xFFFF. A WEAR_DATA read returns a count that includes every media write
-issued before the access started. A WEAR_DATA write replaces the count, and
-only media writes issued after the access started are added to the new value.
-A MAP entry must be changed only while no line of its region is in flight.
-A line issued while the entry changes may be sent to the old or the new
-physical region.
+issued before the access started. A write that a core reset drops after its
+issue may or may not have been counted. A WEAR_DATA write replaces the count,
+and only media writes issued after the access started are added to the new
+value. A MAP entry must be changed only while no line of its region is in
+flight. A line issued while the entry changes may be sent to the old or the
+new physical region.
 
 Ring packets
 ~~~~~~~~~~~~
@@ -591,9 +600,11 @@ both high.
    * - ``ring_out_valid``, ``ring_out_data``
      - Registers. A flit is offered for exactly one cycle and then withdrawn
        while the node learns from its registered ``ring_out_ready`` whether it
-       was taken. A refused flit is offered again after one idle cycle and,
-       if refused again, after two, alternating. A taken flit is never offered
-       again, so the node sends at most one flit every two cycles.
+       was taken. A refused flit is offered again after one or two idle
+       cycles. The wait alternates from each refusal to the next, also from
+       one flit to the next, and is one idle cycle at the first refusal after
+       a ring reset. A taken flit is never offered again, so the node sends at
+       most one flit every two cycles.
    * - ``ring_out_ready``
      - Registered in the node before use.
 
@@ -621,9 +632,9 @@ handshake in which the ring side requests.
 The node raises its next request only after it has seen ``core_ack`` low. A
 read returns the value at the moment the registers carry out the access. The
 request fields are stable while ``ring_req`` is high, and ``core_rdata`` is
-stable while ``core_ack`` is high. The handshake relies on ``clk`` being
-several times faster than ``ring_clk``, so that the registers see every fall
-of ``ring_req``.
+stable while ``core_ack`` is high. The handshake relies on ``clk`` being at
+least five times as fast as ``ring_clk``, so that the registers see every
+fall of ``ring_req``.
 
 Resets
 ------
