@@ -141,8 +141,16 @@ After step 15 the result is taken from the new delta values.
    * - ``solved_evaluator[i]``, i = 0 to 15
      - delta_i
      - Omega^h_i, high part of Lambda S
+   * - ``solved_degree``
+     - 8 + f/2 - k/2, with k after step 15
+     - f + L, the degree of the locator of a decodable line
 
-Both are scaled by the same nonzero constant (the product of the gamma values),
+The 16 - f error steps leave k = 16 - f - 2L, where L is the Berlekamp-Massey
+length of the error locator, so f + L follows from k alone and k is always
+even. For example, a line with one failed die and three errors ends with
+k = 2, and its locator has degree 8 + 4 - 1 = 11.
+
+The locator and evaluator are scaled by the same nonzero constant (the product of the gamma values),
 which cancels in Forney's formula.
 
 The result goes into the ``solved_*`` registers in the cycle of the last step,
@@ -252,9 +260,16 @@ Decision
 ~~~~~~~~
 
 A line is decoded when the degree of Lambda (index of its highest nonzero
-coefficient) is at least one and the number of roots among the 80 positions
-equals that degree. Otherwise nothing is written and ``dec_done`` is pulsed
-with ``dec_ok`` = 0 in cycle c+3. The RAW read is made in both cases.
+coefficient) is at least one, equals ``solved_degree``, and equals the number
+of roots among the 80 positions. Otherwise nothing is written and ``dec_done``
+is pulsed with ``dec_ok`` = 0 in cycle c+3. The RAW read is made in both cases.
+
+The degree test matters beyond the bound. There the solver can end with a
+Lambda one degree short of f + L that still has as many roots among the 80
+positions as its degree. The key equation then holds only with an evaluator
+of the same degree as Lambda, so Forney's values do not cancel the syndromes,
+and the written line would be no codeword at all. Two such received words are
+kept in ``tests/cases/decoder_low_degree.txt``.
 
 We do not test Lambda_odd for zero at a root. If a locator of degree v has v
 distinct roots, every root is simple, so Lambda' and with it Lambda_odd is
@@ -356,7 +371,7 @@ outside the capture cycle. Lines are pushed at least four cycles apart with up
 to 64 in flight. The testbench checks
 
 * the solver arrays, gamma and k after every step of the traced cases,
-* the locator and evaluator of every case,
+* the locator, evaluator and degree of every case,
 * every corrected line, its buffer (RR or RAW) and its order,
 * that a flagged line writes nothing and has ``dec_ok`` = 0,
 * that no valid, ready, write or outcome output is unknown after reset, and

@@ -1049,6 +1049,7 @@ class Solver:
         self.solved_is_read = 0
         self.solved_locator = [0] * 17
         self.solved_evaluator = [0] * 16
+        self.solved_degree = 0
 
     def outputs(self, s):
         s.syn_read_valid = self.fetch_request
@@ -1058,6 +1059,7 @@ class Solver:
         s.solved_is_read = self.solved_is_read
         s.solved_locator = self.solved_locator
         s.solved_evaluator = self.solved_evaluator
+        s.solved_degree = self.solved_degree
 
     def clock(self, s):
         pop = len(self.queue) != 0 and not self.fetch_request and self.fetch_delay == [0, 0] and not self.staged
@@ -1077,6 +1079,7 @@ class Solver:
             self.solved_is_read = self.line_is_read
             self.solved_locator = list(self.state.delta[rs.T2:rs.MARKER + 1])
             self.solved_evaluator = list(self.state.delta[0:rs.T2])
+            self.solved_degree = rs.errata_degree(self.state.k, len(self.erasures))
         if s.reset:
             self.solved_valid = 0
         elif finish:
@@ -1223,8 +1226,8 @@ class Corrector:
 
         # Search
         if start:
-            entry, is_read, locator, evaluator = self.held
-            ok, errors = rs.chien_forney(locator, evaluator)
+            entry, is_read, locator, evaluator, degree = self.held
+            ok, errors = rs.chien_forney(locator, evaluator, degree)
             self.search = (entry, is_read, ok, rs.pack_bytes(errors[:rs.K]))
         if s.reset:
             self.searching = 0
@@ -1239,7 +1242,8 @@ class Corrector:
         # Input register
         take = s.solved_valid and not self.held_valid
         if take:
-            self.held = (s.solved_entry, s.solved_is_read, s.solved_locator, s.solved_evaluator)
+            self.held = (s.solved_entry, s.solved_is_read, s.solved_locator, s.solved_evaluator,
+                         s.solved_degree)
         if s.reset:
             self.held_valid = 0
         elif take:

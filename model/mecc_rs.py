@@ -270,8 +270,14 @@ def solver_step(state, erasure, locator):
     state.delta = new_delta
 
 
+def errata_degree(k, erasures):
+    """Degree of a decodable line's locator: f + L, with k = 16 - f - 2L."""
+    return erasures + (T2 - erasures - k) // 2
+
+
 def solve(syndrome_list, mask, trace=None):
-    """Returns (locator Lambda_0..16, evaluator Omega^h_0..15)."""
+    """Returns (locator Lambda_0..16, evaluator Omega^h_0..15, the degree that
+    a decodable locator must have)."""
     sequence = erasure_sequence(mask)
     state = SolverState(syndrome_list)
     for r in range(T2):
@@ -282,7 +288,7 @@ def solve(syndrome_list, mask, trace=None):
             trace.append(state.snapshot())
     locator_poly = state.delta[T2:T2 + T2 + 1]
     evaluator = state.delta[0:T2]
-    return locator_poly, evaluator
+    return locator_poly, evaluator, errata_degree(state.k, len(sequence))
 
 
 def locator_degree(locator_poly):
@@ -293,7 +299,7 @@ def locator_degree(locator_poly):
     return degree
 
 
-def chien_forney(locator_poly, evaluator):
+def chien_forney(locator_poly, evaluator, expected_degree):
     """Returns (ok, error values of the 80 positions)."""
     errors = [0] * N
     roots = 0
@@ -314,15 +320,15 @@ def chien_forney(locator_poly, evaluator):
             inverse = from_composite(composite_inverse(to_composite(odd_value)))
             errors[i] = gf_mul(omega_value, inverse)
     degree = locator_degree(locator_poly)
-    ok = degree >= 1 and roots == degree and not bad_root
+    ok = degree >= 1 and degree == expected_degree and roots == degree and not bad_root
     return ok, errors
 
 
 def decode(received, mask):
     """received: 80 symbols after die masking. Returns (ok, 64 data bytes)."""
     syndrome_list = syndromes(received)
-    locator_poly, evaluator = solve(syndrome_list, mask)
-    ok, errors = chien_forney(locator_poly, evaluator)
+    locator_poly, evaluator, expected_degree = solve(syndrome_list, mask)
+    ok, errors = chien_forney(locator_poly, evaluator, expected_degree)
     data = [received[i] ^ errors[i] for i in range(K)] if ok else list(received[:K])
     return ok, data
 
@@ -371,7 +377,7 @@ def reference_decode(received, mask):
                 return False, list(received[:K])
             errors[i] = gf_mul(poly_eval(omega, x_inverse), gf_inv(slope))
     degree = locator_degree(locator_poly)
-    if degree == 0 or roots != degree:
+    if degree == 0 or degree != f + length or roots != degree:
         return False, list(received[:K])
     return True, [received[i] ^ errors[i] for i in range(K)]
 
@@ -382,6 +388,36 @@ def poly_mul(a, b):
         for j, y in enumerate(b):
             product[i + j] ^= gf_mul(x, y)
     return product
+
+
+def within_bound(data, received, mask):
+    """True if data's codeword is within 2e + f <= 16 of the received word."""
+    codeword = encode(data)
+    erased = set()
+    for d in failed_dies(mask):
+        erased.update(die_symbols(d))
+    errors = sum(1 for i in range(N) if i not in erased and codeword[i] != received[i])
+    return 2 * errors + len(erased) <= T2
+
+
+def low_degree_cases(path=None):
+    """Directed received words beyond the bound, as (mask, 80 symbols)."""
+    if path is None:
+        path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases",
+                            "decoder_low_degree.txt")
+    cases = []
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("#") or not line.strip():
+                continue
+            mask, symbols = line.split()
+            received = list(bytes.fromhex(symbols))
+            if len(received) != N:
+                raise ValueError(f"{path}: {len(received)} symbols in a line")
+            cases.append((int(mask, 16), received))
+    if not cases:
+        raise ValueError(f"{path}: no cases")
+    return cases
 
 
 # Random line with e errors outside the failed dies
@@ -431,7 +467,7 @@ def run_arrays(syndrome_list, mask, marker, size):
         for i in range(size):
             if delta[i] or theta[i]:
                 highest = max(highest, i)
-    return delta, highest
+    return delta, highest, errata_degree(k, len(sequence))
 
 
 def check_marker(rng, cases):
@@ -444,12 +480,12 @@ def check_marker(rng, cases):
         errors = (T2 - 8 * dies) // 2
         data, _, received, mask = make_case(rng, dies, errors)
         syndrome_list = syndromes(received)
-        _, highest = run_arrays(syndrome_list, mask, MARKER, 48)
+        _, highest, _ = run_arrays(syndrome_list, mask, MARKER, 48)
         assert highest <= MARKER, "array entry above the marker"
-        delta, _ = run_arrays(syndrome_list, mask, MARKER - 1, MARKER)
+        delta, _, expected_degree = run_arrays(syndrome_list, mask, MARKER - 1, MARKER)
         locator_poly = delta[T2 - 1:T2 - 1 + T2 + 1]
         evaluator = delta[0:T2]
-        ok, errors_found = chien_forney(locator_poly, evaluator)
+        ok, errors_found = chien_forney(locator_poly, evaluator, expected_degree)
         if not ok or [received[i] ^ errors_found[i] for i in range(K)] != data:
             wrong_low += 1
     return wrong_low
@@ -505,10 +541,12 @@ def selftest(cases, seed, beyond_cases=None):
     print(f"correctable (2e+f <= 16): {total} cases, {failures} failures, "
           f"{mismatch_reference} differ from the textbook decoder")
 
-    # Beyond the bound
+    # Beyond the bound. A line that decodes must land on a codeword within
+    # the bound of what was received.
     beyond = [(0, 9), (0, 10), (0, 12), (1, 5), (1, 6), (2, 1)]
     print("beyond the bound:    dies errors cases flagged miscorrected")
     beyond_summary = []
+    outside = 0
     for dies, errors in beyond:
         count = beyond_cases or max(1, cases // len(beyond))
         flagged = 0
@@ -516,14 +554,30 @@ def selftest(cases, seed, beyond_cases=None):
         for _ in range(count):
             data, _, received, mask = make_case(rng, dies, errors)
             ok, corrected = decode(received, mask)
+            if (ok, corrected) != reference_decode(received, mask):
+                mismatch_reference += 1
             if not ok:
                 flagged += 1
             elif corrected != data:
                 wrong += 1
+                if not within_bound(corrected, received, mask):
+                    outside += 1
             else:
                 raise AssertionError("decoded beyond the bound to the sent data")
         beyond_summary.append((dies, errors, count, flagged, wrong))
         print(f"                     {dies:4d} {errors:6d} {count:5d} {flagged:7d} {wrong:12d}")
+
+    # Locators of too low a degree
+    low_degree = low_degree_cases()
+    for mask, received in low_degree:
+        ok, corrected = decode(received, mask)
+        if ok and not within_bound(corrected, received, mask):
+            outside += 1
+        if (ok, corrected) != reference_decode(received, mask):
+            mismatch_reference += 1
+    print(f"directed words with a locator one degree short: {len(low_degree)}")
+    print(f"decoded to a codeword outside the bound: {outside}; "
+          f"differ from the textbook decoder, all cases: {mismatch_reference}")
 
     # Marker position
     marker_cases = max(50, cases // 20)
@@ -531,7 +585,7 @@ def selftest(cases, seed, beyond_cases=None):
     print(f"marker x^{MARKER}: no array entry above index {MARKER} in {marker_cases} "
           f"full-degree cases; marker x^{MARKER - 1} decodes {truncated} of them wrongly")
 
-    if failures or mismatch_reference:
+    if failures or mismatch_reference or outside:
         print("selftest FAILED")
         return 1
     print("selftest passed")
@@ -616,6 +670,11 @@ def vector_cases(rng):
         add(1, rng.randint(5, 6))
     for _ in range(4):
         add(2, 1)
+
+    # Locators one degree short, on a read and on a partial write
+    for mask, received in low_degree_cases():
+        for is_read in (1, 0):
+            cases.append((None, list(received), mask, is_read))
     return cases
 
 
@@ -630,7 +689,7 @@ def write_vectors(out_dir, seed):
         for index, (data, received, mask, is_read) in enumerate(cases):
             syndrome_list = syndromes(received)
             trace = []
-            locator_poly, evaluator = solve(syndrome_list, mask, trace)
+            locator_poly, evaluator, expected_degree = solve(syndrome_list, mask, trace)
             ok, corrected = decode(received, mask)
             expected_ok += ok
             vectors.write(" ".join([
@@ -642,6 +701,7 @@ def write_vectors(out_dir, seed):
                 array_hex(corrected),
                 array_hex(locator_poly),
                 array_hex(evaluator),
+                f"{expected_degree:02x}",
             ]) + "\n")
             if index >= TRACED_VECTORS:
                 continue

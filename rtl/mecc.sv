@@ -156,6 +156,7 @@ module mecc #(
   logic           solved_is_read;
   logic [16:0][7:0] solved_locator;
   logic [15:0][7:0] solved_evaluator;
+  logic [4:0]     solved_degree;
 
   // Decode outcome
   logic        dec_done;
@@ -370,7 +371,8 @@ module mecc #(
     .solved_entry     (solved_entry),
     .solved_is_read   (solved_is_read),
     .solved_locator   (solved_locator),
-    .solved_evaluator (solved_evaluator)
+    .solved_evaluator (solved_evaluator),
+    .solved_degree    (solved_degree)
   );
 
   mecc_chien #(
@@ -384,6 +386,7 @@ module mecc #(
     .solved_is_read   (solved_is_read),
     .solved_locator   (solved_locator),
     .solved_evaluator (solved_evaluator),
+    .solved_degree    (solved_degree),
     .raw_corr_valid   (raw_corr_valid),
     .raw_corr_write   (raw_corr_write),
     .raw_corr_entry   (raw_corr_entry),

@@ -2,7 +2,8 @@
 // inversionless form. Dirty lines wait in a queue in landing order. For each
 // line we read its syndromes and die-fail mask from RAW, run one erasure step
 // per erased symbol and then error steps, sixteen steps in all at one per
-// cycle, and hold the errata locator and high-part evaluator for the corrector.
+// cycle, and hold the errata locator, high-part evaluator and the degree that
+// a decodable locator must have for the corrector.
 module mecc_bm (
   input  logic             clk,
   input  logic             reset,
@@ -22,7 +23,8 @@ module mecc_bm (
   output logic [5:0]       solved_entry,
   output logic             solved_is_read,
   output logic [16:0][7:0] solved_locator,
-  output logic [15:0][7:0] solved_evaluator
+  output logic [15:0][7:0] solved_evaluator,
+  output logic [4:0]       solved_degree
 );
 
   localparam int STEPS = 16;
@@ -216,11 +218,23 @@ module mecc_bm (
   logic [CELLS-1:0][7:0] theta_products;
   logic [7:0]            operand;
   logic                  update;
+  logic signed [5:0]     k_next;
 
   // An erasure step multiplies by (1 + X x) through the same cells, with
   // gamma held at one and theta kept equal to delta
   assign update = !erasing && delta[0] != 8'd0 && k >= 0;
   assign delta_above = {8'd0, delta[CELLS-1:1]};
+
+  // ~k is -k-1 in two's complement
+  always_comb begin
+    if (update) begin
+      k_next = ~k;
+    end else if (!erasing) begin
+      k_next = k + 6'sd1;
+    end else begin
+      k_next = k;
+    end
+  end
 
   // The top cell has nothing above it, so it needs no gamma product
   assign gamma_products[CELLS-1] = 8'd0;
@@ -270,12 +284,9 @@ module mecc_bm (
     end else if (advance) begin
       delta <= delta_next;
       theta <= theta_next;
-      // ~k is -k-1 in two's complement
+      k <= k_next;
       if (update) begin
         gamma <= delta[0];
-        k <= ~k;
-      end else if (!erasing) begin
-        k <= k + 6'sd1;
       end
     end
   end
@@ -295,6 +306,13 @@ module mecc_bm (
     end
   end
 
+  // The r = 16 - f error steps leave k = r - 2L, where L is the length of the
+  // error locator. Only a locator of degree f + L can belong to a decodable
+  // line, and k is even, so the degree is 8 + f/2 - k/2.
+  logic [5:0] errata_degree;
+
+  assign errata_degree = 6'd8 + {2'b00, die_count, 2'b00} - 6'(k_next >>> 1);
+
   // Result for the corrector
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -312,6 +330,7 @@ module mecc_bm (
       solved_is_read <= line_is_read;
       solved_locator <= delta_next[MARKER:STEPS];
       solved_evaluator <= delta_next[STEPS-1:0];
+      solved_degree <= errata_degree[4:0];
     end
   end
 

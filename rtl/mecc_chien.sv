@@ -15,6 +15,7 @@ module mecc_chien #(
   input  logic             solved_is_read,
   input  logic [16:0][7:0] solved_locator,
   input  logic [15:0][7:0] solved_evaluator,
+  input  logic [4:0]       solved_degree,
 
   output logic             raw_corr_valid,
   output logic             raw_corr_write,
@@ -201,6 +202,7 @@ module mecc_chien #(
   logic             held_is_read;
   logic [16:0][7:0] held_locator;
   logic [15:0][7:0] held_evaluator;
+  logic [4:0]       held_degree;
   logic             start;
 
   assign solved_ready = !held_valid;
@@ -221,6 +223,7 @@ module mecc_chien #(
       held_is_read <= solved_is_read;
       held_locator <= solved_locator;
       held_evaluator <= solved_evaluator;
+      held_degree <= solved_degree;
     end
   end
 
@@ -231,6 +234,7 @@ module mecc_chien #(
   logic [5:0]            search_entry;
   logic                  search_is_read;
   logic [4:0]            search_degree;
+  logic                  search_degree_fits;
   logic [16:0][7:0]      locator_term;
   logic [15:0][7:0]      evaluator_term;
 
@@ -240,6 +244,7 @@ module mecc_chien #(
   logic [5:0]            tail_entry;
   logic                  tail_is_read;
   logic [4:0]            tail_degree;
+  logic                  tail_degree_fits;
   logic [1:0]            read_delay;
   logic                  capture;
   logic                  line_ok;
@@ -272,6 +277,7 @@ module mecc_chien #(
       search_entry <= held_entry;
       search_is_read <= held_is_read;
       search_degree <= degree_of(held_locator);
+      search_degree_fits <= degree_of(held_locator) == held_degree;
       for (int j = 0; j < 17; j++) begin
         locator_term[j] <= times_matrix(held_locator[j], LOCATOR_LOAD[64 * j +: 64]);
       end
@@ -419,7 +425,9 @@ module mecc_chien #(
   // waits while a corrected line is still waiting to be written.
   assign tail_granted = tail_request && !out_valid && raw_corr_grant;
   assign capture = read_delay[1];
-  assign line_ok = tail_degree != 5'd0 && root_count == COUNT_BITS'(tail_degree);
+  // A locator whose degree differs from the solver's can still have as many
+  // roots as its degree, but its evaluator does not cancel the syndromes
+  assign line_ok = tail_degree_fits && tail_degree != 5'd0 && root_count == COUNT_BITS'(tail_degree);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -440,6 +448,7 @@ module mecc_chien #(
       tail_entry <= search_entry;
       tail_is_read <= search_is_read;
       tail_degree <= search_degree;
+      tail_degree_fits <= search_degree_fits;
     end
   end
 

@@ -28,6 +28,7 @@ module decoder_tb;
   logic             solved_is_read;
   logic [16:0][7:0] solved_locator;
   logic [15:0][7:0] solved_evaluator;
+  logic [4:0]       solved_degree;
   logic             raw_corr_valid;
   logic             raw_corr_write;
   logic [5:0]       raw_corr_entry;
@@ -58,7 +59,8 @@ module decoder_tb;
     .solved_entry        (solved_entry),
     .solved_is_read      (solved_is_read),
     .solved_locator      (solved_locator),
-    .solved_evaluator    (solved_evaluator)
+    .solved_evaluator    (solved_evaluator),
+    .solved_degree       (solved_degree)
   );
 
   mecc_chien #(
@@ -72,6 +74,7 @@ module decoder_tb;
     .solved_is_read   (solved_is_read),
     .solved_locator   (solved_locator),
     .solved_evaluator (solved_evaluator),
+    .solved_degree    (solved_degree),
     .raw_corr_valid   (raw_corr_valid),
     .raw_corr_write   (raw_corr_write),
     .raw_corr_entry   (raw_corr_entry),
@@ -96,6 +99,7 @@ module decoder_tb;
   logic [511:0]       vector_corrected [MAX_VECTORS];
   logic [135:0]       vector_locator [MAX_VECTORS];
   logic [127:0]       vector_evaluator [MAX_VECTORS];
+  logic [7:0]         vector_degree [MAX_VECTORS];
   logic [263:0]       trace_delta [MAX_VECTORS * TRACE_STEPS];
   logic [263:0]       trace_theta [MAX_VECTORS * TRACE_STEPS];
   logic [7:0]         trace_gamma [MAX_VECTORS * TRACE_STEPS];
@@ -122,14 +126,17 @@ module decoder_tb;
     end
     vector_count = 0;
     while (!$feof(fd) && vector_count < MAX_VECTORS) begin
-      fields = $fscanf(fd, "%h %h %h %h %h %h %h %h\n",
+      fields = $fscanf(fd, "%h %h %h %h %h %h %h %h %h\n",
                        is_read_field, vector_mask[vector_count], vector_syndromes[vector_count],
                        vector_received[vector_count], ok_field, vector_corrected[vector_count],
-                       vector_locator[vector_count], vector_evaluator[vector_count]);
-      if (fields == 8) begin
+                       vector_locator[vector_count], vector_evaluator[vector_count],
+                       vector_degree[vector_count]);
+      if (fields == 9) begin
         vector_is_read[vector_count] = is_read_field[0];
         vector_ok[vector_count] = ok_field[0];
         vector_count++;
+      end else if (fields > 0) begin
+        $fatal(1, "%s: vector %0d has %0d of 9 fields", vector_file, vector_count, fields);
       end
     end
     $fclose(fd);
@@ -260,10 +267,12 @@ module decoder_tb;
         errors++;
       end else if (solved_locator != vector_locator[solved] ||
                    solved_evaluator != vector_evaluator[solved] ||
+                   8'(solved_degree) != vector_degree[solved] ||
                    solved_is_read != vector_is_read[solved]) begin
         $display("ERROR vector %0d solver result differs", solved);
         $display("  locator   %h expected %h", solved_locator, vector_locator[solved]);
         $display("  evaluator %h expected %h", solved_evaluator, vector_evaluator[solved]);
+        $display("  degree    %0d expected %0d", solved_degree, vector_degree[solved]);
         errors++;
       end
       solved++;
