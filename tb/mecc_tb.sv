@@ -232,6 +232,9 @@ module mecc_tb;
   int           media_reads_total = 0;
   int           media_writes_total = 0;
 
+  // Received words that a test gives in full, for every attempt of its command
+  logic [639:0] given_words [int];
+
   function automatic bit reads_media(int id);
     return !mecc_tb_commands::cmds[id].write || mecc_tb_commands::cmds[id].partial;
   endfunction
@@ -305,8 +308,13 @@ module mecc_tb;
     end
 
     slot = mecc_tb_commands::cmds[id].attempts > 3 ? 3 : mecc_tb_commands::cmds[id].attempts;
-    class_of = classify(mecc_tb_commands::cmds[id].plan_errors[slot], mecc_tb_commands::cmds[id].plan_dies[slot]);
-    word = mecc_tb_code::corrupt(stored_word(phys), die_fail_bench | mecc_tb_commands::cmds[id].plan_dies[slot], mecc_tb_commands::cmds[id].plan_errors[slot]);
+    if (given_words.exists(id)) begin
+      word = given_words[id];
+      class_of = classify(mecc_tb_code::distance(word, stored_word(phys), die_fail_bench), '0);
+    end else begin
+      class_of = classify(mecc_tb_commands::cmds[id].plan_errors[slot], mecc_tb_commands::cmds[id].plan_dies[slot]);
+      word = mecc_tb_code::corrupt(stored_word(phys), die_fail_bench | mecc_tb_commands::cmds[id].plan_dies[slot], mecc_tb_commands::cmds[id].plan_errors[slot]);
+    end
     mecc_tb_commands::cmds[id].attempts++;
     mecc_tb_commands::cmds[id].tag = int'(tag);
     tag_owner[tag] = id;
@@ -380,6 +388,9 @@ module mecc_tb;
     write_words[0] = word;
     write_beats[0] = write_beats[0] + 1;
     if (write_beats[0] == 4) begin
+      // The media applies a write that matches no host write as well, so that
+      // later reads of the line show what the engine wrote
+      if (write_ids[0] < 0) media_store[write_phys[0]] = word;
       complete_media_write(write_ids[0], word);
       write_line_edges.push_back(edge_count);
       void'(write_ids.pop_front());
@@ -1211,6 +1222,54 @@ module mecc_tb;
     $display("%0d lines that never decode at RETRY_LIMIT %0d used %0d tags", count, limit, tag_count);
   endtask
 
+  // A line written in full, then a read and a partial write of mask 0 that
+  // both receive the given word. Lines and words are hex, symbol 0 first, and
+  // the word is the four beats in order. With RETRY_LIMIT 0 both must end
+  // with status 10, and the dropped partial write must leave the line as it was.
+  task automatic beyond_bound_word(input logic [9:0] dies, input string line_text, input string beats_text,
+                                   input int errors, input string expected_text);
+    logic [29:0] line = fresh_line();
+    logic [639:0] written = mecc_tb_code::symbols(line_text);
+    logic [639:0] received = mecc_tb_code::symbols(beats_text);
+    logic [639:0] expected = mecc_tb_code::symbols(expected_text);
+    int id;
+    int writes;
+
+    set_die_fail(dies);
+    id = make_write(line, '1);
+    mecc_tb_commands::cmds[id].wdata = written[511:0];
+    post(id);
+    wait_idle();
+    check(mecc_tb_code::distance(received, stored_word(mecc_tb_commands::physical(line)), dies) == errors,
+          $sformatf("given word for %h does not carry %0d errors outside die-fail mask %h", line, errors, dies));
+
+    // Read
+    id = make_read(line);
+    given_words[id] = received;
+    post(id);
+    wait_idle();
+    expect_status(id, 2);
+    check(last_read_rdata == expected[511:0],
+          $sformatf("read of %h beyond the bound returned %s, expected %s", line,
+                    mecc_tb_code::text(last_read_rdata), mecc_tb_code::text(expected[511:0])));
+
+    // Partial write of mask 0 on the same word
+    writes = media_writes_total;
+    id = make_write(line, '0);
+    given_words[id] = received;
+    post(id);
+    wait_idle();
+    expect_status(id, 2);
+    check(media_writes_total == writes, $sformatf("partial write of %h beyond the bound sent %0d media writes", line, media_writes_total - writes));
+
+    // The line keeps its old contents, read through the flagged die
+    id = post_read(line);
+    wait_idle();
+    expect_status(id, 1);
+    check(last_read_rdata == written[511:0],
+          $sformatf("read of %h after a dropped partial write returned %s", line, mecc_tb_code::text(last_read_rdata)));
+  endtask
+
   // Decode failures that recover on a later attempt or stay failed
   task automatic run_retry();
     logic [29:0] pool [$];
@@ -1293,6 +1352,22 @@ module mecc_tb;
     // Lines that never decode, 64 at once so that every tag has one
     never_decoding_lines(2, 64);
     never_decoding_lines(5, 16);
+
+    // Words beyond the bound, one failed die each, that have no codeword within it
+    set_retry_limit(0);
+    beyond_bound_word(10'h100,
+                      "e347d06fefa43f0995ea672dfc95383a9ddc8bac6231a1cf86c4857d513f0def27ea88f6cae7cd4c0138e854d48f15c527ad5b18be86a6bf551b487944e47783",
+                      {"e347d06f7fa43f0995ea672dfc95383a00008bac", "6231a1cf86c4857d513f0def27ea88f60000cd4c",
+                       "bc38e854d48f15c527ad5b9cbe868f7200009d79", "44e47783a688da1b052fcf4fab740dba0000a0d5"},
+                      6,
+                      "e347d06f7fa43f0995ea672dfc95383a00008bac6231a1cf86c4857d513f0def27ea88f60000cd4cbc38e854d48f15c527ad5b9cbe868f7200009d7944e47783");
+    beyond_bound_word(10'h001,
+                      "0d4c2e6c8cca4a716e0b0fd6bacfb74715729c511f93b3c30871b72ee9ea017669a3226e635768e8282c34e49d51d5bd75892a4ad8b803b61591200bee315e9d",
+                      {"14292e6c8ccad1ed6e0b0fd6bacfc24715729c51", "8183b3c30871b72ee9ea017669a3226e635768e8",
+                       "fab434de9d51d5bdbf892a4ad8b803b61591200b", "98755e9d990569535911cd1c2306b83855013b73"},
+                      5,
+                      "00002e6c8ccad1ed6e0b0fd6bacfc24715729c510000b3c30871b72ee9ea017669a3226e635768e8000034de9d51d5bdbf892a4ad8b803b61591200b00005e9d");
+    set_die_fail('0);
 
     set_retry_limit(2);
     read_back_all();

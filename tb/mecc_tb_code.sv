@@ -61,6 +61,26 @@ class mecc_tb_code;
     return sum;
   endfunction
 
+  // Hex text, two digits a symbol, symbol 0 first
+  static function logic [639:0] symbols(string text);
+    logic [639:0] word = '0;
+    for (int i = 0; i < text.len() / 2 && i < 80; i++) word[8*i +: 8] = 8'(text.substr(2*i, 2*i + 1).atohex());
+    return word;
+  endfunction
+
+  static function string text(logic [511:0] data);
+    string line = "";
+    for (int i = 0; i < 64; i++) line = {line, $sformatf("%h", data[8*i +: 8])};
+    return line;
+  endfunction
+
+  // Symbols that differ, outside the given dies
+  static function int distance(logic [639:0] word, logic [639:0] other, logic [9:0] dies);
+    int count = 0;
+    for (int i = 0; i < 80; i++) if (!dies[die_of(i)] && word[8*i +: 8] != other[8*i +: 8]) count++;
+    return count;
+  endfunction
+
   static function int die_of(int symbol);
     return (symbol % 20) / 2;
   endfunction
