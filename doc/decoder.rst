@@ -343,7 +343,9 @@ spent on the erasures, so one more error is always miscorrected.
 These figures come from ``selftest --cases 300 --beyond 12000 --seed 5``. With
 one failed die the code has four errors of capacity left, so a few
 miscorrections in ten thousand are expected. With no failed die, nine or more
-errors were always flagged.
+errors were always flagged. The self-test also checks that every line decoded
+beyond the bound is a codeword within 2e + f <= 16 of the received word, and
+in this run all 12,007 were.
 
 Verification
 ------------

@@ -185,7 +185,12 @@ from the start.
        counted. Then 64 lines that never decode are offered at once with
        RETRY_LIMIT 2, so that every tag carries one, and 16 more with
        RETRY_LIMIT 5. Each must take exactly 1 + RETRY_LIMIT media reads and
-       end with status 10.
+       end with status 10. Last come two received words beyond the bound
+       whose solver locator is one degree short (one flagged die and six or
+       five errors), at RETRY_LIMIT 0, each on a read and on a partial write
+       of mask 0. Both end with status 10, the read returns the received data
+       with the die's symbols zero, and the partial write sends no media
+       write.
      -
    * - ``hazards``
      - The DR-4 case taken into the first three entries (P3 and R1 with one
@@ -333,9 +338,9 @@ Every run ended with ``BENCH PASS``.
      - 1,139
      - 9,763
    * - ``retry``
-     - 3,071
-     - 250
-     - 8,980
+     - 3,191
+     - 260
+     - 9,898
    * - ``hazards``
      - 22,800
      - 1,960
