@@ -85,6 +85,13 @@ generated_case clock_root_late check_clock_root_late.tcl \
 generated_case sram_clock_late check_sram_clock_late.tcl \
   "u_wm0/u_macro: hold slack -[3-9][0-9][0-9]\.[0-9] ps" CHECK_ODB
 
+# Clock and SRAM hold: the routed database without its SPEF, which must
+# not be timed on placement estimates
+generated_case clock_routed_no_spef check_routed_no_spef.tcl \
+  "^MISS .* routed nets but no SPEF" CHECK_ODB
+generated_case sram_routed_no_spef check_routed_no_spef.tcl \
+  "^MISS .* routed nets but no SPEF" CHECK_ODB
+
 # ECO count: 301 cells moved by one site, over the budget of 300. The
 # count compares two databases, so it runs here without checks/run.sh.
 if wanted eco_count_moved; then

@@ -16,7 +16,8 @@ export CHECK_FLOORPLAN_ODB=${CHECK_FLOORPLAN_ODB:-$results/2_1_floorplan.odb}
 export CHECK_FINAL_ODB=${CHECK_FINAL_ODB:-$CHECK_ODB}
 
 # A routed database's own SPEF serves both corners, because ASAP7 has one
-# set of extraction rules.
+# set of extraction rules. timing_setup.tcl fails a routed database that
+# has none.
 spef=${CHECK_ODB%.odb}.spef
 if [ -n "$CHECK_ODB" ] && [ -f "$spef" ]; then
   export CHECK_SPEF_SLOW=${CHECK_SPEF_SLOW:-$spef}
@@ -74,7 +75,7 @@ for check in $checks; do
   echo "=== $check"
   run_check "$check" > "$log" 2>&1
   status=$?
-  grep -E "^(MISS|.* check (passed|failed|measured))" "$log" | grep -v "STA-1212" | tail -n 40
+  grep -E "^(MISS|Parasitics estimated|.* check (passed|failed|measured))" "$log" | grep -v "STA-1212" | tail -n 40
   if [ $status -eq 0 ]; then
     passed=$((passed + 1))
   else

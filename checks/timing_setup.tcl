@@ -36,15 +36,28 @@ if {$clocks eq "propagated"} {
 }
 
 # Parasitics
-# Without extracted parasitics the clock nets are estimated on the layers
-# where the tree is routed, as the tree builder sees them.
+# A routed database is timed on its SPEF only, because placement estimates
+# do not see the routed wires. A database that is not routed yet is
+# estimated, with the clock nets on the layers where the tree is routed, as
+# the tree builder sees them.
+set database [file tail $::env(CHECK_ODB)]
+set routed_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr routed_nets
+  }
+}
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   set parasitics "SPEF $::env(CHECK_SPEF)"
+} elseif {$routed_nets > 0} {
+  puts "MISS $database has $routed_nets routed nets but no SPEF, so it is not timed at $corner"
+  exit 1
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   source $::env(MECC_ROOT)/flow/clock_wire.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
+  puts "Parasitics estimated from placement at $corner, because $database is not routed"
 }
-puts "Timing at $corner on [file tail $::env(CHECK_ODB)], $clocks clocks, parasitics $parasitics"
+puts "Timing at $corner on $database, $clocks clocks, parasitics $parasitics"

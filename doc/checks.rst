@@ -181,9 +181,13 @@ Clock tree
 loads one corner's Liberty, the database and the committed constraints in the
 ``func`` mode with the tree marked as built, so clocks are propagated and the
 SDC's 5% derates (10% on the SRAMs) apply. Parasitics come from SPEF when
-there is one. Otherwise they are estimated from placement with the
-platform's layer values and the clock wires on M6 and M7
-(``flow/clock_wire.tcl``), as the tree builder sees them.
+there is one. A database in which any signal or clock net has routing counts
+as routed, and without a SPEF both checks fail on it with a miss, because
+placement estimates do not see the routed wires. A database that is not
+routed yet (``4_1_cts.odb``, for example) is estimated from placement with
+the platform's layer values and the clock wires on M6 and M7
+(``flow/clock_wire.tcl``), as the tree builder sees them, and ``run.sh``
+prints a line at each corner that says so.
 
 The sinks are every flop clock pin and every SRAM clock pin. A clock gate's
 clock pin is a node of the tree, not a sink. The script traces each clock
@@ -262,7 +266,9 @@ its check on it. It passes only when every check fails with the expected
 miss. It takes the same ``CHECK_ODB``, and ``CHECK_SYNTH_ODB`` for the
 outline case, and can be limited to some checks by name
 (``checks/negative.sh scan reset``). The clock and SRAM cases need a database
-with a clock tree.
+with a clock tree, and the two cases without a SPEF need a routed one. The
+cases that edit the tree remove its routing, which the edit leaves stale, so
+they are timed on placement estimates.
 
 .. list-table::
    :header-rows: 1
@@ -294,6 +300,10 @@ with a clock tree.
    * - ``check_sram_clock_late.tcl``
      - WM0 clocked through ten more BUFx2 cells
      - hold slack below 0
+   * - ``check_routed_no_spef.tcl``
+     - The routed database with no SPEF beside it, for the clock and the SRAM
+       check
+     - routed nets but no SPEF, at both corners
 
 Results
 -------
@@ -385,6 +395,9 @@ trial tree.
      - ``clk`` insertion delay 1,102.6 ps (rebuilt ``4_cts.odb``)
    * - ``check_sram_clock_late.tcl``
      - WM0 hold slack -515.0 ps, all 264 inputs below 0
+
+The two cases without a SPEF have not run on a routed database of the design
+yet.
 
 The clock check with the figures above last ran on the routed base of the
 rebuilt release 1.0 (``6_final.odb`` with its SPEF), in 2 min 20 s for both

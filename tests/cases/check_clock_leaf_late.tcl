@@ -25,4 +25,8 @@ for {set index 0} {$index < 40} {incr index} {
 }
 $pin connect $net
 puts "[$inst getName]/CLK clocked through forty more buffers"
+
+# The edit leaves the routing stale, so it is removed and the case is timed
+# on placement estimates.
+$block destroyRoutes
 write_db $::env(CASE_ODB)

@@ -31,4 +31,8 @@ for {set index 0} {$index < 40} {incr index} {
   }
 }
 puts "clk port [$port getName] delayed by forty buffers ahead of the tree"
+
+# The edit leaves the routing stale, so it is removed and the case is timed
+# on placement estimates.
+$block destroyRoutes
 write_db $::env(CASE_ODB)

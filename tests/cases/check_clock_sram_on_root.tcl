@@ -11,4 +11,8 @@ foreach inst [$block getInsts] {
     puts "[$inst getName] clocked from [$root getName]"
   }
 }
+
+# The edit leaves the routing stale, so it is removed and the case is timed
+# on placement estimates.
+$block destroyRoutes
 write_db $::env(CASE_ODB)

@@ -23,4 +23,8 @@ foreach inst [$block getInsts] {
   $pin connect $net
   puts "[$inst getName] clocked through forty more buffers"
 }
+
+# The edit leaves the routing stale, so it is removed and the case is timed
+# on placement estimates.
+$block destroyRoutes
 write_db $::env(CASE_ODB)
