@@ -298,7 +298,7 @@ they are timed on placement estimates.
      - Forty BUFx2 cells between the ``clk`` port and its port buffer
      - ``clk`` insertion delay of 600 ps or more
    * - ``check_sram_clock_late.tcl``
-     - WM0 clocked through ten more BUFx2 cells
+     - WM0 clocked through forty more BUFx2 cells
      - hold slack below 0
    * - ``check_routed_no_spef.tcl``
      - The routed database with no SPEF beside it, for the clock and the SRAM
