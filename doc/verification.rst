@@ -408,10 +408,10 @@ Every run ended with ``BENCH PASS``.
      - 4 of 4
      - bench check, ``ring_reset``
    * - Line coverage
-     - 100 % (1,047 of 1,047)
+     - 100 % (1,056 of 1,056)
      - coverage check
    * - Branch coverage
-     - 100 % (515 of 515)
+     - 100 % (517 of 517)
      - coverage check
    * - Mutants caught, all logic
      - 27 of 30 (bar 85 %)
