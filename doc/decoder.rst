@@ -275,8 +275,9 @@ The decision has no test of its own for 2L > 16 - f (k below zero after the
 last step). A line could then pass the degree and root tests only if a
 locator of degree f + L above the bound split into distinct roots among the
 80 positions, and it would be corrected to a codeword beyond the bound. No
-such line turned up among 300,000 random lines from the model, with nine errors or one
-failed die and five errors, so no testbench case exists for it.
+such line turned up among 300,000 random lines from the model, with nine
+errors or with one failed die and five errors, so no testbench case exists
+for it.
 
 We do not test Lambda_odd for zero at a root. If a locator of degree v has v
 distinct roots, every root is simple, so Lambda' and with it Lambda_odd is
