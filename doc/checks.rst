@@ -396,8 +396,13 @@ trial tree.
    * - ``check_sram_clock_late.tcl``
      - WM0 hold slack -515.0 ps, all 264 inputs below 0
 
-The two cases without a SPEF have not run on a routed database of the design
-yet.
+The clock and SRAM cases ran again on run 23's routed base (variant ``base``
+before its timing ECO, ``checks/negative.sh clock sram``), and all six
+failed as expected. The four that edit the tree, now timed on placement
+estimates, read 315.5 ps OCV skew, 779.4 ps global skew, 1,058.6 ps
+insertion and -429.8 ps WM0 hold slack. The two without a SPEF stopped at
+the slow corner with "95443 routed nets but no SPEF". The same database
+without its SPEF passed both checks before this rule, on estimates.
 
 The clock check with the figures above last ran on the routed base of the
 rebuilt release 1.0 (``6_final.odb`` with its SPEF), in 2 min 20 s for both

@@ -79,12 +79,20 @@ frozen list writer's step).
 
 ## RTL
 
-The RTL was frozen at commit 59b1542. Run 10's report was the reason for one
-change since: the tracker's searches became trees and one-hot picks (commit
-2e46c5c), with every cycle unchanged (the cycle model agrees in 8 of 8 runs).
-The twelve bench runs cover 100% of the counted lines and branches (two
-reasoned exclusions in the ring node, listed in signoff/mecc.toml), and the
-coverage check runs in CI. The write-reserve revision is a set of patches in
+The RTL was frozen at commit 59b1542. Two changes followed. Run 10's report
+was the reason for the first: the tracker's searches became trees and one-hot
+picks (commit 2e46c5c), with every cycle unchanged (the cycle model agrees in
+8 of 8 runs). The second mends the decoder's decision (commit 20944fe):
+beyond the bound, a locator one degree short of f + L with as many roots as
+its degree was accepted, and a line that is no codeword was reported with
+status 01 (decoder notes, Decision). The solver now hands the corrector the
+degree f + L, and a line decodes only when the locator has it. The retry
+bench run ends with two such words on a read and on a partial write of mask
+0, which fail on the earlier RTL. The twelve bench runs cover 100% of the
+counted lines and branches (1,056 and 517, with two reasoned exclusions in
+the ring node, listed in signoff/mecc.toml), the mutant check catches 27 of
+30 and 19 of 20 (`make coverage` and `make mutants` on commit 70d2f8e's
+RTL), and both checks run in CI. The write-reserve revision is a set of patches in
 eco/ that `make eco-sources` applies to a copy under build/eco.
 
 ## Targets and results
