@@ -188,6 +188,24 @@ corner. A dash means the stage that gives the figure was not reached.
      - none
      - 0 router violations in the flow, both rounds and the reserve; sign-off routing, drc and lvs pass
      - 13,940 (base, sign-off); 13,947 (reserve)
+   * - 22 release build of 467bcd7 from a clean clone; both revisions SIGNOFF PASS, logs lost with the machine before they were recorded
+     - 2e46c5c (RTL), 467bcd7 (flow and ECO)
+     - base revision: sign-off run (SIGNOFF PASS, not recorded); write-reserve revision: sign-off run (SIGNOFF PASS, not recorded)
+     - -27.8 (routed base, before the rounds); +18.9 after the first round (ECO's own timing); +18.6 (sign-off, SS); reserve +18.2
+     - -
+     - -15.2 (routed base, FF); +2.7 after the hold round (ECO's own timing); +4.3 (sign-off, FF); reserve +4.1
+     - none
+     - 0 router violations; sign-off routing, drc and lvs pass
+     - 13,943 (base, sign-off); 13,950 (reserve)
+   * - 23 decoder mend, both revisions built again from a clean clone; stopped with the session before sign-off
+     - 20944fe (RTL, flow and ECO)
+     - base revision: second ECO round's detailed route, stopped with the session; no sign-off run
+     - -42.1 (routed base, before the rounds); +43.8 after the first round (ECO's own timing)
+     - -657.3 (routed base)
+     - -9.3 (routed base, FF); +0.8 after the first round (ECO's own timing)
+     - none
+     - 0 router violations in the flow
+     - -
 
 Run 03 is the first mutant run and has no physical figures. Record 17 is
 a fit of the wire estimates on release 1.0's routed base and has no run of

@@ -12,68 +12,42 @@ ASAP7 for a 900 MHz core clock with nine SRAM macros.
 
 **Release 1.0 is commit 4459350.** Its `make signoff`, release run 5
 (runs/16-release.rst), gave SIGNOFF PASS for the base revision (`mecc`, 28
-checks passed) and SIGNOFF PASS for the write-reserve revision (`mecc_eco`, 29 checks passed). The own checks passed except the clock
-tree check: the specification's clock insertion (350 ps) and skew (80 ps)
-targets are still missed, at 364.2 ps and 107.7 ps, and stand in
-signoff/pending with their cause and six attempts. Against those two
-targets the block is not signed off; everything else is closed. `make signoff`
-ends with an error for that check alone, after every other part has run.
+checks passed) and for the write-reserve revision (`mecc_eco`, 29 checks
+passed). Its own checks passed except the clock tree check, which read
+364.2 ps insertion and 107.7 ps skew against the specification's 350 and
+80 ps (signoff/pending). The table below gives that run's figures unless a
+row says otherwise.
 
-The run started from a clean clone at abd251a. Its first ECO round's route
-met 1.5 million violations, because that round extracted the routed base
-in its own edit session, which changes the database's wires; 4459350
-extracts it in a session of its own, and `make signoff` was started again
-in the same clone, going on from the flow's routed base (4459350 changes no
-flow stage up to it). The figures below are from that run.
+Since release 1.0:
 
-Setup closes with the least margin: +6.6 ps at SS in sign-off. Release 1.0's
-repair after the tree and its ECO rounds estimated wires with the platform's
-wire RC, with which a path reads about 60 ps better than with the routed
-extraction, and a round lost 16 to 46 ps between estimate and route. Both
-now estimate signal nets with wire RC fitted to the routed base's SPEF
-(`make wire-fit`, flow/wire_rc.tcl). On release 1.0's routed base, every
-net so estimated reads setup at -69.2 ps against -66.7 ps on the SPEF,
-where the platform's values read +3.0 ps. No release run has judged the
-fitted values yet.
+- The clock tree is an H-tree with split taps and double spacing on M6 and
+  M7 (runs/18-clock-structures.rst, runs/20-tap-split.rst), and the repair
+  after the tree and the ECO rounds estimate wires with RC fitted to the
+  routed base's SPEF (`make wire-fit`, flow/wire_rc.tcl). Run 21, one `make
+  signoff` from a clean clone of 5ed870c, met the clock targets on both
+  revisions (310.5 ps insertion, 46.4 ps global skew and 72.7 ps OCV skew
+  at SS on the base revision) and gave SIGNOFF PASS for the base revision
+  (runs/21-release-candidate.rst). Each build now writes the write-reserve
+  revision's frozen except list from its own edit (commit 467bcd7). Run 22
+  from 467bcd7 passed sign-off for both revisions, but its logs were lost
+  with the machine before they were recorded (runs/22-release-build.rst).
+- Commit 20944fe mends the decoder's decision (RTL, below). It changes the
+  laid-out RTL, so release 1.0 and runs 21 and 22 hold the earlier decoder,
+  and no layout of the current RTL has been signed off.
+- Run 23 (runs/23-decoder-mend.rst) builds both revisions of the current RTL
+  by `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 20944fe.
+  Its routed base had no global-route overflow and 0 router
+  violations, and read setup -42.1 ps and hold -9.3 ps. The first ECO round
+  left setup +43.8 ps and fast hold +0.8 ps by its own timing. At this
+  landing the run was in the second round's detailed route, so neither
+  revision has been judged by sign-off yet, and the stop ends the run.
+- The own clock and SRAM checks fail a routed database that has no SPEF
+  (doc/checks.rst, Clock tree). All six of their failing cases failed as
+  expected on run 23's routed base.
 
-Since release 1.0 the clock check measures insertion, global skew and OCV
-skew with the common path's credit (doc/checks.rst); release 1.0's routed
-base reads 363.2, 66.3 and 94.7 ps at SS by them. A new tree, an H-tree
-with double spacing on M6 and M7, read 329.6, 60.0 and 86.6 ps on a routed
-probe (runs/18-clock-structures.rst). Views are made by revision name (`make
-views` gives the signed-off base revision).
-
-Release 1.1 has not been built. Run 19, from a clean clone of commit
-1b72cd0, failed hold at FF by 5.2 ps at two SRAM write-data pins
-(runs/19-release-candidate.rst). Two changes followed, probed in run 20
-(runs/20-tap-split.rst): a clock tap that would drive more than 40 fF is
-split into drivers of its own at the tap's site (`MECC_CLOCK_TAP_LOAD`),
-and both base-revision ECO rounds repair hold at the SRAM inputs against
-28 and 20 ps of hold uncertainty at the SRAM clock pins.
-
-Run 21 (runs/21-release-candidate.rst) was one uninterrupted `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit 5ed870c beside the
-specification's lock (3 h 29 min):
-
-- The base revision gave SIGNOFF PASS (28 checks): setup +23.8 ps at SS,
-  hold +3.1 ps at FF, clock slew 53.3 ps at TT, 62.73 mW. All 6 own checks
-  passed. The clock check read 310.5 ps insertion, 46.4 ps global skew
-  and 72.7 ps OCV skew at SS, so the specification's 350 and 80 ps are
-  met.
-- The write-reserve revision passed 28 checks and failed one item of
-  frozen. The committed except list named a cell that run 20's edit had
-  moved and this build's edit did not (134 of 300 ECO cells, setup +23.7
-  ps, hold +3.2 ps). Its clock check read 310.8, 46.7 and 72.9 ps.
-- Since commit 467bcd7, each build writes the except list from the list
-  that its own edit prints (`flow/frozen_except.py`). With that list,
-  frozen alone passed on run 21's databases.
-
-Run 21 is therefore not a release. Release 1.1 is the next uninterrupted
-`make signoff` from a clean clone of 467bcd7 or later, and until then
-signoff/pending keeps its clock row. CI: `.ci/run` passed 6 of 6 in
-1,090 s on a clean clone of 467bcd7 with an empty HOME, beside run 22's
-synthesis and placement (5 of 5 in 1,287 s on 5ed870c, before the
-frozen list writer's step).
+CI: `.ci/run` passed 6 of 6 in 2,798 s on a clean clone of 0afadbc with an
+empty HOME, at the lowest priority beside run 23's detailed route. The
+later commits change documents and run records only.
 
 ![Clock tree of clk, run 21 (split-tap H-tree): taps, bottom buffers, leaf drivers and their clusters](doc/images/clock_tree.png)
 
@@ -99,7 +73,9 @@ eco/ that `make eco-sources` applies to a copy under build/eco.
 
 Figures are from release run 5 (runs/16-release.rst), the run of release
 1.0 (commit 4459350), unless the row says otherwise: "base" is variant
-`base_eco`, "reserve" is variant `reserve`.
+`base_eco`, "reserve" is variant `reserve`. That RTL has the earlier
+decoder. The mended RTL's bench, coverage and mutant figures are under RTL
+above, and its physical figures await run 23's sign-off.
 
 | Target | Specification | Base | Reserve | Run |
 |---|---|---|---|---|
@@ -130,7 +106,7 @@ Figures are from release run 5 (runs/16-release.rst), the run of release
 | Power | (reported) | 62.6 mW at TT | 62.4 mW at TT | sign-off (power) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | sign-off |
 | Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | passed at slow, typical and fast, largest arc difference 0.0 ps | checks/views.sh |
-| CI | under 180 min | 48 min (2,872 s), 5 of 5 steps, for `.ci/run` on a clean clone of commit 1186773 (the code of this landing) with an empty HOME, at the lowest priority beside release run 5's sign-off runs; 39 min (2,320 s) on 4459350 | | `.ci/run` |
+| CI | under 180 min | 39 min (2,320 s) on 4459350; on the current code 47 min (2,798 s), 6 of 6 steps, on a clean clone of 0afadbc with an empty HOME, at the lowest priority beside run 23's detailed route | | `.ci/run` |
 
 ## Tools
 
