@@ -15,8 +15,8 @@ the testbench, the own checks, their cases and documents, which no step
 before sign-off reads, so the sign-off runs judge the bench case and the
 own checks of f291a85. The machine of this run (15 cores of a 2.0 GHz Xeon)
 took 1 h 42 min for the flow's detailed route, where run 21 took 37 min at
-the same 14 threads. At this landing the run had not reached sign-off, and
-the session's stop ends it.
+the same 14 threads. At this landing the run had finished both base ECO rounds and not reached
+the write-reserve revision or sign-off, and the session's stop ends it.
 
 Flow and base revision
 ----------------------
@@ -52,10 +52,11 @@ Flow and base revision
      - 156 hold buffers, 5,363 cells new or changed, 11,020 nets to
        reroute; route 62 min, 38.2 GB peak, 0 violations
    * - ECO round 2 (fast corner, 20 ps at the SRAM clock pins)
-     - from 03:05
+     - 03:05 to 04:14
      - 7 hold buffers, 16 cells new or changed, 28 nets to reroute (and
-       354 whose wires meet their pins' M2 shapes on a gcell line); its
-       route was under way at the stop
+       354 whose wires meet their pins' M2 shapes on a gcell line); route
+       50.5 min, 38.2 GB peak, 0 violations; fast hold +4.2 ps and fast
+       setup +235.0 ps after it, by its own timing
 
 The first round's own timing::
 
@@ -95,7 +96,7 @@ What is open
 ------------
 
 Neither revision of the current RTL has been judged by sign-off. The saved
-stages are in the run's build folder: ``base`` (routed base) and ``base_eco1`` (the first round, with its SPEF). A
+stages are in the run's build folder: ``base`` (routed base), ``base_eco1`` (the first round) and ``base_eco`` (the second round, routed and extracted; its report and GDS step was running at the stop). A
 later session goes on from the last saved stage with the targets that
 ``make signoff`` calls (``make eco`` for a base round, ``make
 reserve-revision``, ``make signoff-base``, ``make signoff-reserve``, ``make

@@ -199,12 +199,12 @@ corner. A dash means the stage that gives the figure was not reached.
      - 13,943 (base, sign-off); 13,950 (reserve)
    * - 23 decoder mend, both revisions built again from a clean clone; stopped with the session before sign-off
      - 20944fe (RTL, flow and ECO)
-     - base revision: second ECO round's detailed route, stopped with the session; no sign-off run
+     - base revision: both ECO rounds routed (report and GDS step stopped with the session); no write-reserve revision, no sign-off run
      - -42.1 (routed base, before the rounds); +43.8 after the first round (ECO's own timing)
      - -657.3 (routed base)
-     - -9.3 (routed base, FF); +0.8 after the first round (ECO's own timing)
+     - -9.3 (routed base, FF); +0.8 after the first round, +4.2 after the hold round (ECO's own timing)
      - none
-     - 0 router violations in the flow
+     - 0 router violations in the flow and in both rounds
      - -
 
 Run 03 is the first mutant run and has no physical figures. Record 17 is

@@ -38,8 +38,9 @@ Since release 1.0:
   by `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 20944fe.
   Its routed base had no global-route overflow and 0 router
   violations, and read setup -42.1 ps and hold -9.3 ps. The first ECO round
-  left setup +43.8 ps and fast hold +0.8 ps by its own timing. At this
-  landing the run was in the second round's detailed route, so neither
+  left setup +43.8 ps and fast hold +0.8 ps by its own timing, and the
+  second +4.2 ps of fast hold, both rounds with 0 router violations. At this
+  landing the run had not built the write-reserve revision, so neither
   revision has been judged by sign-off yet, and the stop ends the run.
 - The own clock and SRAM checks fail a routed database that has no SPEF
   (doc/checks.rst, Clock tree). All six of their failing cases failed as
