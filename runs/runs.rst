@@ -197,17 +197,12 @@ corner. A dash means the stage that gives the figure was not reached.
      - none
      - 0 router violations; sign-off routing, drc and lvs pass
      - 13,943 (base, sign-off); 13,950 (reserve)
-   * - 23 decoder mend, both revisions built again from a clean clone; stopped with the session before sign-off
+   * - 23 decoder mend, both revisions built again from a clean clone, continued in a second session from the saved second ECO round; both revisions SIGNOFF PASS, recorded
      - 20944fe (RTL, flow and ECO)
-     - base revision: both ECO rounds routed (report and GDS step stopped with the session); no write-reserve revision, no sign-off run
-     - -42.1 (routed base, before the rounds); +43.8 after the first round (ECO's own timing)
+     - base revision: sign-off run (SIGNOFF PASS, 28 checks); write-reserve revision: sign-off run (SIGNOFF PASS, 29 checks); own checks 5 of 6 on each (clock tree OCV skew 86.3 ps over 80)
+     - -42.1 (routed base, before the rounds); +43.8 after the first round (ECO's own timing); +35.2 (sign-off, SS); reserve +15.4
      - -657.3 (routed base)
-     - -9.3 (routed base, FF); +0.8 after the first round, +4.2 after the hold round (ECO's own timing)
+     - -9.3 (routed base, FF); +0.8 after the first round, +4.2 after the hold round (ECO's own timing); +4.2 (sign-off, FF); reserve +5.0
      - none
-     - 0 router violations in the flow and in both rounds
-     - -
-
-Run 03 is the first mutant run and has no physical figures. Record 17 is
-a fit of the wire estimates on release 1.0's routed base and has no run of
-its own. Each run that
-decided something has its record beside this table.
+     - 0 router violations in the flow, both rounds and the write-reserve ECO; sign-off routing, drc and lvs pass
+     - 13,799.7 (base, sign-off); 13,806.3 (reserve)
