@@ -459,6 +459,17 @@ reads 310.5 ps of insertion, 46.4 ps of global skew and 72.7 ps of OCV skew
 at SS (210.4, 45.2 and 60.4 ps at FF), and the write-reserve revision
 310.8, 46.7 and 72.9 ps at SS, against the specification's 350 and 80 ps.
 
+Run 23 built the same tree again on the mended RTL's placement. After both
+ECO rounds the base revision reads 319.4 ps of insertion, 61.5 ps of global
+skew and 86.3 ps of OCV skew at SS (217.9, 53.1 and 69.7 ps at FF), and the
+write-reserve revision 319.6, 61.5 and 86.3 ps, so the OCV skew misses
+80 ps. The pair that sets it lies under two clones of the encoder's clock
+gates: the late flop is one of eight on a clone behind a BUFx24 bottom
+buffer with five loads (56.4 ps), and the early flop is alone on a clone
+behind a BUFx6f (29.0 ps). The tree builder does not balance gated leaves
+against each other. Why run 21's build stayed within 80 ps with the same
+scripts was not looked into.
+
 Release 1.0's tree and earlier attempts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -5,7 +5,8 @@ Greenfly-MECC integration notes
 four media channels. The host side of the channel meets it on the west edge,
 the channel's media controller on the east edge and the register ring on the
 north edge. Test controls and scan ports are on the south edge. The macro is
-180.846 um wide and 269.190 um tall (release 1.0, runs/16-release.rst). Its signals route on M2 to M7
+180.630 um wide and 268.920 um tall in both revisions of the current RTL
+(run 23; release 1.0's macro was 180.846 by 269.190 um). Its signals route on M2 to M7
 and its power mesh takes M8 and M9, and the abstract obstructs every layer
 that the block uses, so the top routes around the macro.
 
@@ -44,7 +45,7 @@ Every view comes from the final routed database of the revision's variant
 and so does the old ``VIEWS_VARIANT`` setting. Note that the flow's own
 variant ``base`` is the routed base before its timing ECO, which is not
 signed off (setup -72.0 ps over 348 endpoints in release run 5,
-runs/16-release.rst), so the top must never take views from it. For trial
+runs/16-release.rst, and -42.1 ps over 38 endpoints in run 23), so the top must never take views from it. For trial
 work on another routed variant, ``VIEWS_SCRATCH_VARIANT=VARIANT`` writes
 views into ``build/views/scratch-VARIANT``. These are never handed off.
 
@@ -198,20 +199,22 @@ Clocks
    * - ``clk``
      - West, mid-height
      - 1.111 ns
-     - 302.2 / 239.6 / 203.4 ps
-     - 364.2 ps
+     - 263.9 / 205.7 / 172.7 ps
+     - 319.4 ps
    * - ``ring_clk``
      - North, centre
      - 10 ns, asynchronous to ``clk``
-     - 108.0 / 79.6 / 63.7 ps
-     - 120.9 ps
+     - 108.5 / 80.0 / 64.0 ps
+     - 122.0 ps
 
-The mean arrivals are sign-off's figures for the base revision of release
-1.0 (release run 5, runs/16-release.rst). The latest sink is that run's own
-clock check (``checks/run.sh clock``) at SS with OCV, 256.5 to 364.2 ps over
-the flop and SRAM clock pins of ``clk`` (364.3 ps in the write-reserve
-revision). That is over the
-specification's 350 ps, and it is an open item of the block. Each clock port drives one BUFx16f beside the pin, so the top sees a
+The mean arrivals are sign-off's figures for the base revision of run 23,
+the layout of the current RTL (264.1 / 205.9 / 172.8 ps for ``clk`` in the
+write-reserve revision). The latest sink is that run's own clock check
+(``checks/run.sh clock``) at SS, 319.4 ps over the flop and SRAM clock pins
+of ``clk`` (319.6 ps in the write-reserve revision), within the
+specification's 350 ps. The same check's OCV skew over those pins, 86.3 ps, is over
+the specification's 80 ps, and it is an open item of the block. Release
+1.0 read 302.2 / 239.6 / 203.4 ps mean and 364.2 ps latest. Each clock port drives one BUFx16f beside the pin, so the top sees a
 small, fixed pin load (the ``capacitance`` of the clock pin in each model).
 
 Each model gives the insertion delay as the clock-tree path arcs of its clock
@@ -224,19 +227,12 @@ Insertion delay to match
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top matches the ``clk`` insertion delay of the revision that it places,
-corner by corner. Release 1.0's figures, from release run 5, are in section
-Release 1.0 below. The figures of the revisions rebuilt from the new base are pending, and the
-table below is filled from release 1.1's ``make signoff``, with its run
-record named. Run 19 (runs/19-release-candidate.rst) built the base
-revision on the first H-tree and failed sign-off on hold. Run 20
-(runs/20-tap-split.rst) probed the split clock taps from run 19's placement
-in a copy of the repository. Run 21 (runs/21-release-candidate.rst) built
-both revisions by ``make signoff`` from a clean clone; its base revision
-passed sign-off and its write-reserve revision failed on one name of the
-frozen check's list, so it is not a release either. These runs' figures
-are shown for planning only, and no view of them is handed over. Each figure is the ``max_clock_tree_path`` of ``clk`` in that
+corner by corner. The table gives the revisions of the current RTL, from
+run 23's ``make signoff``; release 1.0's figures are in section Release 1.0
+below. Each figure is the ``max_clock_tree_path`` of ``clk`` in that
 corner's model, as ``checks/views.sh`` prints it (``Clock insertion in the
-slow model``).
+slow model``). Runs 19 to 21, on the earlier decoder, read 279.9 to 284.9 ps
+at SS; their views were never handed over.
 
 .. list-table::
    :header-rows: 1
@@ -245,14 +241,14 @@ slow model``).
      - Base revision
      - Write-reserve revision
    * - SS (``mecc_slow.lib``)
-     - pending; 279.9 ps in run 21, 281.4 ps in run 20 (probe), 284.9 ps in run 19
-     - pending; 280.1 ps in run 21
+     - 288.4 ps
+     - 288.6 ps
    * - TT (``mecc_typical.lib``)
-     - pending; 224.6 ps in run 21, 225.8 ps in run 20 (probe), 226.0 ps in run 19
-     - pending; 224.8 ps in run 21
+     - 232.3 ps
+     - 232.5 ps
    * - FF (``mecc_fast.lib``)
-     - pending; 193.1 ps in run 21, 194.1 ps in run 20 (probe), 193.1 ps in run 19
-     - pending; 193.3 ps in run 21
+     - 200.2 ps
+     - 200.3 ps
 
 Port budgets
 ------------
@@ -332,8 +328,8 @@ Scan
 
 The block has eight scan chains, stitched by placement after global
 placement. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``, and
-every flop is on one chain (12,928 flops in the base revision and 12,931 in
-the write-reserve revision, release run). The chains are flushed
+every flop is on one chain (12,940 flops in the base revision and 12,943 in
+the write-reserve revision, run 23). The chains are flushed
 on the routed netlist by the project's own scan check.
 
 .. list-table::
@@ -367,16 +363,16 @@ Power
 -----
 
 The supply pins are ``VDD`` and ``VSS`` on M9, eight straps each, 1.6 um
-wide and 21.6 um apart, running from 2.15 um to 267.04 um (``VDD``) and
-267.56 um (``VSS``) above the bottom edge, as release 1.0's abstract
-gives them. The ``VDD`` straps start at x = 10.36 um and the ``VSS`` straps at
+wide and 21.6 um apart, running from 2.15 um to 266.77 um (``VDD``) and
+267.56 um (``VSS``) above the bottom edge, as run 23's abstract gives
+them. The ``VDD`` straps start at x = 10.36 um and the ``VSS`` straps at
 x = 6.76 um. The abstract obstructs M1 to M9 over the whole block apart from
 these pins, so the top's own M9 straps over the block must lie on them. The
 block has no other supply.
 
 The specification limits the static drop to 2% of the supply on each rail,
 from the top's supply to every cell, and the drop inside the block adds to
-the drop in the top's grid. Release 1.0's sign-off of the base revision fed the block at its eight
+the drop in the top's grid. Run 23's sign-off of the base revision fed the block at its eight
 M9 pin shapes on each net, with ideal supplies there, and measured:
 
 .. list-table::
@@ -386,14 +382,15 @@ M9 pin shapes on each net, with ideal supplies there, and measured:
      - Drop inside the block
      - Left for the top
    * - ``VDD``
-     - 1.42% (9.97 mV at 0.70 V), at WEAR
-     - 0.58% (4.0 mV)
+     - 1.33% (9.34 mV at 0.70 V), at WEAR
+     - 0.67% (4.7 mV)
    * - ``VSS``
-     - 1.03% (7.18 mV), at WEAR
+     - 1.03% (7.21 mV), at WEAR
      - 0.97% (6.8 mV)
 
-The block drew 62.6 mW on the sign-off workload at TT (62.4 mW in the
-write-reserve revision), of which about 45.6 mW is the SRAMs' estimate. The top's grid must therefore keep its own drop to the
+The block drew 62.6 mW on the sign-off workload at TT (62.3 mW in the
+write-reserve revision), of which about 45.6 mW is the SRAMs' estimate.
+Release 1.0 read 1.42% and 1.03%. The top's grid must therefore keep its own drop to the
 block's M9 pins within the right-hand column, with the block at that current.
 
 Revisions
@@ -454,6 +451,41 @@ specification's 2.5 mW. The port arcs of the timing models are not
 estimates, because every input path ends at a register and every output
 path starts at one without passing an SRAM. The clock arrivals at the SRAM
 clock pins are standard-cell delays and are not estimates either.
+
+Run 23
+------
+
+``make views-base`` and ``make views-reserve`` in run 23 wrote the views of
+both revisions of the current RTL from their final databases, and
+``checks/views.sh`` read them back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base revision
+     - Write-reserve revision
+   * - Corners passed
+     - slow, typical, fast
+     - slow, typical, fast
+   * - Values compared a corner
+     - 4,696
+     - 4,696
+   * - Largest difference, model against block, no output load
+     - 0.0 ps at every corner
+     - 0.0 ps at every corner
+   * - Clock-to-output at 4 fF, model less block, at most
+     - -2.4 / -3.0 / -3.5 ps (slow / typical / fast)
+     - -2.4 / -3.0 / -3.5 ps
+   * - Earliest output path against the model
+     - 25.7 / 18.7 / 14.1 ps earlier, at ``media_wr_valid``
+     - 25.7 / 18.7 / 14.1 ps earlier
+   * - Clock insertion in the model, ``clk``, latest sink
+     - 288.4 / 232.3 / 200.2 ps
+     - 288.6 / 232.5 / 200.3 ps
+   * - Cells in ``mecc.v`` / ``mecc_pg.v``
+     - 95,458 / 239,501
+     - 95,516 / 239,590
 
 Release 1.0
 -----------

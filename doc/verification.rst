@@ -734,12 +734,12 @@ Cases of ``reserve``:
 ECO results
 ~~~~~~~~~~~
 
-The figures below come from the sign-off command run on the patched copy,
-with a copy of the sign-off configuration that names the ECO design file:
-``--only lock,design,bench``, ``--only coverage`` and
-``--only lock,design,bench,mutants``. Every run ended with ``BENCH PASS``.
-The workload gave 4.000 cycles a line at both ports and a clean-read latency
-of 5 cycles, the base revision's figures.
+The figures below come from the write-reserve revision's sign-off run of
+run 23 (``make signoff-reserve``, sign-off configuration mecc_eco, on the
+patched copy of the current RTL), from its bench, coverage and mutant checks
+and the bench runs' logs. Every run ended with ``BENCH PASS``. The workload
+gave 4.000 cycles a line at both ports and a clean-read latency of 5 cycles,
+the base revision's figures.
 
 .. list-table::
    :header-rows: 1
@@ -761,13 +761,13 @@ of 5 cycles, the base revision's figures.
      - 1,139
      - 9,763
    * - ``retry``
-     - 10,241
-     - 250
-     - 8,980
+     - 11,208
+     - 260
+     - 9,898
    * - ``hazards``
-     - 16,928
-     - 432
-     - 9,448
+     - 40,911
+     - 1,960
+     - 18,504
    * - ``partial``
      - 11,093
      - 679
@@ -802,19 +802,22 @@ In ``full,reserve`` the monitor saw a held write refused by the reserve in
 accepted at one entry above the field. The rise sweep left 0, 1, 2, 3, 4 and
 6 entries free. A rise that lands with exactly 5 entries free did not occur.
 
-Coverage of the ECO RTL is 100% of lines (1,050 of 1,050) and 100% of
-branches (521 of 521), with the two exclusions of the base revision.
+Coverage of the ECO RTL is 100% of lines (1,059 of 1,059) and 100% of
+branches (523 of 523), with the two exclusions of the base revision.
 
 The mutant check drew its 30 mutants over all modules and 20 in control logic
-from the ECO RTL. The benches caught 26 of 30 (86.7%, at least 85%) and 19 of
-20 (95%, at least 70%). No drawn mutant fell on a line of the ECO. Four of
-the five survivors are the base revision's (the theta product of solver cell
-16, ``mask_written``, ``solved_ready`` and the retry count after a good
-decode). The fifth is ``match[7]`` stuck at 1 in the tree that finds the
-youngest same-line entry, which comes from the tracker's timing changes and
-not from the ECO. We have not yet looked into it.
+from the ECO RTL. The benches caught 27 of 30 (90%, at least 85%) and 19 of
+20 (95%, at least 70%). The four survivors are the base revision's (the
+theta product of solver cell 16, ``mask_written``, ``solved_ready`` and the
+retry count after a good decode), and no drawn mutant fell on a line of the
+ECO. In an earlier draw on the ECO RTL, before the decoder mend, a fifth
+survivor was ``match[7]`` stuck at 1 in the tree that finds the youngest
+same-line entry, which comes from the tracker's timing changes and not from
+the ECO; it was not drawn this time, and it has not been looked into.
 
-We therefore also ran nine mutants of the ECO lines of our own, each on
+Since the drawn mutants miss the ECO's lines, nine mutants of the ECO lines
+were also written by hand and run, before the decoder mend and not again
+since, each on
 ``full,reserve``, ``ring``, ``core_reset``, ``ring_reset`` and ``workload``,
 and every one failed at least one of them:
 

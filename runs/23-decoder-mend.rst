@@ -168,8 +168,8 @@ of these runs:
      - 24.7 ps (limit 55.6)
      - 24.7 ps
    * - Worst slew, load
-     - 270.1 of 320 ps, 16.97 of 23.04 fF
-     - 277.5 of 320 ps (an ECO cell), 16.97 of 23.04 fF
+     - 284.2 of 320 ps (FF), 16.97 of 23.04 fF
+     - 284.2 of 320 ps (FF; 277.5 ps at SS at an ECO cell), 16.97 of 23.04 fF
    * - Cells (synthesized; placed, buffers and ties aside)
      - 87,197; 80,265
      - 87,423; 80,440

@@ -8,49 +8,49 @@ pattern of e symbol errors and f erasures with 2e + f <= 16 is corrected, and a
 failed die costs eight erasures. The block is one flat level, `mecc`, built in
 ASAP7 for a 900 MHz core clock with nine SRAM macros.
 
-![Routed base revision, M2 to M7 (run 21, release candidate)](doc/images/routed.png)
+![Routed base revision, M2 to M7 (run 23, the mended RTL)](doc/images/routed.png)
 
-**Release 1.0 is commit 4459350.** Its `make signoff`, release run 5
-(runs/16-release.rst), gave SIGNOFF PASS for the base revision (`mecc`, 28
-checks passed) and for the write-reserve revision (`mecc_eco`, 29 checks
-passed). Its own checks passed except the clock tree check, which read
-364.2 ps insertion and 107.7 ps skew against the specification's 350 and
-80 ps (signoff/pending). The table below gives that run's figures unless a
-row says otherwise.
+**The current RTL is signed off.** Run 23 (runs/23-decoder-mend.rst) built
+both revisions of the RTL with the decoder mend of commit 20944fe by `make
+signoff SIGNOFF_FLAGS=--record` from a clean clone, in two sessions: the
+first stopped after the second base ECO round, and the second went on from
+that saved stage with the targets `make signoff` calls, in the same clone at
+5cef165 (whose commits after 20944fe change the bench, the own checks and
+documents). The recorded sign-off runs gave **SIGNOFF PASS** for the base
+revision (`mecc`, 28 checks passed) and for the write-reserve revision
+(`mecc_eco`, 29 checks passed), and their figures are in runs/signoff.csv.
+Both revisions' views were written and read back. The own checks passed
+except the clock tree check: insertion 319.4 ps meets 350 ps, and the OCV
+skew, 86.3 ps, misses the specification's 80 ps (signoff/pending, and the run
+record for the cause). The table below gives run 23's figures.
 
-Since release 1.0:
+Release 1.0 is commit 4459350 (release run 5, runs/16-release.rst, SIGNOFF
+PASS for both revisions). It holds the earlier decoder, which reports some
+lines beyond the bound as corrected although they are no codeword (decoder
+notes, Decision), and so do runs 21 and 22. Between release 1.0 and run 23:
 
-- The clock tree is an H-tree with split taps and double spacing on M6 and
-  M7 (runs/18-clock-structures.rst, runs/20-tap-split.rst), and the repair
-  after the tree and the ECO rounds estimate wires with RC fitted to the
-  routed base's SPEF (`make wire-fit`, flow/wire_rc.tcl). Run 21, one `make
-  signoff` from a clean clone of 5ed870c, met the clock targets on both
-  revisions (310.5 ps insertion, 46.4 ps global skew and 72.7 ps OCV skew
-  at SS on the base revision) and gave SIGNOFF PASS for the base revision
-  (runs/21-release-candidate.rst). Each build now writes the write-reserve
-  revision's frozen except list from its own edit (commit 467bcd7). Run 22
-  from 467bcd7 passed sign-off for both revisions, but its logs were lost
-  with the machine before they were recorded (runs/22-release-build.rst).
-- Commit 20944fe mends the decoder's decision (RTL, below). It changes the
-  laid-out RTL, so release 1.0 and runs 21 and 22 hold the earlier decoder,
-  and no layout of the current RTL has been signed off.
-- Run 23 (runs/23-decoder-mend.rst) builds both revisions of the current RTL
-  by `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 20944fe.
-  Its routed base had no global-route overflow and 0 router
-  violations, and read setup -42.1 ps and hold -9.3 ps. The first ECO round
-  left setup +43.8 ps and fast hold +0.8 ps by its own timing, and the
-  second +4.2 ps of fast hold, both rounds with 0 router violations. At this
-  landing the run had not built the write-reserve revision, so neither
-  revision has been judged by sign-off yet, and the stop ends the run.
+- The clock tree became an H-tree with split taps and double spacing on M6
+  and M7 (runs/18-clock-structures.rst, runs/20-tap-split.rst), and the
+  repair after the tree and the ECO rounds estimate wires with RC fitted to
+  the routed base's SPEF (`make wire-fit`, flow/wire_rc.tcl). Run 21 met the
+  clock targets on both revisions (310.5 ps insertion, 46.4 ps global skew
+  and 72.7 ps OCV skew at SS on the base revision). Each build writes the
+  write-reserve revision's frozen except list from its own edit (commit
+  467bcd7).
+- Commit 20944fe mends the decoder's decision (RTL, below).
 - The own clock and SRAM checks fail a routed database that has no SPEF
   (doc/checks.rst, Clock tree). All six of their failing cases failed as
   expected on run 23's routed base.
+
+Every ECO script and patch in the tree (the two timing rounds of the base
+revision and the write-reserve patches in eco/) is part of `make signoff`
+and ran on run 23's layout; none is kept for an earlier layout only.
 
 CI: `.ci/run` passed 6 of 6 in 2,798 s on a clean clone of 0afadbc with an
 empty HOME, at the lowest priority beside run 23's detailed route. The
 later commits change documents and run records only.
 
-![Clock tree of clk, run 21 (split-tap H-tree): taps, bottom buffers, leaf drivers and their clusters](doc/images/clock_tree.png)
+![Clock tree of clk, run 23 (split-tap H-tree): taps, bottom buffers, leaf drivers and their clusters](doc/images/clock_tree.png)
 
 ## RTL
 
@@ -72,11 +72,10 @@ eco/ that `make eco-sources` applies to a copy under build/eco.
 
 ## Targets and results
 
-Figures are from release run 5 (runs/16-release.rst), the run of release
-1.0 (commit 4459350), unless the row says otherwise: "base" is variant
-`base_eco`, "reserve" is variant `reserve`. That RTL has the earlier
-decoder. The mended RTL's bench, coverage and mutant figures are under RTL
-above, and its physical figures await run 23's sign-off.
+Figures are from run 23 (runs/23-decoder-mend.rst), the layout of the current
+RTL, unless the row says otherwise: "base" is variant `base_eco`, "reserve"
+is variant `reserve`. "sign-off" names a check of the recorded sign-off run
+of that revision, "checks/run.sh" one of the own checks run beside it.
 
 | Target | Specification | Base | Reserve | Run |
 |---|---|---|---|---|
@@ -84,30 +83,30 @@ above, and its physical figures await run 23's sign-off.
 | Write throughput | at most 4.0 cycles a line | 4.000 | 4.000 | bench `test=workload`, sign-off (goals) |
 | Clean-read latency | at most 7 cycles | 5 | 5 | bench `test=workload`, sign-off (goals) |
 | Bench runs | all pass | 12 of 12 on RTL, synthesized and final netlists (bench 16 items, gatesim 24) | 12 of 12 (`full,reserve` among them), on RTL and both netlists (bench 16 items, gatesim 24) | sign-off (bench, gatesim) |
-| Coverage | 90% of lines and branches | 100% (1,047 lines) and 100% (515 branches) | 100% (1,050 lines) and 100% (521 branches) | sign-off (coverage) |
-| Mutants | at least 85% all, 70% control | 90% (27 of 30) and 95% (19 of 20); survivors in doc/verification.rst | 90% (27 of 30) and 95% (19 of 20) | sign-off (mutants) |
-| Cell count | about 50,000 (the specification's estimate) | 87,524 synthesized at P = 5 (plan corrected, DR-11); 80,611 placed, buffers and ties aside | 87,189 in its spliced synthesis netlist; 80,221 placed, buffers and ties aside | sign-off (figures, size) |
-| ECO budget | at most 300 cells added, moved or removed | - | 134 (96 added, 0 moved, 38 removed; 3 resized in place) | checks/eco_count.tcl |
-| Setup at SS | 0 | +6.6 ps in func (u_host_if/cmd_addr[11] to u_tracker/prev[38][3]) | +6.2 ps in func (the same path) | sign-off (slack) |
-| Hold | 0 at every corner | +5.0 ps at FF (an SRAM write-data pin), +10.5 ps at TT, +15.6 ps at SS | +5.0 ps at FF, +10.5 ps at TT, +15.6 ps at SS | sign-off (slack) |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass: 0 pins over, worst slew 270.6 of 320 ps, worst load 18.0 of 23.04 fF | pass: 0 pins over, worst slew 299.6 of 320 ps (an ECO cell), worst load 18.0 of 23.04 fF | sign-off (electrical) |
-| Clock slew | 60 ps at TT | 50.8 ps | 50.8 ps | sign-off (clocks) |
-| Frozen tree, placement, pins, outline | as the base | - | pass: 0 changes to the tree, placement, pins and outline outside the listed names | sign-off (frozen) |
-| Outline | 1.5 tall to 1 wide, 54% start | 176.526 x 264.870 um core, 54.0% at start, 55.7% routed | same core, 55.7% routed | checks/run.sh outline |
-| Die area (goal) | at most 49,400 um2 | 48,682 um2 | 48,682 um2 | sign-off (goals) |
-| SLVT share | at most 35% of cells | 24.3% | 24.3% | checks/run.sh slvt |
-| Scan | every flop on a chain of one clock | 8 chains, 12,928 flops, shift passes on the routed netlist | 8 chains, 12,931 flops, shift passes | checks/run.sh scan |
-| Clock insertion | 350 ps to every sink | 364.2 ps at SS; open | 364.3 ps; open | checks/run.sh clock |
-| Clock skew | 80 ps | 107.7 ps at SS with OCV; open | 107.7 ps; open | checks/run.sh clock |
-| SRAM hold (DR-12) | at least 0 at FF | 5.0 ps | 5.0 ps | checks/run.sh sram |
+| Coverage | 90% of lines and branches | 100% (1,056 lines) and 100% (517 branches) | 100% (1,059 lines) and 100% (523 branches) | sign-off (coverage) |
+| Mutants | at least 85% all, 70% control | 90% (27 of 30) and 95% (19 of 20); survivors in doc/verification.rst | 90% (27 of 30) and 95% (19 of 20), the same four survivors | sign-off (mutants) |
+| Cell count | about 50,000 (the specification's estimate) | 87,197 synthesized at P = 5 (plan corrected, DR-11); 80,265 placed, buffers and ties aside | 87,423 in its spliced synthesis netlist; 80,440 placed, buffers and ties aside | sign-off (figures, size) |
+| ECO budget | at most 300 cells added, moved or removed | - | 132 (95 added, 0 moved, 37 removed; 0 resized in place) | checks/eco_count.tcl |
+| Setup at SS | 0 | +35.2 ps in func (media_wr_ready to u_tracker/write_done[40]) | +15.4 ps in func (u_regs/control[4], an ECO flop, to u_tracker/below_tail[21]) | sign-off (slack) |
+| Hold | 0 at every corner | +4.2 ps at FF (u_chien/held_entry[1] to search_entry[1]), +9.4 ps at TT, +16.7 ps at SS | +5.0 ps at FF, +9.8 ps at TT, +16.7 ps at SS | sign-off (slack) |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass: 0 pins over, worst slew 284.2 of 320 ps (FF), worst load 16.97 of 23.04 fF | pass: 0 pins over, worst slew 284.2 of 320 ps (FF), worst load 16.97 of 23.04 fF | sign-off (electrical) |
+| Clock slew | 60 ps at TT | 51.2 ps | 51.2 ps | sign-off (clocks) |
+| Frozen tree, placement, pins, outline | as the base | - | pass: 0 changes to the tree, placement, pins and outline outside the listed names (3 tree and 37 placement names) | sign-off (frozen) |
+| Outline | 1.5 tall to 1 wide, 54% start | 176.310 x 264.600 um core, 54.0% at start, 55.9% routed | same core, 56.0% routed | checks/run.sh outline |
+| Die area (goal) | at most 49,400 um2 | 48,575 um2 | 48,575 um2 | sign-off (goals) |
+| SLVT share | at most 35% of cells | 23.1% | 23.1% | checks/run.sh slvt |
+| Scan | every flop on a chain of one clock | 8 chains, 12,940 flops, shift passes on the routed netlist | 8 chains, 12,943 flops, shift passes | checks/run.sh scan |
+| Clock insertion | 350 ps to every sink | 319.4 ps at SS | 319.6 ps at SS | checks/run.sh clock |
+| Clock skew | 80 ps | 61.5 ps global, 86.3 ps with OCV at SS; open | 61.5 ps global, 86.3 ps with OCV; open | checks/run.sh clock |
+| SRAM hold (DR-12) | at least 0 at FF | 14.4 ps | 14.2 ps | checks/run.sh sram |
 | No unknown control output after reset | Icarus, four-state | passed on RTL and routed netlist | passed on RTL and routed netlist | checks/run.sh reset |
 | Global route | no overflow | none | - | flow, base |
 | Detailed route, DRC, LVS | clean | routing, drc and lvs pass | routing, drc and lvs pass | sign-off |
-| Static IR drop | 2% per rail | 1.42% VDD (9.97 mV), 1.03% VSS | 1.42% VDD (9.97 mV), 1.02% VSS | sign-off (ir) |
-| Power | (reported) | 62.6 mW at TT | 62.4 mW at TT | sign-off (power) |
+| Static IR drop | 2% per rail | 1.33% VDD (9.34 mV), 1.03% VSS | 1.33% VDD (9.33 mV), 1.03% VSS | sign-off (ir) |
+| Power | (reported) | 62.6 mW at TT | 62.3 mW at TT | sign-off (power) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | sign-off |
 | Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | passed at slow, typical and fast, largest arc difference 0.0 ps | checks/views.sh |
-| CI | under 180 min | 39 min (2,320 s) on 4459350; on the current code 47 min (2,798 s), 6 of 6 steps, on a clean clone of 0afadbc with an empty HOME, at the lowest priority beside run 23's detailed route | | `.ci/run` |
+| CI | under 180 min | 47 min (2,798 s), 6 of 6 steps, on a clean clone of 0afadbc with an empty HOME, at the lowest priority beside run 23's detailed route | | `.ci/run` |
 
 ## Tools
 
