@@ -227,7 +227,15 @@ gate's flops (flow/clock_leaves.tcl). The late flop is one of eight on
 BUFx24 with five loads (56.4 ps). The early flop is alone on
 ``u_encoder/_8657__clone2`` (24.9 ps) behind ``clkbuf_clk_bottom_77``, a
 BUFx6f (29.0 ps). The tree builder does not balance such a gated leaf
-against its neighbours. Mending it needs a new layout of the base revision
+against its neighbours. A second scratch session read the early and late
+arrival of all 12,836 flop and SRAM clock pins at SS (``arrival_min_rise``
+and ``arrival_max_rise``): the late arrivals average 286.1 ps, 44 sinks are
+later than 310 ps (36 on four clones of a host-interface gate that clock
+``cmd_wdata``, 8 on the encoder clone above), and a dozen flops on clones in
+the remap unit and the encoder start earlier than 225 ps. The span from the
+earliest early to the latest late arrival is 99.0 ps (the check's bound);
+with the 44 latest sinks taken in to the next one it would still be 89.3 ps,
+so both tails would need mending. Mending it needs a new layout of the base revision
 (a balanced leaf or a delay on the light branch, then both ECO rounds and
 the write-reserve revision again); at about 6 h for the whole build on
 this machine it was not started.

@@ -46,9 +46,8 @@ Every ECO script and patch in the tree (the two timing rounds of the base
 revision and the write-reserve patches in eco/) is part of `make signoff`
 and ran on run 23's layout; none is kept for an earlier layout only.
 
-CI: `.ci/run` passed 6 of 6 in 2,798 s on a clean clone of 0afadbc with an
-empty HOME, at the lowest priority beside run 23's detailed route. The
-later commits change documents and run records only.
+CI: `.ci/run` passed 6 of 6 in 2,510 s on a clean clone of ebcc8f9 with an
+empty HOME. The later commits change documents only.
 
 ![Clock tree of clk, run 23 (split-tap H-tree): taps, bottom buffers, leaf drivers and their clusters](doc/images/clock_tree.png)
 
@@ -106,7 +105,7 @@ of that revision, "checks/run.sh" one of the own checks run beside it.
 | Power | (reported) | 62.6 mW at TT | 62.3 mW at TT | sign-off (power) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | sign-off |
 | Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | passed at slow, typical and fast, largest arc difference 0.0 ps | checks/views.sh |
-| CI | under 180 min | 47 min (2,798 s), 6 of 6 steps, on a clean clone of 0afadbc with an empty HOME, at the lowest priority beside run 23's detailed route | | `.ci/run` |
+| CI | under 180 min | 42 min (2,510 s), 6 of 6 steps, on a clean clone of ebcc8f9 with an empty HOME | | `.ci/run` |
 
 ## Tools
 
