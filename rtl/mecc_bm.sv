@@ -308,10 +308,13 @@ module mecc_bm (
 
   // The r = 16 - f error steps leave k = r - 2L, where L is the length of the
   // error locator. Only a locator of degree f + L can belong to a decodable
-  // line, and k is even, so the degree is 8 + f/2 - k/2.
+  // line, and k is even, so the degree is 8 + f/2 - k/2. A line is decodable
+  // only when 2L + f <= 16, that is when k >= 0; for k < 0 the degree is 0,
+  // which the corrector never accepts.
   logic [5:0] errata_degree;
 
-  assign errata_degree = 6'd8 + {2'b00, die_count, 2'b00} - 6'(k_next >>> 1);
+  assign errata_degree = k_next[5] ? 6'd0
+                                   : 6'd8 + {2'b00, die_count, 2'b00} - 6'(k_next >>> 1);
 
   // Result for the corrector
   always_ff @(posedge clk) begin
