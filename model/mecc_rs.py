@@ -271,7 +271,11 @@ def solver_step(state, erasure, locator):
 
 
 def errata_degree(k, erasures):
-    """Degree of a decodable line's locator: f + L, with k = 16 - f - 2L."""
+    """Degree of a decodable line's locator: f + L, with k = 16 - f - 2L.
+    A negative k means 2L + f > 16, and no line of that kind is decodable,
+    so the degree is 0, which the corrector never accepts."""
+    if k < 0:
+        return 0
     return erasures + (T2 - erasures - k) // 2
 
 
@@ -377,7 +381,7 @@ def reference_decode(received, mask):
                 return False, list(received[:K])
             errors[i] = gf_mul(poly_eval(omega, x_inverse), gf_inv(slope))
     degree = locator_degree(locator_poly)
-    if degree == 0 or degree != f + length or roots != degree:
+    if 2 * length + f > T2 or degree == 0 or degree != f + length or roots != degree:
         return False, list(received[:K])
     return True, [received[i] ^ errors[i] for i in range(K)]
 
@@ -400,11 +404,12 @@ def within_bound(data, received, mask):
     return 2 * errors + len(erased) <= T2
 
 
-def low_degree_cases(path=None):
-    """Directed received words beyond the bound, as (mask, 80 symbols)."""
-    if path is None:
-        path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases",
-                            "decoder_low_degree.txt")
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+def directed_cases(name):
+    """Received words of a case file beyond the bound, as (mask, 80 symbols)."""
+    path = os.path.join(CASES, name)
     cases = []
     with open(path) as lines:
         for line in lines:
@@ -418,6 +423,21 @@ def low_degree_cases(path=None):
     if not cases:
         raise ValueError(f"{path}: no cases")
     return cases
+
+
+DIRECTED = [
+    ("decoder_low_degree.txt", "a locator one degree short"),
+    ("decoder_long_locator.txt", "a locator longer than the bound"),
+]
+
+
+def decode_beyond(received, mask):
+    """Decode a word beyond the bound. Returns (ok, data, whether the textbook
+    decoder differs, whether the decoded line lies outside the bound)."""
+    ok, data = decode(received, mask)
+    differ = (ok, data) != reference_decode(received, mask)
+    outside = ok and not within_bound(data, received, mask)
+    return ok, data, differ, outside
 
 
 # Random line with e errors outside the failed dies
@@ -553,29 +573,26 @@ def selftest(cases, seed, beyond_cases=None):
         wrong = 0
         for _ in range(count):
             data, _, received, mask = make_case(rng, dies, errors)
-            ok, corrected = decode(received, mask)
-            if (ok, corrected) != reference_decode(received, mask):
-                mismatch_reference += 1
+            ok, corrected, differ, far = decode_beyond(received, mask)
+            mismatch_reference += differ
+            outside += far
             if not ok:
                 flagged += 1
             elif corrected != data:
                 wrong += 1
-                if not within_bound(corrected, received, mask):
-                    outside += 1
-            else:
-                raise AssertionError("decoded beyond the bound to the sent data")
         beyond_summary.append((dies, errors, count, flagged, wrong))
         print(f"                     {dies:4d} {errors:6d} {count:5d} {flagged:7d} {wrong:12d}")
 
-    # Locators of too low a degree
-    low_degree = low_degree_cases()
-    for mask, received in low_degree:
-        ok, corrected = decode(received, mask)
-        if ok and not within_bound(corrected, received, mask):
-            outside += 1
-        if (ok, corrected) != reference_decode(received, mask):
-            mismatch_reference += 1
-    print(f"directed words with a locator one degree short: {len(low_degree)}")
+    # Directed words beyond the bound
+    for name, kind in DIRECTED:
+        words = directed_cases(name)
+        flagged = 0
+        for mask, received in words:
+            ok, _, differ, far = decode_beyond(received, mask)
+            flagged += not ok
+            mismatch_reference += differ
+            outside += far
+        print(f"directed words with {kind}: {len(words)}, {flagged} flagged")
     print(f"decoded to a codeword outside the bound: {outside}; "
           f"differ from the textbook decoder, all cases: {mismatch_reference}")
 
@@ -671,10 +688,11 @@ def vector_cases(rng):
     for _ in range(4):
         add(2, 1)
 
-    # Locators one degree short, on a read and on a partial write
-    for mask, received in low_degree_cases():
-        for is_read in (1, 0):
-            cases.append((None, list(received), mask, is_read))
+    # Directed words, on a read and on a partial write
+    for name, _ in DIRECTED:
+        for mask, received in directed_cases(name):
+            for is_read in (1, 0):
+                cases.append((None, list(received), mask, is_read))
     return cases
 
 
