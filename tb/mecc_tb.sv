@@ -1367,6 +1367,26 @@ module mecc_tb;
                        "fab434de9d51d5bdbf892a4ad8b803b61591200b", "98755e9d990569535911cd1c2306b83855013b73"},
                       5,
                       "00002e6c8ccad1ed6e0b0fd6bacfc24715729c510000b3c30871b72ee9ea017669a3226e635768e8000034de9d51d5bdbf892a4ad8b803b61591200b00005e9d");
+
+    // Locator longer than the bound
+    beyond_bound_word(10'h001,
+                      "dd67968904104ceafab86685f8eefede1194a2ea32e084e75dd9f52088ffbd3163d24ae6072f00e72a657e3d1689b64f02a0fb4572f243942bd551459cd2c74c",
+                      {"0000968904104ceafab86685f8eefe4a1194a29d", "000084e75dd9f52088a7bd3163d24ae6072f00e7",
+                       "00007e3d1689b64f02a0fb45728043512bd55145", "0000c74c260da61328910ca3436ffd981b8f0b8f"},
+                      5,
+                      "0000968904104ceafab86685f8eefe4a1194a29d000084e75dd9f52088a7bd3163d24ae6072f00e700007e3d1689b64f02a0fb45728043512bd551450000c74c");
+    beyond_bound_word(10'h010,
+                      "ea317cf151f4392241029f4bd0810ae3974dc302e33e3174a6e322c58ce0e39880e4d2f097a056340f686d96ce73a6543375c541abca6a9bc186b1e77c599a13",
+                      {"ea317cf1510a39220000264bd0810ae3974dc302", "e33e3174a6e322c50000e39880e4d2f097ad5634",
+                       "0f686d96ce7373540000c541abca6a9bc186b1e7", "55599a133678eeec00004aab366e8ecf0e447670"},
+                      5,
+                      "ea317cf1510a39220000264bd0810ae3974dc302e33e3174a6e322c50000e39880e4d2f097ad56340f686d96ce7373540000c541abca6a9bc186b1e755599a13");
+    beyond_bound_word(10'h200,
+                      "afb96782b0ce290addee1a14f14af2ce3db63e873c7cd8736a8e6deb043e13f3b358c943659a5b9ddc92d8dfdd662dcbc0bc6efa86a27aa92d63895f28eb5a70",
+                      {"afb96782b0ce2940ddee1a14f14af2ce3db60000", "3c7cd8736a8e6deb043e13f30058c943659a0000",
+                       "dc92d8dfdd102dcbc0bc6efa86a27aa92d630000", "28eb5a7076cd3f173cfe83a904368e49d70f0000"},
+                      5,
+                      "afb96782b0ce2940ddee1a14f14af2ce3db600003c7cd8736a8e6deb043e13f30058c943659a0000dc92d8dfdd102dcbc0bc6efa86a27aa92d63000028eb5a70");
     set_die_fail('0);
 
     set_retry_limit(2);
