@@ -142,13 +142,15 @@ After step 15 the result is taken from the new delta values.
      - delta_i
      - Omega^h_i, high part of Lambda S
    * - ``solved_degree``
-     - 8 + f/2 - k/2, with k after step 15
+     - 8 + f/2 - k/2, with k after step 15, or 0 when that k is negative
      - f + L, the degree of the locator of a decodable line
 
 The 16 - f error steps leave k = 16 - f - 2L, where L is the Berlekamp-Massey
 length of the error locator, so f + L follows from k alone and k is always
 even. For example, a line with one failed die and three errors ends with
-k = 2, and its locator has degree 8 + 4 - 1 = 11.
+k = 2, and its locator has degree 8 + 4 - 1 = 11. A line can only be
+decodable when 2L + f <= 16, that is when k >= 0, so a negative k gives
+degree 0, which the corrector never accepts.
 
 The locator and evaluator are scaled by the same nonzero constant (the product of the gamma values),
 which cancels in Forney's formula.
@@ -271,13 +273,17 @@ of the same degree as Lambda, so Forney's values do not cancel the syndromes,
 and the written line would be no codeword at all. Two such received words are
 kept in ``tests/cases/decoder_low_degree.txt``.
 
-The decision has no test of its own for 2L > 16 - f (k below zero after the
-last step). A line could then pass the degree and root tests only if a
-locator of degree f + L above the bound split into distinct roots among the
-80 positions, and it would be corrected to a codeword beyond the bound. No
-such line turned up among 300,000 random lines from the model, with nine
-errors or with one failed die and five errors, so no testbench case exists
-for it.
+The solver's degree also rules out a locator longer than the bound allows.
+With one failed die and five errors, the solver can end with k = -2, so
+L = 5 and 2L + f = 18. Such a locator of degree f + L = 13 can still split
+into 13 distinct roots among the 80 positions, and Forney's values then give
+a codeword, but one at 2e + f = 18 from the received word, which a
+bounded-distance decoder must not return. The solver hands on degree 0 for
+any negative k, so these lines fail. Three such received words are kept in
+``tests/cases/decoder_long_locator.txt``, and the self-test, the decoder unit
+vectors and the retry test of the testbench all use them. A word of this kind
+sometimes decodes to the line that was written, but nothing in the received
+word tells it from the others, so it fails as well.
 
 We do not test Lambda_odd for zero at a root. If a locator of degree v has v
 distinct roots, every root is simple, so Lambda' and with it Lambda_odd is
@@ -353,7 +359,8 @@ one failed die the code has four errors of capacity left, so a few
 miscorrections in ten thousand are expected. With no failed die, nine or more
 errors were always flagged. The self-test also checks that every line decoded
 beyond the bound is a codeword within 2e + f <= 16 of the received word, and
-in this run all 12,007 were.
+in this run all 12,007 were. Random patterns never gave a locator longer than
+the bound in these runs, so only the three kept words test that case.
 
 Verification
 ------------

@@ -258,7 +258,8 @@ four symbol errors and two failed dies leave none. A line read with three or
 more failed dies is uncorrectable at once (status 10, no retry). Errors may sit
 anywhere in the 80 symbols, parity included. Beyond the bound a line is
 normally reported uncorrectable, but, as with any RS code, a small share of
-such patterns decode to a different codeword and are reported as corrected.
+such patterns lie within the bound of a different codeword, decode to it and
+are reported as corrected.
 
 When a decode fails, the engine reads the line again from the media with the
 same tag, up to RETRY_LIMIT more times (CTRL bits 3:1). Only after the last

@@ -72,9 +72,9 @@ takes 16 cycles, whatever f is. The discrepancy is kept in registers, so no
 inner product sits on the loop, and a cycle holds one GF multiply pair and an
 XOR. The corrector evaluates the errata locator, its odd part and the
 evaluator at P positions per cycle and applies Forney's formula. A decode fails
-when the locator degree is zero, when it differs from f plus the length of the
-error locator, when the number of roots in the 80 positions differs from the
-degree, or when a root has a zero derivative. The details and
+when twice the length L of the error locator plus f exceeds 16, when the
+locator degree is zero or differs from f + L, or when the number of roots in
+the 80 positions differs from the degree. The details and
 conventions are in the decoder notes (Greenfly-MECC decoder).
 
 Pipeline

@@ -185,12 +185,13 @@ from the start.
        counted. Then 64 lines that never decode are offered at once with
        RETRY_LIMIT 2, so that every tag carries one, and 16 more with
        RETRY_LIMIT 5. Each must take exactly 1 + RETRY_LIMIT media reads and
-       end with status 10. Last come two received words beyond the bound
-       whose solver locator is one degree short (one flagged die and six or
-       five errors), at RETRY_LIMIT 0, each on a read and on a partial write
-       of mask 0. Both end with status 10, the read returns the received data
-       with the die's symbols zero, and the partial write sends no media
-       write.
+       end with status 10. Last come five received words beyond the bound
+       with one flagged die, at RETRY_LIMIT 0, each on a read and on a
+       partial write of mask 0. In two of them (six and five errors) the
+       solver's locator is one degree short, and in three (five errors each)
+       it is longer than the bound allows (2L + f = 18). Every one ends with
+       status 10, the read returns the received data with the die's symbols
+       zero, and the partial write sends no media write.
      -
    * - ``hazards``
      - The DR-4 case taken into the first three entries (P3 and R1 with one
@@ -338,9 +339,9 @@ Every run ended with ``BENCH PASS``.
      - 1,139
      - 9,763
    * - ``retry``
-     - 3,191
-     - 260
-     - 9,898
+     - 3,365
+     - 275
+     - 11,122
    * - ``hazards``
      - 22,800
      - 1,960
@@ -390,7 +391,7 @@ Every run ended with ``BENCH PASS``.
      - 5
      - bench check, ``workload``
    * - Simulation time of all twelve runs
-     - 4.1 s (limit 40 s)
+     - 4.4 s (limit 40 s)
      - bench check
    * - Reads taken behind a write with held beats, and after its response
      - 34 and 14
@@ -408,10 +409,10 @@ Every run ended with ``BENCH PASS``.
      - 4 of 4
      - bench check, ``ring_reset``
    * - Line coverage
-     - 100 % (1,056 of 1,056)
+     - 100 % (1,058 of 1,058)
      - coverage check
    * - Branch coverage
-     - 100 % (517 of 517)
+     - 100 % (519 of 519)
      - coverage check
    * - Mutants caught, all logic
      - 27 of 30 (bar 85 %)
@@ -735,9 +736,13 @@ ECO results
 ~~~~~~~~~~~
 
 The figures below come from the write-reserve revision's sign-off run of
-run 23 (``make signoff-reserve``, sign-off configuration mecc_eco, on the
-patched copy of the current RTL), from its bench, coverage and mutant checks
-and the bench runs' logs. Every run ended with ``BENCH PASS``. The workload
+run 23 (``make signoff-reserve``, sign-off configuration mecc_eco), on the
+patched copy of the RTL before the solver's degree became 0 for a locator
+longer than the bound, from its bench, coverage and mutant checks and the
+bench runs' logs. A bench check of the patched copy of the current RTL and
+testbench, run alone with a copy of the configuration that leaves out the
+layout's frozen except list, gave the same figures in every run but
+``retry``, which passed 12,621 checks in 275 commands and 11,122 cycles. Every run ended with ``BENCH PASS``. The workload
 gave 4.000 cycles a line at both ports and a clean-read latency of 5 cycles,
 the base revision's figures.
 
