@@ -5,8 +5,8 @@ Greenfly-MECC integration notes
 four media channels. The host side of the channel meets it on the west edge,
 the channel's media controller on the east edge and the register ring on the
 north edge. Test controls and scan ports are on the south edge. The macro is
-180.630 um wide and 268.920 um tall in both revisions of the current RTL
-(run 23; release 1.0's macro was 180.846 by 269.190 um). Its signals route on M2 to M7
+180.630 um wide and 268.920 um tall in both revisions of run 23
+(the RTL of commit 20944fe; release 1.0's macro was 180.846 by 269.190 um). Its signals route on M2 to M7
 and its power mesh takes M8 and M9, and the abstract obstructs every layer
 that the block uses, so the top routes around the macro.
 
@@ -208,7 +208,7 @@ Clocks
      - 122.0 ps
 
 The mean arrivals are sign-off's figures for the base revision of run 23,
-the layout of the current RTL (264.1 / 205.9 / 172.8 ps for ``clk`` in the
+the layout of the RTL of commit 20944fe (264.1 / 205.9 / 172.8 ps for ``clk`` in the
 write-reserve revision). The latest sink is that run's own clock check
 (``checks/run.sh clock``) at SS, 319.4 ps over the flop and SRAM clock pins
 of ``clk`` (319.6 ps in the write-reserve revision), within the
@@ -227,7 +227,7 @@ Insertion delay to match
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top matches the ``clk`` insertion delay of the revision that it places,
-corner by corner. The table gives the revisions of the current RTL, from
+corner by corner. The table gives the revisions of the RTL of commit 20944fe, from
 run 23's ``make signoff``; release 1.0's figures are in section Release 1.0
 below. Each figure is the ``max_clock_tree_path`` of ``clk`` in that
 corner's model, as ``checks/views.sh`` prints it (``Clock insertion in the
@@ -456,7 +456,7 @@ Run 23
 ------
 
 ``make views-base`` and ``make views-reserve`` in run 23 wrote the views of
-both revisions of the current RTL from their final databases, and
+both revisions of the RTL of commit 20944fe from their final databases, and
 ``checks/views.sh`` read them back:
 
 .. list-table::

@@ -661,7 +661,7 @@ cells, removed 38 that it left without loads, resized 1 and moved none, and
 222 nets were rerouted. The names above are run 10's. In release 1.0
 (release run 5, runs/16-release.rst) the patch added 96 cells, removed 38,
 resized 3 in place and moved none: 134 of the budget of 300. On the
-current RTL (run 23) it added 95, removed 37, resized and moved none, and
+RTL of commit 20944fe (run 23) it added 95, removed 37, resized and moved none, and
 rewired one pin: 132 of 300, with 213 nets to reroute; the three new flops
 joined ``clknet_leaf_clk_132``, the leaf of ``control[3]``.
 

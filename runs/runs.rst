@@ -206,3 +206,12 @@ corner. A dash means the stage that gives the figure was not reached.
      - none
      - 0 router violations in the flow, both rounds and the write-reserve ECO; sign-off routing, drc and lvs pass
      - 13,799.7 (base, sign-off); 13,806.3 (reserve)
+   * - 24 locator longer than the bound, both revisions built again from a clean clone; base revision through both ECO rounds, the rest not yet run
+     - dc5f37b (RTL, flow and ECO)
+     - base revision: second ECO round routed (``base_eco``)
+     - -24.4 (routed base, before the rounds); +33.3 after the first round (ECO's own timing)
+     - -26.9 (routed base)
+     - -10.4 (routed base, FF); +2.3 after the first round, +3.9 after the hold round (ECO's own timing)
+     - none
+     - 0 router violations in the flow and both rounds
+     - -

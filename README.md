@@ -8,21 +8,27 @@ pattern of e symbol errors and f erasures with 2e + f <= 16 is corrected, and a
 failed die costs eight erasures. The block is one flat level, `mecc`, built in
 ASAP7 for a 900 MHz core clock with nine SRAM macros.
 
-![Routed base revision, M2 to M7 (run 23, the mended RTL)](doc/images/routed.png)
+![Routed base revision, M2 to M7 (run 23, the RTL of 20944fe)](doc/images/routed.png)
 
-**The current RTL is signed off.** Run 23 (runs/23-decoder-mend.rst) built
-both revisions of the RTL with the decoder mend of commit 20944fe by `make
-signoff SIGNOFF_FLAGS=--record` from a clean clone, in two sessions: the
-first stopped after the second base ECO round, and the second went on from
-that saved stage with the targets `make signoff` calls, in the same clone at
-5cef165 (whose commits after 20944fe change the bench, the own checks and
-documents). The recorded sign-off runs gave **SIGNOFF PASS** for the base
-revision (`mecc`, 28 checks passed) and for the write-reserve revision
-(`mecc_eco`, 29 checks passed), and their figures are in runs/signoff.csv.
-Both revisions' views were written and read back. The own checks passed
-except the clock tree check: insertion 319.4 ps meets 350 ps, and the OCV
-skew, 86.3 ps, misses the specification's 80 ps (signoff/pending, and the run
-record for the cause). The table below gives run 23's figures.
+**The current RTL is not signed off yet.** Commit dc5f37b changes the laid-out
+RTL (the solver's degree for a locator longer than the bound, RTL below), so
+both revisions are being built again. Run 24 (runs/24-long-locator.rst) is
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone of dc5f37b. Its
+base revision is routed through both ECO rounds with 0 router violations
+(setup +33.3 ps at SS after the first round and hold +3.9 ps at FF after the
+second, by the rounds' own timing). The write-reserve revision, the sign-off
+runs and the views had not run when this was written, so no sign-off figure
+of the current RTL exists yet, and the targets table still gives run 23's.
+
+Run 23 (runs/23-decoder-mend.rst) built both revisions of the RTL of commit
+20944fe, which still accepts such a locator, with `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone. The recorded sign-off runs gave
+**SIGNOFF PASS** for the base revision (`mecc`, 28 checks passed) and for the
+write-reserve revision (`mecc_eco`, 29 checks passed), and their figures are
+in runs/signoff.csv. The own checks passed except the clock tree check:
+insertion 319.4 ps meets 350 ps, and the OCV skew, 86.3 ps, misses the
+specification's 80 ps (signoff/pending, and the run record for the cause).
+The table below gives run 23's figures.
 
 Release 1.0 is commit 4459350 (release run 5, runs/16-release.rst, SIGNOFF
 PASS for both revisions). It holds the earlier decoder, which reports some
@@ -44,35 +50,40 @@ notes, Decision), and so do runs 21 and 22. Between release 1.0 and run 23:
 
 Every ECO script and patch in the tree (the two timing rounds of the base
 revision and the write-reserve patches in eco/) is part of `make signoff`
-and ran on run 23's layout; none is kept for an earlier layout only.
+and ran on run 23's layout, and the base rounds ran again in run 24; none is
+kept for an earlier layout only.
 
 CI: `.ci/run` passed 6 of 6 in 2,510 s on a clean clone of ebcc8f9 with an
-empty HOME. The later commits change documents only.
+empty HOME. It was not run again on the later commits. Its steps ran one by
+one on them: lint, the frozen except list's writer, the bench, mutant and
+coverage checks, `signoff run --early` and the floorplan and scan check on
+run 24's placed base, all passed.
 
 ![Clock tree of clk, run 23 (split-tap H-tree): taps, bottom buffers, leaf drivers and their clusters](doc/images/clock_tree.png)
 
 ## RTL
 
-The RTL was frozen at commit 59b1542. Two changes followed. Run 10's report
+The RTL was frozen at commit 59b1542. Three changes followed. Run 10's report
 was the reason for the first: the tracker's searches became trees and one-hot
 picks (commit 2e46c5c), with every cycle unchanged (the cycle model agrees in
-8 of 8 runs). The second mends the decoder's decision (commit 20944fe):
-beyond the bound, a locator one degree short of f + L with as many roots as
-its degree was accepted, and a line that is no codeword was reported with
-status 01 (decoder notes, Decision). The solver now hands the corrector the
-degree f + L, and a line decodes only when the locator has it. The retry
-bench run ends with two such words on a read and on a partial write of mask
-0, which fail on the earlier RTL. The twelve bench runs cover 100% of the
-counted lines and branches (1,056 and 517, with two reasoned exclusions in
-the ring node, listed in signoff/mecc.toml), the mutant check catches 27 of
-30 and 19 of 20 (`make coverage` and `make mutants` on commit 70d2f8e's
-RTL), and both checks run in CI. The write-reserve revision is a set of patches in
+8 of 8 runs). The other two mend the decoder's decision beyond the bound,
+where a line that has no codeword within 2e + f <= 16 was reported with
+status 01 (decoder notes, Decision). Commit 20944fe hands the corrector the
+degree f + L, so that a locator one degree short of it fails, and commit
+dc5f37b makes that degree 0, which never decodes, when the locator is longer
+than the bound allows (2L + f > 16). The retry bench run ends with five such
+words on a read and on a partial write of mask 0, which fail on the RTL
+before each mend. The twelve bench runs cover 100% of the counted lines and
+branches (1,058 and 519, with two reasoned exclusions in the ring node, listed
+in signoff/mecc.toml), the mutant check catches 27 of 30 and 19 of 20 (the
+coverage and mutant checks of the sign-off command on commit c482d08), and
+both checks run in CI. The write-reserve revision is a set of patches in
 eco/ that `make eco-sources` applies to a copy under build/eco.
 
 ## Targets and results
 
-Figures are from run 23 (runs/23-decoder-mend.rst), the layout of the current
-RTL, unless the row says otherwise: "base" is variant `base_eco`, "reserve"
+Figures are from run 23 (runs/23-decoder-mend.rst), the layout of the RTL of
+20944fe, unless the row says otherwise: "base" is variant `base_eco`, "reserve"
 is variant `reserve`. "sign-off" names a check of the recorded sign-off run
 of that revision, "checks/run.sh" one of the own checks run beside it.
 
@@ -105,7 +116,7 @@ of that revision, "checks/run.sh" one of the own checks run beside it.
 | Power | (reported) | 62.6 mW at TT | 62.3 mW at TT | sign-off (power) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | sign-off |
 | Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | passed at slow, typical and fast, largest arc difference 0.0 ps | checks/views.sh |
-| CI | under 180 min | 42 min (2,510 s), 6 of 6 steps, on a clean clone of ebcc8f9 with an empty HOME | | `.ci/run` |
+| CI | under 180 min | 42 min (2,510 s), 6 of 6 steps, on a clean clone of ebcc8f9 with an empty HOME (not run on the later commits) | | `.ci/run` |
 
 ## Tools
 
