@@ -116,12 +116,13 @@ Where the run stands
 --------------------
 
 The base revision's second round ended at 19:31, and the ``base_eco``
-report and GDS step followed. Everything after it (``make
-reserve-revision``, the sign-off runs of both revisions with the own checks,
-and the views) had not finished when this record was written, so no
+report and GDS step ended at 19:39 with its SDC copied to ``6_final.sdc``.
+``make reserve-revision`` started at 19:40 and was still running when this
+record was written, and the stop that followed ends it. The sign-off runs of
+both revisions with the own checks and the views have not run, so no
 sign-off figure of run 24 exists yet. The steps go on from the saved
-``base_eco`` stage in the same clone and build folder, as in run 23's
-second session.
+``base_eco`` stage in the same clone and build folder, starting again with
+``make reserve-revision``, as in run 23's second session.
 
 What is open
 ------------

@@ -16,9 +16,10 @@ both revisions are being built again. Run 24 (runs/24-long-locator.rst) is
 `make signoff SIGNOFF_FLAGS=--record` from a clean clone of dc5f37b. Its
 base revision is routed through both ECO rounds with 0 router violations
 (setup +33.3 ps at SS after the first round and hold +3.9 ps at FF after the
-second, by the rounds' own timing). The write-reserve revision, the sign-off
-runs and the views had not run when this was written, so no sign-off figure
-of the current RTL exists yet, and the targets table still gives run 23's.
+second, by the rounds' own timing). The write-reserve revision's build had just
+started when this was written, and the sign-off runs and the views had not
+run, so no sign-off figure of the current RTL exists yet, and the targets
+table still gives run 23's.
 
 Run 23 (runs/23-decoder-mend.rst) built both revisions of the RTL of commit
 20944fe, which still accepts such a locator, with `make signoff
