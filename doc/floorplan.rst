@@ -470,6 +470,14 @@ behind a BUFx6f (29.0 ps). The tree builder does not balance gated leaves
 against each other. Why run 21's build stayed within 80 ps with the same
 scripts was not looked into.
 
+Run 24 built the same tree again on the placement of the RTL of commit
+dc5f37b. After both ECO rounds the base revision reads 307.6 ps of
+insertion, 42.8 ps of global skew and 69.8 ps of OCV skew at SS (203.9, 35.9
+and 52.1 ps at FF), within 350 and 80 ps, and the write-reserve revision's
+first layout read 307.6, 42.7 and 69.7 ps. The scripts are those of run 23,
+so the tree's skew moves by more than 15 ps from one placement to the next;
+which leaves set the skew in run 24 was not read.
+
 Release 1.0's tree and earlier attempts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -5,8 +5,9 @@ Greenfly-MECC integration notes
 four media channels. The host side of the channel meets it on the west edge,
 the channel's media controller on the east edge and the register ring on the
 north edge. Test controls and scan ports are on the south edge. The macro is
-180.630 um wide and 268.920 um tall in both revisions of run 23
-(the RTL of commit 20944fe; release 1.0's macro was 180.846 by 269.190 um). Its signals route on M2 to M7
+180.630 um wide and 268.920 um tall in both revisions of run 24
+(the RTL of commit dc5f37b; release 1.0's macro was 180.846 by 269.190 um).
+Its signals route on M2 to M7
 and its power mesh takes M8 and M9, and the abstract obstructs every layer
 that the block uses, so the top routes around the macro.
 
@@ -45,7 +46,8 @@ Every view comes from the final routed database of the revision's variant
 and so does the old ``VIEWS_VARIANT`` setting. Note that the flow's own
 variant ``base`` is the routed base before its timing ECO, which is not
 signed off (setup -72.0 ps over 348 endpoints in release run 5,
-runs/16-release.rst, and -42.1 ps over 38 endpoints in run 23), so the top must never take views from it. For trial
+runs/16-release.rst, and -24.4 ps over 2 endpoints in run 24, by the first
+ECO round's own timing), so the top must never take views from it. For trial
 work on another routed variant, ``VIEWS_SCRATCH_VARIANT=VARIANT`` writes
 views into ``build/views/scratch-VARIANT``. These are never handed off.
 
@@ -199,22 +201,24 @@ Clocks
    * - ``clk``
      - West, mid-height
      - 1.111 ns
-     - 263.9 / 205.7 / 172.7 ps
-     - 319.4 ps
+     - 265.2 / 207.1 / 173.9 ps
+     - 307.6 ps
    * - ``ring_clk``
      - North, centre
      - 10 ns, asynchronous to ``clk``
-     - 108.5 / 80.0 / 64.0 ps
-     - 122.0 ps
+     - 108.6 / 80.1 / 64.2 ps
+     - 121.5 ps
 
-The mean arrivals are sign-off's figures for the base revision of run 23,
-the layout of the RTL of commit 20944fe (264.1 / 205.9 / 172.8 ps for ``clk`` in the
-write-reserve revision). The latest sink is that run's own clock check
-(``checks/run.sh clock``) at SS, 319.4 ps over the flop and SRAM clock pins
-of ``clk`` (319.6 ps in the write-reserve revision), within the
-specification's 350 ps. The same check's OCV skew over those pins, 86.3 ps, is over
-the specification's 80 ps, and it is an open item of the block. Release
-1.0 read 302.2 / 239.6 / 203.4 ps mean and 364.2 ps latest. Each clock port drives one BUFx16f beside the pin, so the top sees a
+The mean arrivals are sign-off's figures for the base revision of run 24,
+the layout of the RTL of commit dc5f37b. The latest sink is that run's own
+clock check (``checks/run.sh clock``) at SS, 307.6 ps over the flop and SRAM
+clock pins of ``clk``, within the specification's 350 ps, and the same
+check's OCV skew over those pins is 69.8 ps, within the specification's 80
+ps. The write-reserve revision's first layout in run 24 read 307.6 ps and
+69.7 ps in the same check; that layout was replaced (section Revisions), and
+the figures of the write-reserve revision that is delivered come with its
+sign-off run. Release 1.0 read 302.2 / 239.6 / 203.4 ps mean and 364.2 ps
+latest. Each clock port drives one BUFx16f beside the pin, so the top sees a
 small, fixed pin load (the ``capacitance`` of the clock pin in each model).
 
 Each model gives the insertion delay as the clock-tree path arcs of its clock
@@ -227,28 +231,27 @@ Insertion delay to match
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top matches the ``clk`` insertion delay of the revision that it places,
-corner by corner. The table gives the revisions of the RTL of commit 20944fe, from
-run 23's ``make signoff``; release 1.0's figures are in section Release 1.0
-below. Each figure is the ``max_clock_tree_path`` of ``clk`` in that
-corner's model, as ``checks/views.sh`` prints it (``Clock insertion in the
-slow model``). Runs 19 to 21, on the earlier decoder, read 279.9 to 284.9 ps
-at SS; their views were never handed over.
+corner by corner. The table gives the base revision of the RTL of commit
+dc5f37b, from run 24's ``make views-base``; release 1.0's figures are in
+section Release 1.0 below. Each figure is the ``max_clock_tree_path`` of
+``clk`` in that corner's model, as ``checks/views.sh`` prints it (``Clock
+insertion in the slow model``). The write-reserve revision's views are
+written again from its rebuilt layout (section Run 24); those of its first
+layout read 277.2 / 219.3 / 187.0 ps. Runs 19 to 21, on the earlier decoder,
+read 279.9 to 284.9 ps at SS, and run 23, on the RTL of commit 20944fe,
+288.4 ps; their views were never handed over.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Base revision
-     - Write-reserve revision
    * - SS (``mecc_slow.lib``)
-     - 288.4 ps
-     - 288.6 ps
+     - 277.1 ps
    * - TT (``mecc_typical.lib``)
-     - 232.3 ps
-     - 232.5 ps
+     - 219.3 ps
    * - FF (``mecc_fast.lib``)
-     - 200.2 ps
-     - 200.3 ps
+     - 186.8 ps
 
 Port budgets
 ------------
@@ -286,10 +289,11 @@ every output.
      - 40% of the period / 0
      - 40% of the period / 0
 
-For example, at SS a host input must be stable at its pin from
-277.1 + 445 = 722.1 ps after a ``clk`` edge at the ``clk`` pin until 277.1 ps
-after the next edge. A host output is valid at its pin 445 ps before the
-next edge reaches the mean register, that is 277.1 + 1,111 - 445 = 943.1 ps
+For example, at SS in the base revision of run 24, whose mean register
+arrival of ``clk`` is 265.2 ps, a host input must be stable at its pin from
+265.2 + 445 = 710.2 ps after a ``clk`` edge at the ``clk`` pin until 265.2
+ps after the next edge. A host output is valid at its pin 445 ps before the
+next edge reaches the mean register, that is 265.2 + 1,111 - 445 = 931.2 ps
 after the edge at the ``clk`` pin. The scan budgets come to 444 ps in
 ``func`` and 4.0 ns in ``shift``.
 
@@ -329,7 +333,7 @@ Scan
 The block has eight scan chains, stitched by placement after global
 placement. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``, and
 every flop is on one chain (12,940 flops in the base revision and 12,943 in
-the write-reserve revision, run 23). The chains are flushed
+the write-reserve revision, run 24). The chains are flushed
 on the routed netlist by the project's own scan check.
 
 .. list-table::
@@ -364,7 +368,7 @@ Power
 
 The supply pins are ``VDD`` and ``VSS`` on M9, eight straps each, 1.6 um
 wide and 21.6 um apart, running from 2.15 um to 266.77 um (``VDD``) and
-267.56 um (``VSS``) above the bottom edge, as run 23's abstract gives
+267.56 um (``VSS``) above the bottom edge, as run 24's abstract gives
 them. The ``VDD`` straps start at x = 10.36 um and the ``VSS`` straps at
 x = 6.76 um. The abstract obstructs M1 to M9 over the whole block apart from
 these pins, so the top's own M9 straps over the block must lie on them. The
@@ -372,7 +376,7 @@ block has no other supply.
 
 The specification limits the static drop to 2% of the supply on each rail,
 from the top's supply to every cell, and the drop inside the block adds to
-the drop in the top's grid. Run 23's sign-off of the base revision fed the block at its eight
+the drop in the top's grid. Run 24's sign-off of the base revision fed the block at its eight
 M9 pin shapes on each net, with ideal supplies there, and measured:
 
 .. list-table::
@@ -382,14 +386,14 @@ M9 pin shapes on each net, with ideal supplies there, and measured:
      - Drop inside the block
      - Left for the top
    * - ``VDD``
-     - 1.33% (9.34 mV at 0.70 V), at WEAR
-     - 0.67% (4.7 mV)
+     - 1.35% (9.44 mV at 0.70 V), at ``clkbuf_clk_bottom_148``
+     - 0.65% (4.6 mV)
    * - ``VSS``
-     - 1.03% (7.21 mV), at WEAR
-     - 0.97% (6.8 mV)
+     - 1.10% (7.71 mV), at ``clkbuf_clk_bottom_148``
+     - 0.90% (6.3 mV)
 
-The block drew 62.6 mW on the sign-off workload at TT (62.3 mW in the
-write-reserve revision), of which about 45.6 mW is the SRAMs' estimate.
+The block drew 62.5 mW on the sign-off workload at TT, of which about 45.6
+mW is the SRAMs' estimate.
 Release 1.0 read 1.42% and 1.03%. The top's grid must therefore keep its own drop to the
 block's M9 pins within the right-hand column, with the block at that current.
 
@@ -417,10 +421,14 @@ Two revisions are delivered, with the same outline, pins and views:
 In the ECO revision a new host write is accepted only while more tracker
 entries are free than WRITE_RESERVE. Reads are accepted as in the base
 revision. The ECO is a change on the base revision's routed database that
-adds about 60 gates and three flops on the accept logic. The clock tree and
-all other placement stay as they are, so the views of the two revisions differ only
-where the ECO changed cells and wires, and in the scan chain that holds
-CTRL.
+adds about 100 cells on the accept logic, three flops among them, and
+buffers its own long nets. The clock tree and all other placement stay as
+they are, so the views of the two revisions differ only where the ECO changed
+cells and wires, and in the scan chain that holds CTRL. In run 24 the
+revision's first layout failed sign-off's electrical check: one new gate
+drove a load about 100 um away, whose input read 352.4 ps of slew at SS
+against 320 ps. The patch now repairs the slew and load of its own nets
+before routing, and the revision was laid out again.
 
 Firmware uses the field to keep entries for retries, which a burst of writes
 then cannot take. For example, with WRITE_RESERVE at 4, writes alone can fill
@@ -452,40 +460,35 @@ estimates, because every input path ends at a register and every output
 path starts at one without passing an SRAM. The clock arrivals at the SRAM
 clock pins are standard-cell delays and are not estimates either.
 
-Run 23
+Run 24
 ------
 
-``make views-base`` and ``make views-reserve`` in run 23 wrote the views of
-both revisions of the RTL of commit 20944fe from their final databases, and
-``checks/views.sh`` read them back:
+``make views-base`` in run 24 wrote the views of the base revision of the
+RTL of commit dc5f37b from its final database, and ``checks/views.sh`` read
+them back. ``make views-reserve`` wrote and passed the write-reserve
+revision's views from its first layout, which failed sign-off and was
+replaced (section Revisions); the delivered write-reserve views are written
+again from the rebuilt layout, and their figures come with its sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Base revision
-     - Write-reserve revision
    * - Corners passed
-     - slow, typical, fast
      - slow, typical, fast
    * - Values compared a corner
      - 4,696
-     - 4,696
    * - Largest difference, model against block, no output load
      - 0.0 ps at every corner
-     - 0.0 ps at every corner
    * - Clock-to-output at 4 fF, model less block, at most
-     - -2.4 / -3.0 / -3.5 ps (slow / typical / fast)
-     - -2.4 / -3.0 / -3.5 ps
+     - -2.9 / -2.8 / -3.2 ps (slow / typical / fast), at ``media_wr_valid``
    * - Earliest output path against the model
-     - 25.7 / 18.7 / 14.1 ps earlier, at ``media_wr_valid``
-     - 25.7 / 18.7 / 14.1 ps earlier
+     - 27.6 / 19.3 / 15.3 ps earlier, at ``media_cmd_valid``
    * - Clock insertion in the model, ``clk``, latest sink
-     - 288.4 / 232.3 / 200.2 ps
-     - 288.6 / 232.5 / 200.3 ps
+     - 277.1 / 219.3 / 186.8 ps
    * - Cells in ``mecc.v`` / ``mecc_pg.v``
-     - 95,458 / 239,501
-     - 95,516 / 239,590
+     - 95,188 / 239,681
 
 Release 1.0
 -----------

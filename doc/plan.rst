@@ -663,7 +663,13 @@ cells, removed 38 that it left without loads, resized 1 and moved none, and
 resized 3 in place and moved none: 134 of the budget of 300. On the
 RTL of commit 20944fe (run 23) it added 95, removed 37, resized and moved none, and
 rewired one pin: 132 of 300, with 213 nets to reroute; the three new flops
-joined ``clknet_leaf_clk_132``, the leaf of ``control[3]``.
+joined ``clknet_leaf_clk_132``, the leaf of ``control[3]``. On the RTL of
+commit dc5f37b (run 24) the first layout added 95, removed 36 and moved
+none: 131 of 300, with 214 nets to reroute, and the three new flops joined
+``clknet_leaf_clk_129``. That layout failed sign-off's slew limit at one new
+gate's input, and the patch now also buffers its own nets where their slew
+or load needs it: in the rebuild the patch added 103 cells (its 95 and 8
+buffers), removed 36 and moved none, by its own count.
 
 The ``[frozen]`` table starts from the base revision's routed database and
 keeps the ports, pins, pin order, outline and clock tree. Its clock tree item

@@ -735,16 +735,16 @@ Cases of ``reserve``:
 ECO results
 ~~~~~~~~~~~
 
-The figures below come from the write-reserve revision's sign-off run of
-run 23 (``make signoff-reserve``, sign-off configuration mecc_eco), on the
-patched copy of the RTL before the solver's degree became 0 for a locator
-longer than the bound, from its bench, coverage and mutant checks and the
-bench runs' logs. A bench check of the patched copy of the current RTL and
-testbench, run alone with a copy of the configuration that leaves out the
-layout's frozen except list, gave the same figures in every run but
-``retry``, which passed 12,621 checks in 275 commands and 11,122 cycles. Every run ended with ``BENCH PASS``. The workload
-gave 4.000 cycles a line at both ports and a clean-read latency of 5 cycles,
-the base revision's figures.
+The figures below come from the bench, coverage and mutant checks of the
+write-reserve revision's first sign-off run in run 24 (``make
+signoff-reserve``, sign-off configuration mecc_eco), on the patched copy of
+the current RTL and testbench, and from the bench runs' logs. That run failed
+its electrical check on the first layout of the revision and was stopped
+before it wrote its report (runs/24-long-locator.rst); its bench, coverage
+and mutant checks read only the RTL and the testbench, which the layout that
+replaced it leaves unchanged. Every run ended with ``BENCH PASS``. The
+workload gave 4.000 cycles a line at both ports and a clean-read latency of 5
+cycles, the base revision's figures.
 
 .. list-table::
    :header-rows: 1
@@ -766,9 +766,9 @@ the base revision's figures.
      - 1,139
      - 9,763
    * - ``retry``
-     - 11,208
-     - 260
-     - 9,898
+     - 12,621
+     - 275
+     - 11,122
    * - ``hazards``
      - 40,911
      - 1,960
@@ -807,15 +807,19 @@ In ``full,reserve`` the monitor saw a held write refused by the reserve in
 accepted at one entry above the field. The rise sweep left 0, 1, 2, 3, 4 and
 6 entries free. A rise that lands with exactly 5 entries free did not occur.
 
-Coverage of the ECO RTL is 100% of lines (1,059 of 1,059) and 100% of
-branches (523 of 523), with the two exclusions of the base revision.
+The coverage check passed on the ECO RTL in that run (5 of 5 items, with
+the two exclusions of the base revision). Its counts were not written out,
+because the run was stopped before its report, so the check ran again alone
+(``signoff run signoff/mecc_eco.toml --only coverage``, SIGNOFF PARTIAL by
+design): 100% of lines (1,061 of 1,061) and of branches (525 of 525).
 
 The mutant check drew its 30 mutants over all modules and 20 in control logic
 from the ECO RTL. The benches caught 27 of 30 (90%, at least 85%) and 19 of
 20 (95%, at least 70%). The four survivors are the base revision's (the
 theta product of solver cell 16, ``mask_written``, ``solved_ready`` and the
-retry count after a good decode), and no drawn mutant fell on a line of the
-ECO. In an earlier draw on the ECO RTL, before the decoder mend, a fifth
+retry count after a good decode). None of the 50 drawn mutants lies on a line
+that eco/rtl.patch adds (their file and line numbers read against the
+patch's added lines). In an earlier draw on the ECO RTL, before the decoder mend, a fifth
 survivor was ``match[7]`` stuck at 1 in the tree that finds the youngest
 same-line entry, which comes from the tracker's timing changes and not from
 the ECO; it was not drawn this time, and it has not been looked into.

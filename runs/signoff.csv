@@ -2,19 +2,19 @@ name,figure,value
 mecc,bench_clean_read_latency_cycles,5
 mecc,bench_read_cycles_per_line,4
 mecc,bench_write_cycles_per_line,4
-mecc,cell_area_um2,13799.7
+mecc,cell_area_um2,13774.8
 mecc,core_area_um2,46651.6
 mecc,die_area_um2,48575
 mecc,excepted_endpoints,2021
 mecc,exceptions,12
-mecc,hold_slack_ns,0.004154
+mecc,hold_slack_ns,0.000756
 mecc,max_delays_ns,11.111
 mecc,period_ns,1.111
-mecc,power_mw,62.5703
-mecc,setup_slack_ns,0.035195
-mecc,synth_cells,87197
-mecc,timed_endpoints,59404
-mecc,wire_length_um,928390
+mecc,power_mw,62.476
+mecc,setup_slack_ns,0.033795
+mecc,synth_cells,87198
+mecc,timed_endpoints,59390
+mecc,wire_length_um,922486
 mecc_eco,bench_clean_read_latency_cycles,5
 mecc_eco,bench_read_cycles_per_line,4
 mecc_eco,bench_write_cycles_per_line,4

@@ -8,59 +8,58 @@ pattern of e symbol errors and f erasures with 2e + f <= 16 is corrected, and a
 failed die costs eight erasures. The block is one flat level, `mecc`, built in
 ASAP7 for a 900 MHz core clock with nine SRAM macros.
 
-![Routed base revision, M2 to M7 (run 23, the RTL of 20944fe)](doc/images/routed.png)
+![Routed base revision, M2 to M7 (run 24, the RTL of dc5f37b)](doc/images/routed.png)
 
-**The current RTL is not signed off yet.** Commit dc5f37b changes the laid-out
-RTL (the solver's degree for a locator longer than the bound, RTL below), so
-both revisions are being built again. Run 24 (runs/24-long-locator.rst) is
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone of dc5f37b. Its
-base revision is routed through both ECO rounds with 0 router violations
-(setup +33.3 ps at SS after the first round and hold +3.9 ps at FF after the
-second, by the rounds' own timing). The write-reserve revision's build had just
-started when this was written, and the sign-off runs and the views had not
-run, so no sign-off figure of the current RTL exists yet, and the targets
-table still gives run 23's.
+**The base revision of the current RTL is signed off; the write-reserve
+revision is not yet.** Run 24 (runs/24-long-locator.rst) built both
+revisions of commit dc5f37b (the solver's degree for a locator longer than
+the bound, RTL below) with `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone, and a second session went on from its saved second ECO round. The
+base revision's recorded sign-off run gave **SIGNOFF PASS** (`mecc`, 28
+checks passed; runs/signoff.csv), and its six own checks passed, the clock
+tree check among them: insertion 307.6 ps and OCV skew 69.8 ps at SS, within
+the specification's 350 and 80 ps. The write-reserve revision's first layout
+failed one sign-off check, electrical: a gate that the patch added drove a
+load about 100 um away, and that input read 352.4 ps of slew at SS against
+320 ps. The patch now repairs the slew and load of its own nets before
+routing (commit 8697042), and the revision is being laid out again; its
+sign-off run has not run yet.
+The table below gives run 24's base revision; for the write-reserve
+revision it gives what ran on the current RTL, and marks the rest pending.
 
 Run 23 (runs/23-decoder-mend.rst) built both revisions of the RTL of commit
-20944fe, which still accepts such a locator, with `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone. The recorded sign-off runs gave
-**SIGNOFF PASS** for the base revision (`mecc`, 28 checks passed) and for the
-write-reserve revision (`mecc_eco`, 29 checks passed), and their figures are
-in runs/signoff.csv. The own checks passed except the clock tree check:
-insertion 319.4 ps meets 350 ps, and the OCV skew, 86.3 ps, misses the
-specification's 80 ps (signoff/pending, and the run record for the cause).
-The table below gives run 23's figures.
+20944fe, which still accepts such a locator, and both gave SIGNOFF PASS; its
+clock tree missed the OCV skew (86.3 ps over 80 ps).
 
 Release 1.0 is commit 4459350 (release run 5, runs/16-release.rst, SIGNOFF
 PASS for both revisions). It holds the earlier decoder, which reports some
 lines beyond the bound as corrected although they are no codeword (decoder
-notes, Decision), and so do runs 21 and 22. Between release 1.0 and run 23:
+notes, Decision), and so do runs 21 and 22. Between release 1.0 and run 24:
 
 - The clock tree became an H-tree with split taps and double spacing on M6
   and M7 (runs/18-clock-structures.rst, runs/20-tap-split.rst), and the
   repair after the tree and the ECO rounds estimate wires with RC fitted to
-  the routed base's SPEF (`make wire-fit`, flow/wire_rc.tcl). Run 21 met the
-  clock targets on both revisions (310.5 ps insertion, 46.4 ps global skew
-  and 72.7 ps OCV skew at SS on the base revision). Each build writes the
-  write-reserve revision's frozen except list from its own edit (commit
-  467bcd7).
-- Commit 20944fe mends the decoder's decision (RTL, below).
+  the routed base's SPEF (`make wire-fit`, flow/wire_rc.tcl). Each build
+  writes the write-reserve revision's frozen except list from its own edit
+  (commit 467bcd7).
+- Commits 20944fe and dc5f37b mend the decoder's decision (RTL, below).
 - The own clock and SRAM checks fail a routed database that has no SPEF
   (doc/checks.rst, Clock tree). All six of their failing cases failed as
   expected on run 23's routed base.
+- The write-reserve patch repairs its own nets' slew and load (commit
+  8697042).
 
 Every ECO script and patch in the tree (the two timing rounds of the base
-revision and the write-reserve patches in eco/) is part of `make signoff`
-and ran on run 23's layout, and the base rounds ran again in run 24; none is
-kept for an earlier layout only.
+revision and the write-reserve patches in eco/) is part of `make signoff`,
+and all of them ran in run 24; none is kept for an earlier layout only.
 
 CI: `.ci/run` passed 6 of 6 in 2,510 s on a clean clone of ebcc8f9 with an
-empty HOME. It was not run again on the later commits. Its steps ran one by
-one on them: lint, the frozen except list's writer, the bench, mutant and
+empty HOME. It was not run again here on the later commits; their steps ran
+one by one (lint, the frozen except list's writer, the bench, mutant and
 coverage checks, `signoff run --early` and the floorplan and scan check on
-run 24's placed base, all passed.
+run 24's placed base), and all passed.
 
-![Clock tree of clk, run 23 (split-tap H-tree): taps, bottom buffers, leaf drivers and their clusters](doc/images/clock_tree.png)
+![Clock tree of clk, run 24 (split-tap H-tree): taps, bottom buffers, leaf drivers and their clusters](doc/images/clock_tree.png)
 
 ## RTL
 
@@ -83,41 +82,41 @@ eco/ that `make eco-sources` applies to a copy under build/eco.
 
 ## Targets and results
 
-Figures are from run 23 (runs/23-decoder-mend.rst), the layout of the RTL of
-20944fe, unless the row says otherwise: "base" is variant `base_eco`, "reserve"
+Figures are from run 24 (runs/24-long-locator.rst), the layout of the RTL of
+dc5f37b, unless the row says otherwise: "base" is variant `base_eco`, "reserve"
 is variant `reserve`. "sign-off" names a check of the recorded sign-off run
 of that revision, "checks/run.sh" one of the own checks run beside it.
 
 | Target | Specification | Base | Reserve | Run |
 |---|---|---|---|---|
-| Read throughput | at most 4.0 cycles a line | 4.000 | 4.000 | bench `test=workload`, sign-off (goals) |
-| Write throughput | at most 4.0 cycles a line | 4.000 | 4.000 | bench `test=workload`, sign-off (goals) |
-| Clean-read latency | at most 7 cycles | 5 | 5 | bench `test=workload`, sign-off (goals) |
-| Bench runs | all pass | 12 of 12 on RTL, synthesized and final netlists (bench 16 items, gatesim 24) | 12 of 12 (`full,reserve` among them), on RTL and both netlists (bench 16 items, gatesim 24) | sign-off (bench, gatesim) |
-| Coverage | 90% of lines and branches | 100% (1,056 lines) and 100% (517 branches) | 100% (1,059 lines) and 100% (523 branches) | sign-off (coverage) |
+| Read throughput | at most 4.0 cycles a line | 4.000 | 4.000 (bench on the ECO RTL) | bench `test=workload`, sign-off (goals) |
+| Write throughput | at most 4.0 cycles a line | 4.000 | 4.000 (bench on the ECO RTL) | bench `test=workload`, sign-off (goals) |
+| Clean-read latency | at most 7 cycles | 5 | 5 (bench on the ECO RTL) | bench `test=workload`, sign-off (goals) |
+| Bench runs | all pass | 12 of 12 on RTL, synthesized and final netlists (bench 16 items, gatesim 24) | 12 of 12 on RTL (`full,reserve` among them, bench 16 items); gate-level 24 of 24 on the first layout's netlists | sign-off (bench, gatesim) |
+| Coverage | 90% of lines and branches | 100% (1,058 lines) and 100% (519 branches) | 100% (1,061 lines) and 100% (525 branches), `--only coverage` | sign-off (coverage) |
 | Mutants | at least 85% all, 70% control | 90% (27 of 30) and 95% (19 of 20); survivors in doc/verification.rst | 90% (27 of 30) and 95% (19 of 20), the same four survivors | sign-off (mutants) |
-| Cell count | about 50,000 (the specification's estimate) | 87,197 synthesized at P = 5 (plan corrected, DR-11); 80,265 placed, buffers and ties aside | 87,423 in its spliced synthesis netlist; 80,440 placed, buffers and ties aside | sign-off (figures, size) |
-| ECO budget | at most 300 cells added, moved or removed | - | 132 (95 added, 0 moved, 37 removed; 0 resized in place) | checks/eco_count.tcl |
-| Setup at SS | 0 | +35.2 ps in func (media_wr_ready to u_tracker/write_done[40]) | +15.4 ps in func (u_regs/control[4], an ECO flop, to u_tracker/below_tail[21]) | sign-off (slack) |
-| Hold | 0 at every corner | +4.2 ps at FF (u_chien/held_entry[1] to search_entry[1]), +9.4 ps at TT, +16.7 ps at SS | +5.0 ps at FF, +9.8 ps at TT, +16.7 ps at SS | sign-off (slack) |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass: 0 pins over, worst slew 284.2 of 320 ps (FF), worst load 16.97 of 23.04 fF | pass: 0 pins over, worst slew 284.2 of 320 ps (FF), worst load 16.97 of 23.04 fF | sign-off (electrical) |
-| Clock slew | 60 ps at TT | 51.2 ps | 51.2 ps | sign-off (clocks) |
-| Frozen tree, placement, pins, outline | as the base | - | pass: 0 changes to the tree, placement, pins and outline outside the listed names (3 tree and 37 placement names) | sign-off (frozen) |
-| Outline | 1.5 tall to 1 wide, 54% start | 176.310 x 264.600 um core, 54.0% at start, 55.9% routed | same core, 56.0% routed | checks/run.sh outline |
-| Die area (goal) | at most 49,400 um2 | 48,575 um2 | 48,575 um2 | sign-off (goals) |
-| SLVT share | at most 35% of cells | 23.1% | 23.1% | checks/run.sh slvt |
-| Scan | every flop on a chain of one clock | 8 chains, 12,940 flops, shift passes on the routed netlist | 8 chains, 12,943 flops, shift passes | checks/run.sh scan |
-| Clock insertion | 350 ps to every sink | 319.4 ps at SS | 319.6 ps at SS | checks/run.sh clock |
-| Clock skew | 80 ps | 61.5 ps global, 86.3 ps with OCV at SS; open | 61.5 ps global, 86.3 ps with OCV; open | checks/run.sh clock |
-| SRAM hold (DR-12) | at least 0 at FF | 14.4 ps | 14.2 ps | checks/run.sh sram |
-| No unknown control output after reset | Icarus, four-state | passed on RTL and routed netlist | passed on RTL and routed netlist | checks/run.sh reset |
+| Cell count | about 50,000 (the specification's estimate) | 87,198 synthesized at P = 5 (plan corrected, DR-11); 80,270 placed, buffers and ties aside | pending (rebuilt layout) | sign-off (figures, size) |
+| ECO budget | at most 300 cells added, moved or removed | - | first layout 131 (95 added, 0 moved, 36 removed); rebuilt layout: 103 added, 36 removed by the patch's own count, checks/eco_count.tcl pending | checks/eco_count.tcl |
+| Setup at SS | 0 | +33.8 ps in func (u_host_if/cmd_addr[12] to u_tracker/prev[45][0]) | pending (rebuilt layout) | sign-off (slack) |
+| Hold | 0 at every corner | +0.8 ps at FF (host_rsp_ready to u_host_if/host_rsp_valid), +6.5 ps at TT, +9.3 ps at SS | pending (rebuilt layout) | sign-off (slack) |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass: 0 pins over, worst slew 269.3 of 320 ps (FF), worst load 17.71 of 23.04 fF | first layout: fail, 1 pin at 352.4 of 320 ps (SS, eco_cell_112/B); rebuilt layout pending | sign-off (electrical) |
+| Clock slew | 60 ps at TT | 52.1 ps | pending (rebuilt layout) | sign-off (clocks) |
+| Frozen tree, placement, pins, outline | as the base | - | first layout: pass (3 tree and 36 placement names); rebuilt layout pending | sign-off (frozen) |
+| Outline | 1.5 tall to 1 wide, 54% start | 176.310 x 264.600 um core, 54.0% at start, 55.9% routed | first layout: same core, 55.9% routed; rebuilt layout pending | checks/run.sh outline |
+| Die area (goal) | at most 49,400 um2 | 48,575 um2 | 48,575 um2 (same outline) | sign-off (goals) |
+| SLVT share | at most 35% of cells | 23.0% | first layout 23.0%; rebuilt layout pending | checks/run.sh slvt |
+| Scan | every flop on a chain of one clock | 8 chains, 12,940 flops, shift passes on the routed netlist | first layout: 8 chains, 12,943 flops, shift passes; rebuilt layout pending | checks/run.sh scan |
+| Clock insertion | 350 ps to every sink | 307.6 ps at SS | first layout 307.6 ps at SS; rebuilt layout pending | checks/run.sh clock |
+| Clock skew | 80 ps | 42.8 ps global, 69.8 ps with OCV at SS | first layout 42.7 ps global, 69.7 ps with OCV; rebuilt layout pending (signoff/pending) | checks/run.sh clock |
+| SRAM hold (DR-12) | at least 0 at FF | 16.5 ps | first layout 16.5 ps; rebuilt layout pending | checks/run.sh sram |
+| No unknown control output after reset | Icarus, four-state | passed on RTL and routed netlist | first layout: passed on RTL and routed netlist; rebuilt layout pending | checks/run.sh reset |
 | Global route | no overflow | none | - | flow, base |
-| Detailed route, DRC, LVS | clean | routing, drc and lvs pass | routing, drc and lvs pass | sign-off |
-| Static IR drop | 2% per rail | 1.33% VDD (9.34 mV), 1.03% VSS | 1.33% VDD (9.33 mV), 1.03% VSS | sign-off (ir) |
-| Power | (reported) | 62.6 mW at TT | 62.3 mW at TT | sign-off (power) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | sign-off |
-| Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | passed at slow, typical and fast, largest arc difference 0.0 ps | checks/views.sh |
-| CI | under 180 min | 42 min (2,510 s), 6 of 6 steps, on a clean clone of ebcc8f9 with an empty HOME (not run on the later commits) | | `.ci/run` |
+| Detailed route, DRC, LVS | clean | routing, drc and lvs pass | first layout: lvs pass, routing and drc not ended; rebuilt layout pending | sign-off |
+| Static IR drop | 2% per rail | 1.35% VDD (9.44 mV), 1.10% VSS (7.71 mV) | pending (rebuilt layout) | sign-off (ir) |
+| Power | (reported) | 62.5 mW at TT | pending (rebuilt layout) | sign-off (power) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | first layout SIGNOFF FAIL (electrical); rebuilt layout not run | sign-off |
+| Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | first layout passed (replaced); rebuilt layout pending | checks/views.sh |
+| CI | under 180 min | 42 min (2,510 s), 6 of 6 steps, on a clean clone of ebcc8f9 with an empty HOME (not run on the later commits) |  | `.ci/run` |
 
 ## Tools
 
