@@ -668,8 +668,8 @@ commit dc5f37b (run 24) the first layout added 95, removed 36 and moved
 none: 131 of 300, with 214 nets to reroute, and the three new flops joined
 ``clknet_leaf_clk_129``. That layout failed sign-off's slew limit at one new
 gate's input, and the patch now also buffers its own nets where their slew
-or load needs it: in the rebuild the patch added 103 cells (its 95 and 8
-buffers), removed 36 and moved none, by its own count.
+or load needs it: in the rebuild it added 103 cells (its 95 and 8
+buffers), removed 36, resized 2 in place and moved none, 139 of 300.
 
 The ``[frozen]`` table starts from the base revision's routed database and
 keeps the ports, pins, pin order, outline and clock tree. Its clock tree item

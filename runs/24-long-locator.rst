@@ -262,19 +262,40 @@ open nets read 303.6 ps before the repair, at ``eco_cell_112/B``, and 268.8
 ps after it, at ``eco_cell_112/A1``, on estimates. The patch places its
 cells alike in every build, and in the first layout the same pin B read
 352.4 ps routed, 16% over that estimate. Its route
-started at 01:06 and was under way when this was written.
+started at 01:06; the detailed route took 42.5 min (38.8 GB peak) and
+left 0 violations, and the report and GDS ended at 02:06. The ECO count
+reads 103 added, 0 moved, 36 removed and 2 resized in place: 139 of 300.
+The patch's own timing after the route::
+
+    ECO after slow setup: worst 34.8 ps, total 0.0 ps, 0 endpoints failing
+    ECO after slow hold: worst 15.1 ps, total 0.0 ps, 0 endpoints failing
+    ECO after fast setup: worst 255.4 ps, total 0.0 ps, 0 endpoints failing
+    ECO after fast hold: worst 2.3 ps, total 0.0 ps, 0 endpoints failing
+
+A scratch OpenROAD session on the routed database (``6_1_fill.odb`` with
+its SPEF, slow corner alone, ``report_check_types -max_slew
+-max_capacitance``) read 0 slew and 0 load violations: the worst slew is
+308.2 ps at ``eco_cell_112/A1`` (limit 320 ps), and pin B reads 27.2 ps.
+The sign-off command's electrical check alone on the rebuilt layout
+(``signoff run signoff/mecc_eco.toml --only electrical``, SIGNOFF PARTIAL,
+not a sign-off) passed 13 of 13 items: 0 pins over, worst slew at SS 308.2
+ps at ``eco_cell_112/A1``.
+The rebuilt layout's sign-off run was not started: at about 40 minutes it
+would not have ended before this session's landing.
 
 What is open
 ------------
 
 - The write-reserve revision of the current RTL has no sign-off run on its
-  rebuilt layout, and its own checks and views have not run on that layout.
+  rebuilt layout (routed, 0 violations, GDS written), and its own checks
+  and views have not run on that layout.
   Next, in the same clone and build folder: ``make signoff-reserve
   SIGNOFF_FLAGS=--record`` and ``make views-reserve``.
 - The patch repairs slew to the flow's 15% margin on estimates, and the one
   pin that was measured both ways read 16% more once routed, so a net just
-  inside the margin can still pass 320 ps after routing. The rebuilt
-  layout's sign-off run decides it.
+  inside the margin can still pass 320 ps after routing: in the rebuilt
+  layout ``eco_cell_112/A1`` reads 268.8 ps estimated and 308.2 ps routed,
+  11.8 ps inside the limit. The rebuilt layout's sign-off run decides it.
 - The base revision's hold at FF is +0.8 ps in sign-off, where the second
   round's own timing read +3.9 ps.
 - The fourth word kind (a word beyond the bound that happens to decode to

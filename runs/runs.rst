@@ -208,7 +208,7 @@ corner. A dash means the stage that gives the figure was not reached.
      - 13,799.7 (base, sign-off); 13,806.3 (reserve)
    * - 24 locator longer than the bound, both revisions built again from a clean clone, continued in a second session from the saved second ECO round; base revision SIGNOFF PASS, recorded; write-reserve revision failed its slew limit and was laid out again with the patch's nets repaired (8697042)
      - dc5f37b (RTL, flow and ECO); 8697042 (write-reserve patch)
-     - base revision: sign-off run (SIGNOFF PASS, 28 checks, recorded); own checks 6 of 6 (clock tree OCV skew 69.8 ps); write-reserve revision, first layout: sign-off run FAIL (electrical, 1 pin at 352.4 ps of slew at SS), stopped; rebuilt layout: patch and route under way, not signed off
+     - base revision: sign-off run (SIGNOFF PASS, 28 checks, recorded); own checks 6 of 6 (clock tree OCV skew 69.8 ps); write-reserve revision, first layout: sign-off run FAIL (electrical, 1 pin at 352.4 ps of slew at SS), stopped; rebuilt layout routed with 0 violations (ECO count 139 of 300), no sign-off run yet
      - -24.4 (routed base, before the rounds); +33.3 after the first round (ECO's own timing); +33.8 (sign-off, SS)
      - -26.9 (routed base)
      - -10.4 (routed base, FF); +2.3 after the first round, +3.9 after the hold round (ECO's own timing); +0.8 (sign-off, FF)

@@ -22,8 +22,10 @@ the specification's 350 and 80 ps. The write-reserve revision's first layout
 failed one sign-off check, electrical: a gate that the patch added drove a
 load about 100 um away, and that input read 352.4 ps of slew at SS against
 320 ps. The patch now repairs the slew and load of its own nets before
-routing (commit 8697042), and the revision is being laid out again; its
-sign-off run has not run yet.
+routing (commit 8697042). The revision was laid out again (0 router
+violations; 139 of the ECO budget of 300), and the sign-off command's
+electrical check alone passed on it (worst slew 308.2 of 320 ps at SS), but
+its whole sign-off run has not run yet.
 The table below gives run 24's base revision; for the write-reserve
 revision it gives what ran on the current RTL, and marks the rest pending.
 
@@ -96,10 +98,10 @@ of that revision, "checks/run.sh" one of the own checks run beside it.
 | Coverage | 90% of lines and branches | 100% (1,058 lines) and 100% (519 branches) | 100% (1,061 lines) and 100% (525 branches), `--only coverage` | sign-off (coverage) |
 | Mutants | at least 85% all, 70% control | 90% (27 of 30) and 95% (19 of 20); survivors in doc/verification.rst | 90% (27 of 30) and 95% (19 of 20), the same four survivors | sign-off (mutants) |
 | Cell count | about 50,000 (the specification's estimate) | 87,198 synthesized at P = 5 (plan corrected, DR-11); 80,270 placed, buffers and ties aside | pending (rebuilt layout) | sign-off (figures, size) |
-| ECO budget | at most 300 cells added, moved or removed | - | first layout 131 (95 added, 0 moved, 36 removed); rebuilt layout: 103 added, 36 removed by the patch's own count, checks/eco_count.tcl pending | checks/eco_count.tcl |
+| ECO budget | at most 300 cells added, moved or removed | - | 139 (103 added, 0 moved, 36 removed; 2 resized in place), rebuilt layout; first layout 131 | checks/eco_count.tcl |
 | Setup at SS | 0 | +33.8 ps in func (u_host_if/cmd_addr[12] to u_tracker/prev[45][0]) | pending (rebuilt layout) | sign-off (slack) |
 | Hold | 0 at every corner | +0.8 ps at FF (host_rsp_ready to u_host_if/host_rsp_valid), +6.5 ps at TT, +9.3 ps at SS | pending (rebuilt layout) | sign-off (slack) |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass: 0 pins over, worst slew 269.3 of 320 ps (FF), worst load 17.71 of 23.04 fF | first layout: fail, 1 pin at 352.4 of 320 ps (SS, eco_cell_112/B); rebuilt layout pending | sign-off (electrical) |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass: 0 pins over, worst slew 269.3 of 320 ps (FF), worst load 17.71 of 23.04 fF | rebuilt layout: pass in `--only electrical` (not a sign-off), 0 pins over, worst slew 308.2 of 320 ps (SS, eco_cell_112/A1); first layout failed, 352.4 ps at eco_cell_112/B | sign-off (electrical) |
 | Clock slew | 60 ps at TT | 52.1 ps | pending (rebuilt layout) | sign-off (clocks) |
 | Frozen tree, placement, pins, outline | as the base | - | first layout: pass (3 tree and 36 placement names); rebuilt layout pending | sign-off (frozen) |
 | Outline | 1.5 tall to 1 wide, 54% start | 176.310 x 264.600 um core, 54.0% at start, 55.9% routed | first layout: same core, 55.9% routed; rebuilt layout pending | checks/run.sh outline |
@@ -111,7 +113,7 @@ of that revision, "checks/run.sh" one of the own checks run beside it.
 | SRAM hold (DR-12) | at least 0 at FF | 16.5 ps | first layout 16.5 ps; rebuilt layout pending | checks/run.sh sram |
 | No unknown control output after reset | Icarus, four-state | passed on RTL and routed netlist | first layout: passed on RTL and routed netlist; rebuilt layout pending | checks/run.sh reset |
 | Global route | no overflow | none | - | flow, base |
-| Detailed route, DRC, LVS | clean | routing, drc and lvs pass | first layout: lvs pass, routing and drc not ended; rebuilt layout pending | sign-off |
+| Detailed route, DRC, LVS | clean | routing, drc and lvs pass | rebuilt layout: 0 router violations; sign-off routing, drc and lvs pending | sign-off |
 | Static IR drop | 2% per rail | 1.35% VDD (9.44 mV), 1.10% VSS (7.71 mV) | pending (rebuilt layout) | sign-off (ir) |
 | Power | (reported) | 62.5 mW at TT | pending (rebuilt layout) | sign-off (power) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | first layout SIGNOFF FAIL (electrical); rebuilt layout not run | sign-off |
