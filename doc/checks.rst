@@ -308,15 +308,15 @@ they are timed on placement estimates.
 Results
 -------
 
-The scan, reset, SLVT and outline checks last ran on the base flow's placed
-database (``3_place.odb``, chains stitched) of the working tree after run 05,
-with its own floorplan database (core 176.85 x 265.41 um). The flow had not
-yet written a database with a clock tree, so the clock and SRAM checks ran on
-a tree that we built from the same placed database with the flow's tree
-settings (``flow/cts_setup.tcl``, the buffer list, the SRAM clock hookup of
-``flow/post_cts.tcl``) and no timing repair. Those two rows show that the
-scripts work. They are not the design's figures, and must be run again on
-``4_1_cts.odb`` and ``6_final.odb``.
+All six checks pass on run 24's base revision, and their figures are in the
+README's table of targets and results. The table below is from the scripts'
+first runs. The scan, reset, SLVT and outline checks ran on the base flow's
+placed database (``3_place.odb``, chains stitched) after run 05, with its
+own floorplan database (core 176.85 x 265.41 um). The clock and SRAM checks
+ran on a tree that we built from the same placed database with the flow's
+tree settings (``flow/cts_setup.tcl``, the buffer list, the SRAM clock
+hookup of ``flow/post_cts.tcl``) and no timing repair. These rows show that
+the scripts work, and they are not the design's figures.
 
 .. list-table::
    :header-rows: 1
@@ -361,11 +361,10 @@ scripts work. They are not the design's figures, and must be run again on
        below 0. SRAM clock pins -9 to 49 ps from the flops' mean at FF, and
        -6 to 81 ps at SS
 
-In the placed netlist, chains 0 to 6 end on flops of ``u_bm`` (``theta`` and
-``staged_syndromes`` bits) that no reset clears, so their ``scan_out`` stays
-unknown in functional mode. Chain 7 ends on ``u_ring/ring_req``, which the
-ring reset clears, and ``scan_out[7]`` is known. Ending each core chain on a
-flop that the core reset clears would make the netlist pass.
+That netlist failed the reset check because chains 0 to 6 ended on flops of
+``u_bm`` (``theta`` and ``staged_syndromes`` bits) that no reset clears.
+Every scan output passes an AND gate with ``scan_en`` (section Scan
+shift), and the reset check passes on run 24's routed netlist.
 
 Every failing case failed as expected: the scan, reset, SLVT and outline
 cases from the placed database above, and the clock and SRAM cases from the
@@ -404,9 +403,10 @@ insertion and -429.8 ps WM0 hold slack. The two without a SPEF stopped at
 the slow corner with "95443 routed nets but no SPEF". The same database
 without its SPEF passed both checks before this rule, on estimates.
 
-The clock check with the figures above last ran on the routed base of the
-rebuilt release 1.0 (``6_final.odb`` with its SPEF), in 2 min 20 s for both
-corners. The bound there is 107.9 ps, where release run 5 read 107.7 ps.
+On the routed base of release 1.0, built again (``6_final.odb`` with its
+SPEF), the clock check takes 2 min 20 s for both corners and reads the
+figures below. Its bound of 107.9 ps there compares with 107.7 ps in release
+run 5.
 
 .. list-table::
    :header-rows: 1

@@ -405,7 +405,10 @@ to 64 in flight. The testbench checks
      rtl/mecc_gf_mul.sv rtl/mecc_bm.sv rtl/mecc_chien.sv tests/unit/decoder_tb.sv
    vvp -n decoder_tb.vvp
 
-.. list-table:: Testbench results (124 cases, 88 decoded and 36 flagged by the model)
+The results below are from these commands, at each P, on the RTL of commit
+dc5f37b.
+
+.. list-table:: Testbench results (134 cases, 88 decoded and 46 flagged by the model)
    :header-rows: 1
 
    * - Simulator
@@ -416,33 +419,33 @@ to 64 in flight. The testbench checks
      - Result
    * - Verilator 5.046
      - 5
-     - 2,296
+     - 2,467
      - 59
-     - 212
+     - 256
      - pass
    * - Verilator 5.046
      - 7
-     - 2,050
+     - 2,178
      - 61
      - 0
      - pass
    * - Verilator 5.046
      - 10
-     - 2,014
+     - 2,171
      - 62
      - 0
      - pass
    * - Verilator 5.046
      - 20
-     - 2,008
+     - 2,167
      - 62
      - 0
      - pass
    * - Icarus 13
      - 10
-     - 2,013
+     - 2,203
      - 62
-     - 0
+     - 31
      - pass
 
 The Verilator model takes 26 to 57 s to build (three jobs) and runs in well

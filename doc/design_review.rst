@@ -127,20 +127,11 @@ it. A cover marked open has not been run yet.
      - The offset is set against hold at the fast corner, and the rest closed
        with hold buffers.
      - ``checks/run.sh sram`` (SRAM clock arrival and hold at both
-       corners). On the first tree (runs/07-first-full-pass.rst) the SRAMs
-       were clocked 8.8 ps early to 49.5 ps late at FF and hold was -119.5 ps
-       before repair. On the routed database of runs/10-routed-pass.rst
-       hold repair at a 5 ps margin left -11.7 ps at FF
-       (``u_wm0/u_macro/wd_in[139]``), and run 11's -0.4 ps at FF. Since
-       run 11 each SRAM clock pin has a leaf buffer of its own in our tree
-       (plan, Clock tree), and the routed ECO repairs hold at a 5 ps
-       margin. In the release run (runs/12-release.rst) the check passed on
-       both revisions: worst 5.0 ps at FF on
-       ``u_remap/u_map/u_macro/wd_in[59]`` and 52.9 ps at SS, with the flops'
-       mean clock arrival at 203.0 ps at FF. The item is closed with that
-       figure. In release 1.0 (release run 5, runs/16-release.rst) it
-       passed on both revisions at 5.0 ps at FF
-       (``u_line_store/u_raw2/u_macro/wd_in[19]``) and 52.0 ps at SS
+       corners). Each SRAM clock pin has a leaf buffer of its own in our
+       tree (plan, Clock tree), and the routed ECO repairs hold at a 5 ps
+       margin. The check passes on run 24's base revision, and the item is
+       closed. In release 1.0 it passed on both revisions
+       at 5.0 ps at FF (``u_line_store/u_raw2/u_macro/wd_in[19]``)
    * - DR-13
      - A write W of line X has its media command taken while
        ``media_wr_ready`` stays low for 30 cycles, and a read R of X follows.
@@ -199,7 +190,7 @@ specification's section Write reserve.
      - The patched RTL (eco/rtl.patch) and the cycle model use this form, and
        they match in all eight runs of ``tests/model/run.sh`` on the patched
        copy. The twelve ECO bench runs pass. Sign-off groups equiv and rtl on
-       the ECO database (planned)
+       the ECO database
    * - DR-16
      - The plan times the promise compares as logic from flops, but
        ``write_reserve_next`` is the D net of the new flops, behind the load
@@ -238,7 +229,7 @@ specification's section Write reserve.
        placement figures are taken again there.
      - Sign-off run of the ECO configuration with ``[frozen]`` starting from
        the base revision's final database, and the target on cells added
-       plus moved (planned)
+       plus moved
    * - DR-18
      - Rewiring the free-count input of ``u_tracker/_62541_`` leaves the
        base's ``free_next != 0`` cone without loads. On run 10 that is about

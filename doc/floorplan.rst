@@ -218,8 +218,9 @@ leaves 46 nm, against 45 nm) and V8 one of 114 nm. The platform also leaves
 M8 and M9 without resistance, so ``flow/layer_rc.tcl`` gives them the
 extraction rules' values (8.4e-3 and 8.9e-3) before any drop analysis.
 
-The static drop against the 2% limit, with each SRAM at 2.5 mW, has not been
-analysed yet.
+The static drop against the 2% limit, with each SRAM at 2.5 mW, is judged by
+the sign-off command's ir check, whose figures are in the README's table of
+targets and results.
 
 Clocks
 ------
@@ -453,30 +454,23 @@ latest of them hang on taps 2_8 and 2_10, whose farthest bottom buffers lie
 nothing (43.5 against 43.2 ps of global skew): the estimate gives the tap's
 wire 5.9 ps where the routed net of tap 2_11 took 19.4 ps.
 
-Built by ``make signoff`` from a clean clone in run 21
-(runs/21-release-candidate.rst), the base revision after both ECO rounds
-reads 310.5 ps of insertion, 46.4 ps of global skew and 72.7 ps of OCV skew
-at SS (210.4, 45.2 and 60.4 ps at FF), and the write-reserve revision
-310.8, 46.7 and 72.9 ps at SS, against the specification's 350 and 80 ps.
-
-Run 23 built the same tree again on the mended RTL's placement. After both
-ECO rounds the base revision reads 319.4 ps of insertion, 61.5 ps of global
-skew and 86.3 ps of OCV skew at SS (217.9, 53.1 and 69.7 ps at FF), and the
-write-reserve revision 319.6, 61.5 and 86.3 ps, so the OCV skew misses
-80 ps. The pair that sets it lies under two clones of the encoder's clock
-gates: the late flop is one of eight on a clone behind a BUFx24 bottom
-buffer with five loads (56.4 ps), and the early flop is alone on a clone
-behind a BUFx6f (29.0 ps). The tree builder does not balance gated leaves
-against each other. Why run 21's build stayed within 80 ps with the same
-scripts was not looked into.
-
-Run 24 built the same tree again on the placement of the RTL of commit
-dc5f37b. After both ECO rounds the base revision reads 307.6 ps of
+Built by ``make signoff`` on the placement of the RTL of commit dc5f37b
+(run 24), the base revision after both ECO rounds reads 307.6 ps of
 insertion, 42.8 ps of global skew and 69.8 ps of OCV skew at SS (203.9, 35.9
-and 52.1 ps at FF), within 350 and 80 ps, and the write-reserve revision's
-first layout read 307.6, 42.7 and 69.7 ps. The scripts are those of run 23,
-so the tree's skew moves by more than 15 ps from one placement to the next;
-which leaves set the skew in run 24 was not read.
+and 52.1 ps at FF), within the specification's 350 and 80 ps. The clock
+check has not run on the write-reserve revision's current layout.
+
+The same scripts do not give the same skew on every placement. On the
+placement of the earlier RTL of commit 20944fe (run 23) the OCV skew read
+86.3 ps, over the limit. The pair that set it lay under two clones of the
+encoder's clock gates: the late flop was one of eight on a clone behind a
+BUFx24 bottom buffer with five loads (56.4 ps), and the early flop was alone
+on a clone behind a BUFx6f (29.0 ps). The tree builder does not balance
+gated leaves against each other. The run record Decoder mend: both
+revisions built again and signed off (section Own checks) gives the arrival
+spread behind that miss. Which leaves set the skew in run 24, and why the
+figure moves by more than 15 ps between placements, has not been looked
+into.
 
 Release 1.0's tree and earlier attempts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -5,9 +5,8 @@ Greenfly-MECC integration notes
 four media channels. The host side of the channel meets it on the west edge,
 the channel's media controller on the east edge and the register ring on the
 north edge. Test controls and scan ports are on the south edge. The macro is
-180.630 um wide and 268.920 um tall in both revisions of run 24
-(the RTL of commit dc5f37b; release 1.0's macro was 180.846 by 269.190 um).
-Its signals route on M2 to M7
+180.630 um wide and 268.920 um tall in both revisions (release 1.0's macro
+is 180.846 by 269.190 um). Its signals route on M2 to M7
 and its power mesh takes M8 and M9, and the abstract obstructs every layer
 that the block uses, so the top routes around the macro.
 
@@ -45,9 +44,8 @@ Every view comes from the final routed database of the revision's variant
 (``6_final.odb``, its SPEF and GDS). Any other name stops make with an error,
 and so does the old ``VIEWS_VARIANT`` setting. Note that the flow's own
 variant ``base`` is the routed base before its timing ECO, which is not
-signed off (setup -72.0 ps over 348 endpoints in release run 5,
-runs/16-release.rst, and -24.4 ps over 2 endpoints in run 24, by the first
-ECO round's own timing), so the top must never take views from it. For trial
+signed off (it misses setup by 24.4 ps in run 24, by the first ECO round's
+own timing), so the top must never take views from it. For trial
 work on another routed variant, ``VIEWS_SCRATCH_VARIANT=VARIANT`` writes
 views into ``build/views/scratch-VARIANT``. These are never handed off.
 
@@ -214,11 +212,8 @@ the layout of the RTL of commit dc5f37b. The latest sink is that run's own
 clock check (``checks/run.sh clock``) at SS, 307.6 ps over the flop and SRAM
 clock pins of ``clk``, within the specification's 350 ps, and the same
 check's OCV skew over those pins is 69.8 ps, within the specification's 80
-ps. The write-reserve revision's first layout in run 24 read 307.6 ps and
-69.7 ps in the same check; that layout was replaced (section Revisions), and
-the figures of the write-reserve revision that is delivered come with its
-sign-off run. Release 1.0 read 302.2 / 239.6 / 203.4 ps mean and 364.2 ps
-latest. Each clock port drives one BUFx16f beside the pin, so the top sees a
+ps. The write-reserve revision of this RTL has no sign-off run yet, so its
+figures are not given here. Each clock port drives one BUFx16f beside the pin, so the top sees a
 small, fixed pin load (the ``capacitance`` of the clock pin in each model).
 
 Each model gives the insertion delay as the clock-tree path arcs of its clock
@@ -235,11 +230,8 @@ corner by corner. The table gives the base revision of the RTL of commit
 dc5f37b, from run 24's ``make views-base``; release 1.0's figures are in
 section Release 1.0 below. Each figure is the ``max_clock_tree_path`` of
 ``clk`` in that corner's model, as ``checks/views.sh`` prints it (``Clock
-insertion in the slow model``). The write-reserve revision's views are
-written again from its rebuilt layout (section Run 24); those of its first
-layout read 277.2 / 219.3 / 187.0 ps. Runs 19 to 21, on the earlier decoder,
-read 279.9 to 284.9 ps at SS, and run 23, on the RTL of commit 20944fe,
-288.4 ps; their views were never handed over.
+insertion in the slow model``). The write-reserve revision's views of this
+RTL have not been written.
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +324,8 @@ Scan
 
 The block has eight scan chains, stitched by placement after global
 placement. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``, and
-every flop is on one chain (12,940 flops in the base revision and 12,943 in
-the write-reserve revision, run 24). The chains are flushed
+every flop is on one chain (12,940 flops in the base revision of run 24, and
+the write-reserve revision adds three). The chains are flushed
 on the routed netlist by the project's own scan check.
 
 .. list-table::
@@ -393,8 +385,7 @@ M9 pin shapes on each net, with ideal supplies there, and measured:
      - 0.90% (6.3 mV)
 
 The block drew 62.5 mW on the sign-off workload at TT, of which about 45.6
-mW is the SRAMs' estimate.
-Release 1.0 read 1.42% and 1.03%. The top's grid must therefore keep its own drop to the
+mW is the SRAMs' estimate. The top's grid must therefore keep its own drop to the
 block's M9 pins within the right-hand column, with the block at that current.
 
 Revisions
@@ -424,11 +415,7 @@ revision. The ECO is a change on the base revision's routed database that
 adds about 100 cells on the accept logic, three flops among them, and
 buffers its own long nets. The clock tree and all other placement stay as
 they are, so the views of the two revisions differ only where the ECO changed
-cells and wires, and in the scan chain that holds CTRL. In run 24 the
-revision's first layout failed sign-off's electrical check: one new gate
-drove a load about 100 um away, whose input read 352.4 ps of slew at SS
-against 320 ps. The patch now repairs the slew and load of its own nets
-before routing, and the revision was laid out again.
+cells and wires, and in the scan chain that holds CTRL.
 
 Firmware uses the field to keep entries for retries, which a burst of writes
 then cannot take. For example, with WRITE_RESERVE at 4, writes alone can fill
@@ -465,10 +452,7 @@ Run 24
 
 ``make views-base`` in run 24 wrote the views of the base revision of the
 RTL of commit dc5f37b from its final database, and ``checks/views.sh`` read
-them back. ``make views-reserve`` wrote and passed the write-reserve
-revision's views from its first layout, which failed sign-off and was
-replaced (section Revisions); the delivered write-reserve views are written
-again from the rebuilt layout, and their figures come with its sign-off run.
+them back. The write-reserve revision of this RTL has no views yet.
 
 .. list-table::
    :header-rows: 1
@@ -520,48 +504,3 @@ views from their final databases, and ``checks/views.sh`` read them back:
    * - Cells in ``mecc.v`` / ``mecc_pg.v``
      - 94,320 / 239,131
      - 94,378 / 239,227
-
-Trial runs
-----------
-
-``make views`` was run on run 10's routed database with the views written to
-a scratch folder (``VIEWS_DIR``). It took 6 min with two sessions at a time,
-each under 2 GB. ``checks/views.sh`` then passed at SS and at FF, 17 min a
-corner, most of it in the block's own timing of all 1,554 signal ports. The
-TT corner and the failing case had not finished when this was written.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - SS
-     - FF
-   * - Values compared (setup, hold and clock-to-output, rise and fall)
-     - 4,696
-     - 4,696
-   * - Largest difference, model against block, no output load
-     - 0.0 ps
-     - 0.0 ps
-   * - Largest difference of clock-to-output at 4 fF (``media_wr_valid``)
-     - -3.3 ps (495.5 against 498.8 ps)
-     - -3.7 ps (294.5 against 298.1 ps)
-   * - Earliest output path ahead of the model's arc
-     - 31.0 ps (``host_rsp_rdata[376]``)
-     - 18.8 ps (``host_rsp_rdata[376]``)
-   * - Clock insertion in the model, ``clk``, latest sink, no derate
-     - 332.7 ps
-     - 224.9 ps
-
-The abstract read back at 181.170 x 269.730 um, the die's size, with all
-1,556 pins on the block's own, and the GDS with the single top cell ``mecc``
-at the same size. ``mecc.v`` holds the database's 101,420 cells with signal
-pins and ``mecc_pg.v`` all 247,183 cells, each with ``VDD``. Both mode SDCs
-read on ``mecc.v`` in OpenSTA alone with both clocks.
-
-Before that, a trial on the clock-tree database with estimated parasitics
-showed why the models are written without ``set_load``. With it left in,
-``host_cmd_ready`` came out 12.3 ps later in the model than in the block at
-4 fF (588.6 against 576.3 ps at SS). On the same trial the slow model
-renamed as the fast one missed the block at FF by 228.7 ps on
-``host_cmd_ready``, and by 117.6 ps of setup and 66.4 ps of hold on
-``host_cmd_valid``.

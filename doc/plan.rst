@@ -333,7 +333,7 @@ The static drop must stay within 2% per rail with each SRAM at 2.5 mW
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at mid-west. The tree uses M5 and M6 wiring and LVT buffers
+The clock enters at mid-west. The tree uses M6 and M7 wiring and LVT buffers
 and must reach every sink, SRAM clock pins included, within 350 ps, with a skew
 of 80 ps or less. The SRAM clock pins are taken off the macro tree and hung on
 the register tree, and may be clocked early within the skew limit to pay part
@@ -341,20 +341,18 @@ of their 50 ps hold time. The offset is set against hold at the fast corner
 (about 25 ps there, about 48 ps at the slow corner) and the rest is closed with
 hold buffers.
 
-Since run 11 the tree is our own, built ahead of the flow's tree builder,
-which then only finds the port nets (flow/clock_leaves.tcl and
-flow/clock_top.tcl). Each clock gate's flops are split by location into
-clusters of at most 16 flops and 16 fF, and the gate is cloned once per
-cluster. Ungated flops get a leaf buffer per cluster, and each SRAM a buffer
-at its clock pin. Every leaf driver is sized to about 40 ps at SS. Bottom
-buffers take up to 30 fF of leaf drivers, the levels above them fan out by up
-to 12 and meet at the centre of the sinks, and each clock port gets a
-BUFx16f. The derivation, the three attempts and their figures are under
-Clocks in the floorplan notes. None of them met 350 ps and 80 ps on run 11's
-placement (best 352.1 ps insertion, best 88.8 ps skew, not in the same
-attempt), and the SRAMs are not clocked early, so their hold is closed with
-buffers. The gated and ungated leaves are alike now, and the clock slew at
-TT passes sign-off.
+The tree is our own, built ahead of the flow's tree builder, which then
+only finds the port nets (flow/clock_leaves.tcl and flow/clock_top.tcl).
+Each clock gate's flops are split by location into clusters of at most 16
+flops and 16 fF, and the gate is cloned once per cluster. Ungated flops get
+a leaf buffer per cluster, and each SRAM a buffer at its clock pin. Every
+leaf driver is sized to about 40 ps at SS. Bottom buffers take up to 30 fF
+of leaf drivers, a two-level H-tree with split taps drives them from the
+root, and each clock port gets a BUFx16f. The derivation, the budget and the
+measured figures are under Clocks in the floorplan notes. The SRAM leaf
+buffers clock the SRAMs only about 6 ps early, so most of their hold is
+closed with buffers. The gated and ungated leaves are alike, and the clock
+slew at TT passes sign-off.
 
 Timing budgets
 --------------
@@ -654,22 +652,17 @@ same two leaves, and the final ``cmd_open_next`` gate
   6, so that chain grows by three flops and no other chain changes. SE is
   taken from the ``scan_en`` net at ``control[3]``.
 
-As built in the release run (runs/12-release.rst), on that run's own
-tree: the three flops joined ``clknet_leaf_clk_134``, the leaf of
-``control[3]``, and follow ``control[3]`` on its chain; the patch added 96
-cells, removed 38 that it left without loads, resized 1 and moved none, and
-222 nets were rerouted. The names above are run 10's. In release 1.0
-(release run 5, runs/16-release.rst) the patch added 96 cells, removed 38,
-resized 3 in place and moved none: 134 of the budget of 300. On the
-RTL of commit 20944fe (run 23) it added 95, removed 37, resized and moved none, and
-rewired one pin: 132 of 300, with 213 nets to reroute; the three new flops
-joined ``clknet_leaf_clk_132``, the leaf of ``control[3]``. On the RTL of
-commit dc5f37b (run 24) the first layout added 95, removed 36 and moved
-none: 131 of 300, with 214 nets to reroute, and the three new flops joined
-``clknet_leaf_clk_129``. That layout failed sign-off's slew limit at one new
-gate's input, and the patch now also buffers its own nets where their slew
-or load needs it: in the rebuild it added 103 cells (its 95 and 8
-buffers), removed 36, resized 2 in place and moved none, 139 of 300.
+The names above are run 10's. On the current RTL (commit dc5f37b, run 24)
+the patch adds 103 cells (its 95 and 8 buffers), removes 36 that it
+leaves without loads, resizes 2 in place and moves none: 139 of the budget
+of 300, with 222 nets to reroute. The patch places each new gate beside its
+inputs, where a gate can end up far from its load, so it repairs the slew
+and load of its own nets before routing, and the buffers come from that
+repair (run record Long locator: both revisions built again, section
+Write-reserve revision: a slew miss and the patch's mend). On run 24's base
+the three new flops join ``clknet_leaf_clk_129``. In release 1.0 (commit
+4459350) the patch added 96 cells, removed 38, resized 3 in place and moved
+none, 134 of 300.
 
 The ``[frozen]`` table starts from the base revision's routed database and
 keeps the ports, pins, pin order, outline and clock tree. Its clock tree item

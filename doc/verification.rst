@@ -537,8 +537,8 @@ the current RTL.
    * - Testbench
      - Result
    * - ``decoder_tb``
-     - 124 cases, 88 corrected and 36 flagged. 360 traced solver steps
-       matched the model, and cells 16 to 31-r were zero in all 1,984 step
+     - 134 cases, 88 corrected and 46 flagged. 360 traced solver steps
+       matched the model, and cells 16 to 31-r were zero in all 2,144 step
        cycles.
    * - ``codec_tb``
      - 10,795 checks, 0 errors
@@ -554,14 +554,11 @@ line. It failed as it should on a copy of ``mecc_bm`` that loads 0x5A into
 ``theta[16]``, built outside the repository
 (``ERROR entry 0 step 0 solver cell 16 not zero (delta 00, theta 5a)``).
 
-``control_tb`` had failed since the registers were changed to keep a table
-access through a core reset, in its case of a core reset of node 1 while a
-MAP_DATA read waits for the remap
-(``ERROR ring A: packet 9009b842, expected 9009d759``). MAP_INDEX was 3, and
-the testbench still expected MAP[0], which the registers used to read with
-the index as reset. The interface specification (Resets) requires the access
-to be carried out with the index taken at its start, so the expectation was
-wrong. The testbench now expects MAP[3], which the read returns.
+In its case of a core reset of node 1 while a MAP_DATA read waits for the
+remap, ``control_tb`` expects the entry at the index taken when the access
+started (MAP[3] with MAP_INDEX at 3), not MAP[0], because the interface
+specification (Resets) requires the access to be carried out with that
+index.
 
 Readings of the specification
 -----------------------------
@@ -736,15 +733,15 @@ ECO results
 ~~~~~~~~~~~
 
 The figures below come from the bench, coverage and mutant checks of the
-write-reserve revision's first sign-off run in run 24 (``make
-signoff-reserve``, sign-off configuration mecc_eco), on the patched copy of
-the current RTL and testbench, and from the bench runs' logs. That run failed
-its electrical check on the first layout of the revision and was stopped
-before it wrote its report (runs/24-long-locator.rst); its bench, coverage
-and mutant checks read only the RTL and the testbench, which the layout that
-replaced it leaves unchanged. Every run ended with ``BENCH PASS``. The
-workload gave 4.000 cycles a line at both ports and a clean-read latency of 5
-cycles, the base revision's figures.
+write-reserve revision's sign-off run in run 24 (``make signoff-reserve``,
+sign-off configuration mecc_eco), on the patched copy of the current RTL and
+testbench, and from the bench runs' logs. These checks read only the RTL and
+the testbench, so the layout does not change them. That sign-off run was
+stopped before its report (run record Long locator: both revisions built
+again, section Write-reserve revision: a slew miss and the patch's mend).
+Every run ended with ``BENCH PASS``. The workload gave 4.000
+cycles a line at both ports and a clean-read latency of 5 cycles, the base
+revision's figures.
 
 .. list-table::
    :header-rows: 1
@@ -807,11 +804,11 @@ In ``full,reserve`` the monitor saw a held write refused by the reserve in
 accepted at one entry above the field. The rise sweep left 0, 1, 2, 3, 4 and
 6 entries free. A rise that lands with exactly 5 entries free did not occur.
 
-The coverage check passed on the ECO RTL in that run (5 of 5 items, with
-the two exclusions of the base revision). Its counts were not written out,
-because the run was stopped before its report, so the check ran again alone
-(``signoff run signoff/mecc_eco.toml --only coverage``, SIGNOFF PARTIAL by
-design): 100% of lines (1,061 of 1,061) and of branches (525 of 525).
+The coverage check on the ECO RTL, with the two exclusions of the base
+revision, gives 100% of lines (1,061 of 1,061) and of branches (525 of 525).
+These counts come from the check run alone (``signoff run
+signoff/mecc_eco.toml --only coverage``, SIGNOFF PARTIAL by design), because
+the sign-off run above wrote no report.
 
 The mutant check drew its 30 mutants over all modules and 20 in control logic
 from the ECO RTL. The benches caught 27 of 30 (90%, at least 85%) and 19 of
@@ -819,16 +816,17 @@ from the ECO RTL. The benches caught 27 of 30 (90%, at least 85%) and 19 of
 theta product of solver cell 16, ``mask_written``, ``solved_ready`` and the
 retry count after a good decode). None of the 50 drawn mutants lies on a line
 that eco/rtl.patch adds (their file and line numbers read against the
-patch's added lines). In an earlier draw on the ECO RTL, before the decoder mend, a fifth
-survivor was ``match[7]`` stuck at 1 in the tree that finds the youngest
-same-line entry, which comes from the tracker's timing changes and not from
-the ECO; it was not drawn this time, and it has not been looked into.
+patch's added lines). A fifth mutant, ``match[7]`` stuck at 1 in the tree
+that finds the youngest same-line entry, survived a draw on the ECO RTL of
+commit 2e46c5c and has not been looked into. It comes from the tracker's
+timing changes and not from the ECO, and the current draw does not include
+it.
 
 Since the drawn mutants miss the ECO's lines, nine mutants of the ECO lines
-were also written by hand and run, before the decoder mend and not again
-since, each on
-``full,reserve``, ``ring``, ``core_reset``, ``ring_reset`` and ``workload``,
-and every one failed at least one of them:
+were also written by hand, each run on ``full,reserve``, ``ring``,
+``core_reset``, ``ring_reset`` and ``workload``. Every one failed at least
+one of them on the ECO RTL of commit 2e46c5c, and they have not been run on
+the current RTL:
 
 .. list-table::
    :header-rows: 1
@@ -872,6 +870,7 @@ the reserve rule failed the first of those runs (P = 5, seed 1), where
 ``host_cmd_ready`` first differed in cycle 1,841.
 
 Not covered in the ECO revision: a CTRL write cut by a ring reset while it
-changes the field, the gate-level runs and equivalence (there is no ECO
-netlist yet), and a rise of the field landing with exactly one entry fewer
-free than the new value.
+changes the field, and a rise of the field landing with exactly one entry
+fewer free than the new value. The revision's current layout has had no
+sign-off run, so the sign-off command's gate-level runs and equivalence check
+have not run on its netlist.

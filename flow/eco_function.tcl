@@ -1404,11 +1404,9 @@ foreach net [$::block getNets] {
 }
 
 # Electrical repair of the open nets. The patch places each new gate beside
-# the cells that it reads, so a gate can drive a long wire to its load: in
-# run 24 an AND3x1 drove one load about 100 um away, and that input read
-# 352 ps of slew at SS in sign-off, against a limit of 320 ps. repair_design
-# sizes and buffers the open nets and cells alone, on estimates, with the
-# flow's slew and capacitance margins.
+# the cells that it reads, so a small gate can be left driving a long wire to
+# its load. repair_design sizes and buffers the open nets and cells alone, on
+# estimates, with the flow's slew and capacitance margins.
 proc report_open_slew {stage open_nets} {
   sta::find_delays
   set worst 0.0
