@@ -288,9 +288,9 @@ What is open
 
 - The write-reserve revision of the current RTL has no sign-off run on its
   rebuilt layout (routed, 0 violations, GDS written), and its own checks
-  and views have not run on that layout.
-  Next, in the same clone and build folder: ``make signoff-reserve
-  SIGNOFF_FLAGS=--record`` and ``make views-reserve``.
+  and views have not run on that layout. Its database was lost with the
+  machine before the next session, so run 25 (runs/25-reserve-sign-off.rst)
+  builds both revisions again.
 - The patch repairs slew to the flow's 15% margin on estimates, and the one
   pin that was measured both ways read 16% more once routed, so a net just
   inside the margin can still pass 320 ps after routing: in the rebuilt
@@ -305,7 +305,7 @@ What is open
   the bound, so only the three kept words test it.
 - The P = 20 bench runs used a scratch copy of the RTL with the default
   changed, since the bench takes P from ``mecc``'s default.
-- ``.ci/run`` was not run on these commits; its steps ran one by one (first
-  session).
+- ``.ci/run`` was not run here on these commits; its steps ran one by one
+  (first session). CI passed at the landing of b52afe3 (2,374 s).
 - Detailed routing does not repeat between clean clones, and this run was
   not repeated.

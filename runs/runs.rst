@@ -208,10 +208,19 @@ corner. A dash means the stage that gives the figure was not reached.
      - 13,799.7 (base, sign-off); 13,806.3 (reserve)
    * - 24 locator longer than the bound, both revisions built again from a clean clone, continued in a second session from the saved second ECO round; base revision SIGNOFF PASS, recorded; write-reserve revision failed its slew limit and was laid out again with the patch's nets repaired (8697042)
      - dc5f37b (RTL, flow and ECO); 8697042 (write-reserve patch)
-     - base revision: sign-off run (SIGNOFF PASS, 28 checks, recorded); own checks 6 of 6 (clock tree OCV skew 69.8 ps); write-reserve revision, first layout: sign-off run FAIL (electrical, 1 pin at 352.4 ps of slew at SS), stopped; rebuilt layout routed with 0 violations (ECO count 139 of 300), no sign-off run yet
+     - base revision: sign-off run (SIGNOFF PASS, 28 checks, recorded); own checks 6 of 6 (clock tree OCV skew 69.8 ps); write-reserve revision, first layout: sign-off run FAIL (electrical, 1 pin at 352.4 ps of slew at SS), stopped; rebuilt layout routed with 0 violations (ECO count 139 of 300), no sign-off run; its database was lost with the machine
      - -24.4 (routed base, before the rounds); +33.3 after the first round (ECO's own timing); +33.8 (sign-off, SS)
      - -26.9 (routed base)
      - -10.4 (routed base, FF); +2.3 after the first round, +3.9 after the hold round (ECO's own timing); +0.8 (sign-off, FF)
      - none
      - 0 router violations in the flow, both rounds and the write-reserve ECO; sign-off routing, drc and lvs pass (base)
      - 13,774.8 (base, sign-off)
+   * - 25 write-reserve sign-off, both revisions built again from a clean clone of b52afe3 (run 24's saved stages were lost with the machine); stopped by the session's landing
+     - dc5f37b (RTL, flow and ECO); 8697042 (write-reserve patch)
+     - base revision through both ECO rounds (report and GDS); write-reserve revision patched and in detailed route; no sign-off run
+     - -15.9 (routed base, before the rounds); +40.5 after the first round (ECO's own timing)
+     - -24.3 (routed base)
+     - -9.8 (routed base, FF); +1.1 after the first round, +5.0 after the hold round (ECO's own timing)
+     - none
+     - 0 router violations in the flow and both rounds
+     - -

@@ -10,115 +10,89 @@ ASAP7 for a 900 MHz core clock with nine SRAM macros.
 
 ![Routed base revision, M2 to M7 (run 24, the RTL of dc5f37b)](doc/images/routed.png)
 
-**The base revision of the current RTL is signed off; the write-reserve
-revision is not yet.** Run 24 (runs/24-long-locator.rst) built both
-revisions of commit dc5f37b (the solver's degree for a locator longer than
-the bound, RTL below) with `make signoff SIGNOFF_FLAGS=--record` from a clean
-clone, and a second session went on from its saved second ECO round. The
-base revision's recorded sign-off run gave **SIGNOFF PASS** (`mecc`, 28
-checks passed; runs/signoff.csv), and its six own checks passed, the clock
-tree check among them: insertion 307.6 ps and OCV skew 69.8 ps at SS, within
-the specification's 350 and 80 ps. The write-reserve revision's first layout
-failed one sign-off check, electrical: a gate that the patch added drove a
-load about 100 um away, and that input read 352.4 ps of slew at SS against
-320 ps. The patch now repairs the slew and load of its own nets before
-routing (commit 8697042). The revision was laid out again (0 router
-violations; 139 of the ECO budget of 300), and the sign-off command's
-electrical check alone passed on it (worst slew 308.2 of 320 ps at SS), but
-its whole sign-off run has not run yet.
-The table below gives run 24's base revision; for the write-reserve
-revision it gives what ran on the current RTL, and marks the rest pending.
+**The base revision of the current RTL is signed off. The write-reserve
+revision of the current RTL is not.** The current RTL is that of commit
+dc5f37b, and the current write-reserve patch is that of commit 8697042.
 
-Run 23 (runs/23-decoder-mend.rst) built both revisions of the RTL of commit
-20944fe, which still accepts such a locator, and both gave SIGNOFF PASS; its
-clock tree missed the OCV skew (86.3 ps over 80 ps).
+| Revision | Signed-off layout | Last finished layout |
+|---|---|---|
+| Base | run 24 (runs/24-long-locator.rst), commit dc5f37b: SIGNOFF PASS, `mecc`, 28 checks, recorded (the `mecc` rows of runs/signoff.csv); own checks 6 of 6; views read back | run 25 (runs/25-reserve-sign-off.rst), a clean clone of b52afe3 (the same RTL and base flow): routed through both ECO rounds with 0 router violations, report and GDS written; no sign-off run |
+| Write reserve | run 23 (runs/23-decoder-mend.rst), commit 20944fe, whose decoder still accepts a locator longer than the bound (decoder notes, Decision): SIGNOFF PASS, recorded (the `mecc_eco` rows of runs/signoff.csv) | run 24, the patch of commit 8697042 on run 24's base revision: routed with 0 router violations; no sign-off run, own checks or views. The sign-off command's electrical check alone passed on it (`--only electrical`, SIGNOFF PARTIAL, which is no sign-off) |
 
-Release 1.0 is commit 4459350 (release run 5, runs/16-release.rst, SIGNOFF
-PASS for both revisions). It holds the earlier decoder, which reports some
-lines beyond the bound as corrected although they are no codeword (decoder
-notes, Decision), and so do runs 21 and 22. Between release 1.0 and run 24:
+Run 25 builds both revisions of the current RTL again with `make signoff
+SIGNOFF_FLAGS=--record`. The session's landing stopped it while the
+write-reserve revision was in its detailed route. A whole `make signoff`
+takes about 7 h 50 min.
 
-- The clock tree became an H-tree with split taps and double spacing on M6
-  and M7 (runs/18-clock-structures.rst, runs/20-tap-split.rst), and the
-  repair after the tree and the ECO rounds estimate wires with RC fitted to
-  the routed base's SPEF (`make wire-fit`, flow/wire_rc.tcl). Each build
-  writes the write-reserve revision's frozen except list from its own edit
-  (commit 467bcd7).
-- Commits 20944fe and dc5f37b mend the decoder's decision (RTL, below).
-- The own clock and SRAM checks fail a routed database that has no SPEF
-  (doc/checks.rst, Clock tree). All six of their failing cases failed as
-  expected on run 23's routed base.
-- The write-reserve patch repairs its own nets' slew and load (commit
-  8697042).
+Release 1.0 is commit 4459350 (tag release-1.0, release run 5,
+runs/16-release.rst, SIGNOFF PASS for both revisions). Its decoder reports
+some lines beyond the bound as corrected although they are no codeword
+(decoder notes, Decision), and its clock tree and views differ from the
+current ones (integration notes, Release 1.0).
 
 Every ECO script and patch in the tree (the two timing rounds of the base
-revision and the write-reserve patches in eco/) is part of `make signoff`,
-and all of them ran in run 24; none is kept for an earlier layout only.
+revision and the write-reserve patches in eco/) is part of `make signoff`;
+none is kept for an earlier layout only.
 
-CI: `.ci/run` passed 6 of 6 in 2,510 s on a clean clone of ebcc8f9 with an
-empty HOME. It was not run again here on the later commits; their steps ran
-one by one (lint, the frozen except list's writer, the bench, mutant and
-coverage checks, `signoff run --early` and the floorplan and scan check on
-run 24's placed base), and all passed.
+CI (`.ci/run` on a clean checkout with an empty HOME) passed at the landing
+of b52afe3 in 2,374 s.
 
 ![Clock tree of clk, run 24 (split-tap H-tree): taps, bottom buffers, leaf drivers and their clusters](doc/images/clock_tree.png)
 
 ## RTL
 
-The RTL was frozen at commit 59b1542. Three changes followed. Run 10's report
-was the reason for the first: the tracker's searches became trees and one-hot
-picks (commit 2e46c5c), with every cycle unchanged (the cycle model agrees in
-8 of 8 runs). The other two mend the decoder's decision beyond the bound,
-where a line that has no codeword within 2e + f <= 16 was reported with
-status 01 (decoder notes, Decision). Commit 20944fe hands the corrector the
-degree f + L, so that a locator one degree short of it fails, and commit
-dc5f37b makes that degree 0, which never decodes, when the locator is longer
-than the bound allows (2L + f > 16). The retry bench run ends with five such
-words on a read and on a partial write of mask 0, which fail on the RTL
-before each mend. The twelve bench runs cover 100% of the counted lines and
-branches (1,058 and 519, with two reasoned exclusions in the ring node, listed
-in signoff/mecc.toml), the mutant check catches 27 of 30 and 19 of 20 (the
+The RTL was frozen at commit 59b1542. Three changes followed. In commit
+2e46c5c the tracker's searches became trees and one-hot picks, with every
+cycle unchanged (the cycle model agrees in 8 of 8 runs). Commits 20944fe and
+dc5f37b set the degree that the solver hands the corrector, so that a line
+fails with status 10 when its locator is one degree short of f + L or longer
+than the bound allows (2L + f > 16) (decoder notes, Decision). The retry
+bench run ends with five such words on a read and on a partial write of mask
+0. The twelve bench runs cover 100% of the counted lines and branches (1,058
+and 519, with two reasoned exclusions in the ring node, listed in
+signoff/mecc.toml), the mutant check catches 27 of 30 and 19 of 20 (the
 coverage and mutant checks of the sign-off command on commit c482d08), and
 both checks run in CI. The write-reserve revision is a set of patches in
 eco/ that `make eco-sources` applies to a copy under build/eco.
 
 ## Targets and results
 
-Figures are from run 24 (runs/24-long-locator.rst), the layout of the RTL of
-dc5f37b, unless the row says otherwise: "base" is variant `base_eco`, "reserve"
-is variant `reserve`. "sign-off" names a check of the recorded sign-off run
-of that revision, "checks/run.sh" one of the own checks run beside it.
+Figures are from run 24 (runs/24-long-locator.rst), the layouts of the RTL
+of dc5f37b: "base" is variant `base_eco`, "reserve" is variant `reserve`
+laid out with the patch of 8697042. "sign-off" names a check of the
+revision's recorded sign-off run, "checks/run.sh" one of the own checks run
+beside it. "Not run" means that the check has not run on that layout.
 
 | Target | Specification | Base | Reserve | Run |
 |---|---|---|---|---|
 | Read throughput | at most 4.0 cycles a line | 4.000 | 4.000 (bench on the ECO RTL) | bench `test=workload`, sign-off (goals) |
 | Write throughput | at most 4.0 cycles a line | 4.000 | 4.000 (bench on the ECO RTL) | bench `test=workload`, sign-off (goals) |
 | Clean-read latency | at most 7 cycles | 5 | 5 (bench on the ECO RTL) | bench `test=workload`, sign-off (goals) |
-| Bench runs | all pass | 12 of 12 on RTL, synthesized and final netlists (bench 16 items, gatesim 24) | 12 of 12 on RTL (`full,reserve` among them, bench 16 items); gate-level 24 of 24 on the first layout's netlists | sign-off (bench, gatesim) |
+| Bench runs | all pass | 12 of 12 on RTL, synthesized and final netlists (bench 16 items, gatesim 24) | 12 of 12 on the ECO RTL (`full,reserve` among them, bench 16 items); gate-level not run on this layout | sign-off (bench, gatesim) |
 | Coverage | 90% of lines and branches | 100% (1,058 lines) and 100% (519 branches) | 100% (1,061 lines) and 100% (525 branches), `--only coverage` | sign-off (coverage) |
 | Mutants | at least 85% all, 70% control | 90% (27 of 30) and 95% (19 of 20); survivors in doc/verification.rst | 90% (27 of 30) and 95% (19 of 20), the same four survivors | sign-off (mutants) |
-| Cell count | about 50,000 (the specification's estimate) | 87,198 synthesized at P = 5 (plan corrected, DR-11); 80,270 placed, buffers and ties aside | pending (rebuilt layout) | sign-off (figures, size) |
-| ECO budget | at most 300 cells added, moved or removed | - | 139 (103 added, 0 moved, 36 removed; 2 resized in place), rebuilt layout; first layout 131 | checks/eco_count.tcl |
-| Setup at SS | 0 | +33.8 ps in func (u_host_if/cmd_addr[12] to u_tracker/prev[45][0]) | pending (rebuilt layout) | sign-off (slack) |
-| Hold | 0 at every corner | +0.8 ps at FF (host_rsp_ready to u_host_if/host_rsp_valid), +6.5 ps at TT, +9.3 ps at SS | pending (rebuilt layout) | sign-off (slack) |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass: 0 pins over, worst slew 269.3 of 320 ps (FF), worst load 17.71 of 23.04 fF | rebuilt layout: pass in `--only electrical` (not a sign-off), 0 pins over, worst slew 308.2 of 320 ps (SS, eco_cell_112/A1); first layout failed, 352.4 ps at eco_cell_112/B | sign-off (electrical) |
-| Clock slew | 60 ps at TT | 52.1 ps | pending (rebuilt layout) | sign-off (clocks) |
-| Frozen tree, placement, pins, outline | as the base | - | first layout: pass (3 tree and 36 placement names); rebuilt layout pending | sign-off (frozen) |
-| Outline | 1.5 tall to 1 wide, 54% start | 176.310 x 264.600 um core, 54.0% at start, 55.9% routed | first layout: same core, 55.9% routed; rebuilt layout pending | checks/run.sh outline |
+| Cell count | about 50,000 (the specification's estimate) | 87,198 synthesized at P = 5 (plan corrected, DR-11); 80,270 placed, buffers and ties aside | not run | sign-off (figures, size) |
+| ECO budget | at most 300 cells added, moved or removed | - | 139 (103 added, 0 moved, 36 removed; 2 resized in place) | checks/eco_count.tcl |
+| Setup at SS | 0 | +33.8 ps in func (u_host_if/cmd_addr[12] to u_tracker/prev[45][0]) | not run | sign-off (slack) |
+| Hold | 0 at every corner | +0.8 ps at FF (host_rsp_ready to u_host_if/host_rsp_valid), +6.5 ps at TT, +9.3 ps at SS | not run | sign-off (slack) |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass: 0 pins over, worst slew 269.3 of 320 ps (FF), worst load 17.71 of 23.04 fF | `--only electrical` (no sign-off): 0 pins over, worst slew 308.2 of 320 ps (SS, eco_cell_112/A1) | sign-off (electrical) |
+| Clock slew | 60 ps at TT | 52.1 ps | not run | sign-off (clocks) |
+| Frozen tree, placement, pins, outline | as the base | - | not run | sign-off (frozen) |
+| Outline | 1.5 tall to 1 wide, 54% start | 176.310 x 264.600 um core, 54.0% at start, 55.9% routed | same core; not run | checks/run.sh outline |
 | Die area (goal) | at most 49,400 um2 | 48,575 um2 | 48,575 um2 (same outline) | sign-off (goals) |
-| SLVT share | at most 35% of cells | 23.0% | first layout 23.0%; rebuilt layout pending | checks/run.sh slvt |
-| Scan | every flop on a chain of one clock | 8 chains, 12,940 flops, shift passes on the routed netlist | first layout: 8 chains, 12,943 flops, shift passes; rebuilt layout pending | checks/run.sh scan |
-| Clock insertion | 350 ps to every sink | 307.6 ps at SS | first layout 307.6 ps at SS; rebuilt layout pending | checks/run.sh clock |
-| Clock skew | 80 ps | 42.8 ps global, 69.8 ps with OCV at SS | first layout 42.7 ps global, 69.7 ps with OCV; rebuilt layout pending (signoff/pending) | checks/run.sh clock |
-| SRAM hold (DR-12) | at least 0 at FF | 16.5 ps | first layout 16.5 ps; rebuilt layout pending | checks/run.sh sram |
-| No unknown control output after reset | Icarus, four-state | passed on RTL and routed netlist | first layout: passed on RTL and routed netlist; rebuilt layout pending | checks/run.sh reset |
+| SLVT share | at most 35% of cells | 23.0% | not run | checks/run.sh slvt |
+| Scan | every flop on a chain of one clock | 8 chains, 12,940 flops, shift passes on the routed netlist | not run | checks/run.sh scan |
+| Clock insertion | 350 ps to every sink | 307.6 ps at SS | not run | checks/run.sh clock |
+| Clock skew | 80 ps | 42.8 ps global, 69.8 ps with OCV at SS | not run (signoff/pending) | checks/run.sh clock |
+| SRAM hold (DR-12) | at least 0 at FF | 16.5 ps | not run | checks/run.sh sram |
+| No unknown control output after reset | Icarus, four-state | passed on RTL and routed netlist | not run | checks/run.sh reset |
 | Global route | no overflow | none | - | flow, base |
-| Detailed route, DRC, LVS | clean | routing, drc and lvs pass | rebuilt layout: 0 router violations; sign-off routing, drc and lvs pending | sign-off |
-| Static IR drop | 2% per rail | 1.35% VDD (9.44 mV), 1.10% VSS (7.71 mV) | pending (rebuilt layout) | sign-off (ir) |
-| Power | (reported) | 62.5 mW at TT | pending (rebuilt layout) | sign-off (power) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | first layout SIGNOFF FAIL (electrical); rebuilt layout not run | sign-off |
-| Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | first layout passed (replaced); rebuilt layout pending | checks/views.sh |
-| CI | under 180 min | 42 min (2,510 s), 6 of 6 steps, on a clean clone of ebcc8f9 with an empty HOME (not run on the later commits) |  | `.ci/run` |
+| Detailed route, DRC, LVS | clean | routing, drc and lvs pass | 0 router violations; sign-off routing, drc and lvs not run | sign-off |
+| Static IR drop | 2% per rail | 1.35% VDD (9.44 mV), 1.10% VSS (7.71 mV) | not run | sign-off (ir) |
+| Power | (reported) | 62.5 mW at TT | not run | sign-off (power) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | not run | sign-off |
+| Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | not written | checks/views.sh |
+| CI | under 180 min | 2,374 s at the landing of b52afe3 |  | `.ci/run` |
 
 ## Tools
 
