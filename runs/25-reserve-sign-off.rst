@@ -65,7 +65,9 @@ Steps
        29,206 compare points agree with the new netlist (2,380 by proof);
        worst slew on the open nets 303.6 ps at ``eco_cell_112/B`` before
        the repair and 268.8 ps at ``eco_cell_112/A1`` after it, on
-       estimates; detailed route started at about 02:22
+       estimates; detailed route started at about 02:22, 2,299
+       violations after its first iteration and 219 after the second
+       (03:04), stopped by the landing
 
 The first round's own timing::
 
