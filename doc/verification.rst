@@ -231,7 +231,8 @@ from the start.
        and right after the reset, register values after it, MAP kept, a
        command offered throughout that is taken only once ENABLE is set
        again, then traffic and a read-back. Then the register sweep below,
-       and a core reset in test mode in mid-traffic.
+       a core reset in test mode in mid-traffic, and a core reset while the
+       encoder holds two writes (below).
      - DR-6, DR-7
    * - ``ring_reset``
      - ``ring_rst_n`` pulsed alone in mid-traffic: between the two flits of a
@@ -304,6 +305,21 @@ and its response header reached the bench more than three ring cycles after
 ``rst_n`` rose. The run fails unless at least one reset of each kind fell in
 its window.
 
+**Core reset while the encoder holds two writes** (``core_reset``). With the
+engine idle, ``media_wr_ready`` is held low and two full writes of fresh lines
+are offered. Once the second write's media command has been taken and
+``media_wr_valid`` has been high for 40 cycles, ``rst_n`` falls for 8 cycles.
+By the encoder's absorb rule (the last step of a line waits while the previous
+line's parity waits for its beat 3), the first line then holds its beats and
+its parity in the encoder, and the second has absorbed three of its four
+chunks and waits at its last step. The bench sees only the ports and does not
+check that state; a copy of the bench built outside the repository that
+printed the encoder's registers at the reset showed step 3 of the second line
+with both slots full. After the reset ``media_wr_ready`` is high again,
+ENABLE is set and eight writes of fresh lines follow, full and partial in
+turn. Each must reach the media, and the check on every media write above
+requires it to be a codeword. The run's read-back reads them again.
+
 The workload prints ``FIGURE read_cycles_per_line`` (host read responses),
 ``FIGURE write_cycles_per_line`` (fourth beats at the media write port), both
 over the middle three fifths of the lines, and
@@ -359,9 +375,9 @@ Every run ended with ``BENCH PASS``.
      - 409
      - 25,740
    * - ``core_reset``
-     - 6,599
-     - 2,168
-     - 50,160
+     - 6,893
+     - 2,188
+     - 50,499
    * - ``ring_reset``
      - 13,623
      - 1,172
@@ -391,8 +407,9 @@ Every run ended with ``BENCH PASS``.
      - 5
      - bench check, ``workload``
    * - Simulation time of all twelve runs
-     - 4.4 s (limit 40 s)
-     - bench check
+     - 1.6 to 1.8 s (limit 40 s)
+     - the twelve runs of the bench check's build, one after another, timed
+       three times
    * - Reads taken behind a write with held beats, and after its response
      - 34 and 14
      - bench check, ``hazards``
@@ -434,7 +451,11 @@ the RTL built outside the repository: the media-port order check and the read da
 tracker, the CTRL checks with ``core_ack`` cleared by a core reset, the MAP
 checks with the earlier ``mecc_regs``, in which a core reset drops a table
 request that waits for the remap, the WEAR_INDEX check with ``table_abandoned`` left out of
-``table_answer``, and the test-mode checks with the reset bypass removed.
+``table_answer``, the test-mode checks with the reset bypass removed, and the
+codeword check after a core reset in an absorb with ``absorb_step`` left out of
+the encoder's reset. With that last change the first write after the reset was
+not a codeword and ``core_reset`` ended in ``BENCH FAIL``, where the bench
+without that part had passed all twelve runs with it.
 
 The tree searches of the tracker moved the mutant numbering. The survivors
 numbered 24 and 26 on the earlier tracker are now 26 and 28, with the same
@@ -743,6 +764,16 @@ Every run ended with ``BENCH PASS``. The workload gave 4.000
 cycles a line at both ports and a clean-read latency of 5 cycles, the base
 revision's figures.
 
+The testbench of run 24 lacked the core reset while the encoder holds two
+writes, which the current ``core_reset`` run has before its last read-back.
+The ``core_reset`` row below is therefore of the current testbench: that run
+alone was built and run again on the patched copy (build/eco) with the bench
+check's own Verilator command, outside the sign-off command, and ended with
+``BENCH PASS``. With ``absorb_step`` left out of the encoder's reset in that copy it
+ended with ``BENCH FAIL`` (the first write after the reset not a codeword).
+The coverage and mutant figures after the table are run 24's, from the
+testbench without that part.
+
 .. list-table::
    :header-rows: 1
 
@@ -783,9 +814,9 @@ revision's figures.
      - 409
      - 25,740
    * - ``core_reset``
-     - 12,979
-     - 2,168
-     - 50,400
+     - 13,450
+     - 2,188
+     - 50,724
    * - ``ring_reset``
      - 33,253
      - 1,296

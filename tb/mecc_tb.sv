@@ -1914,6 +1914,35 @@ module mecc_tb;
     if (zero_value != entry_zero) ring_write(MAP_DATA, entry_zero);
   endtask
 
+  // A core reset while the encoder holds two full writes. media_wr_ready is
+  // held low, so the first line keeps its beats and its parity, and the
+  // second absorbs up to its last step and waits there for that parity to
+  // leave. Lines written after the reset must be codewords again, which the
+  // bench checks on every media write.
+  task automatic reset_in_absorb();
+    int first;
+    int second;
+    int after [8];
+    int held = 0;
+    wait_idle();
+    media_wr_ready_mode = READY_LOW;
+    first = post_write(fresh_line(), '1);
+    second = post_write(fresh_line(), '1);
+    while (!mecc_tb_commands::cmds[second].write_sent) @(negedge clk);
+    while (held < 40) begin
+      @(negedge clk);
+      held = media_wr_valid ? held + 1 : 0;
+    end
+    check(!mecc_tb_commands::cmds[first].write_done && !mecc_tb_commands::cmds[second].write_done,
+          "a write finished while media_wr_ready was held low");
+    core_reset_pulse(8);
+    media_wr_ready_mode = READY_HIGH;
+    enable_engine(2);
+    for (int n = 0; n < 8; n++) after[n] = post_write(fresh_line(), n % 2 == 0 ? '1 : mecc_tb_random::mask());
+    wait_idle();
+    foreach (after[n]) check(mecc_tb_commands::cmds[after[n]].write_done, $sformatf("write %0d after a reset in an absorb not written", n));
+  endtask
+
   // rst_n alone in mid-traffic
   task automatic run_core_reset();
     logic [29:0] pool [$];
@@ -2009,6 +2038,7 @@ module mecc_tb;
     expect_register(FREE_ENTRIES, 16'd64, "FREE_ENTRIES after a core reset in test mode");
     enable_engine(2);
     ring_write(DIE_FAIL, 16'h0000);
+    reset_in_absorb();
     read_back_all();
   endtask
 

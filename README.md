@@ -51,9 +51,13 @@ bench run ends with five such words on a read and on a partial write of mask
 0. The twelve bench runs cover 100% of the counted lines and branches (1,058
 and 519, with two reasoned exclusions in the ring node, listed in
 signoff/mecc.toml), the mutant check catches 27 of 30 and 19 of 20 (the
-coverage and mutant checks of the sign-off command on commit c482d08), and
-both checks run in CI. The write-reserve revision is a set of patches in
-eco/ that `make eco-sources` applies to a copy under build/eco.
+coverage and mutant checks of the sign-off command on the current RTL and
+testbench), and both checks run in CI. Before its last read-back, the
+`core_reset` bench run resets the core while the encoder holds two writes,
+after which every write must reach the media as a codeword (Greenfly-MECC
+testbench, paragraph Core reset while the encoder holds two writes). The
+write-reserve revision is a set of patches in eco/ that `make eco-sources`
+applies to a copy under build/eco.
 
 ## Targets and results
 
