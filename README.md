@@ -34,8 +34,8 @@ Every ECO script and patch in the tree (the two timing rounds of the base
 revision and the write-reserve patches in eco/) is part of `make signoff`;
 none is kept for an earlier layout only.
 
-CI (`.ci/run` on a clean checkout with an empty HOME) passed at the landing
-of b52afe3 in 2,374 s.
+CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 4fe0047
+in 1,059 s (6 of 6 steps).
 
 ![Clock tree of clk, run 24 (split-tap H-tree): taps, bottom buffers, leaf drivers and their clusters](doc/images/clock_tree.png)
 
@@ -96,7 +96,7 @@ beside it. "Not run" means that the check has not run on that layout.
 | Power | (reported) | 62.5 mW at TT | not run | sign-off (power) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | not run | sign-off |
 | Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | not written | checks/views.sh |
-| CI | under 180 min | 2,374 s at the landing of b52afe3 |  | `.ci/run` |
+| CI | under 180 min | 1,059 s on a clean clone of 4fe0047 |  | `.ci/run` |
 
 ## Tools
 
