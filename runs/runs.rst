@@ -224,3 +224,12 @@ corner. A dash means the stage that gives the figure was not reached.
      - none
      - 0 router violations in the flow and both rounds
      - -
+   * - 26 write-reserve sign-off, both revisions built again from a clean clone of 967ac4a in one session, ``make signoff``'s steps one by one; both revisions SIGNOFF PASS, recorded
+     - dc5f37b (RTL, flow and ECO); 8697042 (write-reserve patch)
+     - base revision: sign-off run (SIGNOFF PASS, 28 checks, recorded); write-reserve revision: sign-off run (SIGNOFF PASS, 29 checks, recorded, ECO count 139 of 300); own checks 6 of 6 on each (clock tree OCV skew 73.4 ps on each); views read back on each
+     - -30.1 (routed base, before the rounds); +29.3 after the first round (ECO's own timing); +29.2 (sign-off, SS); reserve +29.1
+     - -55.9 (routed base)
+     - -10.1 (routed base, FF); +0.9 after the first round, +3.6 after the hold round (ECO's own timing); +1.5 (sign-off, FF); reserve +0.8
+     - none
+     - 0 router violations in the flow, both rounds and the write-reserve ECO; sign-off routing, drc and lvs pass on both
+     - 13,773.7 (base, sign-off); 13,781.4 (reserve)
