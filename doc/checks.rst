@@ -308,8 +308,8 @@ they are timed on placement estimates.
 Results
 -------
 
-All six checks pass on run 24's base revision, and their figures are in the
-README's table of targets and results. The table below is from the scripts'
+All six checks pass on both revisions of run 26, and their figures are in
+the README's table of targets and results. The table below is from the scripts'
 first runs. The scan, reset, SLVT and outline checks ran on the base flow's
 placed database (``3_place.odb``, chains stitched) after run 05, with its
 own floorplan database (core 176.85 x 265.41 um). The clock and SRAM checks
@@ -364,7 +364,7 @@ the scripts work, and they are not the design's figures.
 That netlist failed the reset check because chains 0 to 6 ended on flops of
 ``u_bm`` (``theta`` and ``staged_syndromes`` bits) that no reset clears.
 Every scan output passes an AND gate with ``scan_en`` (section Scan
-shift), and the reset check passes on run 24's routed netlist.
+shift), and the reset check passes on run 26's routed netlists.
 
 Every failing case failed as expected: the scan, reset, SLVT and outline
 cases from the placed database above, and the clock and SRAM cases from the

@@ -129,8 +129,8 @@ it. A cover marked open has not been run yet.
      - ``checks/run.sh sram`` (SRAM clock arrival and hold at both
        corners). Each SRAM clock pin has a leaf buffer of its own in our
        tree (plan, Clock tree), and the routed ECO repairs hold at a 5 ps
-       margin. The check passes on run 24's base revision, and the item is
-       closed. In release 1.0 it passed on both revisions
+       margin. The check passes on both revisions of run 26 (17.0 ps at FF),
+       and the item is closed. In release 1.0 it passed on both revisions
        at 5.0 ps at FF (``u_line_store/u_raw2/u_macro/wd_in[19]``)
    * - DR-13
      - A write W of line X has its media command taken while

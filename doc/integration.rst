@@ -44,7 +44,7 @@ Every view comes from the final routed database of the revision's variant
 (``6_final.odb``, its SPEF and GDS). Any other name stops make with an error,
 and so does the old ``VIEWS_VARIANT`` setting. Note that the flow's own
 variant ``base`` is the routed base before its timing ECO, which is not
-signed off (it misses setup by 24.4 ps in run 24, by the first ECO round's
+signed off (it misses setup by 30.1 ps in run 26, by the first ECO round's
 own timing), so the top must never take views from it. For trial
 work on another routed variant, ``VIEWS_SCRATCH_VARIANT=VARIANT`` writes
 views into ``build/views/scratch-VARIANT``. These are never handed off.
@@ -199,21 +199,22 @@ Clocks
    * - ``clk``
      - West, mid-height
      - 1.111 ns
-     - 265.2 / 207.1 / 173.9 ps
-     - 307.6 ps
+     - 265.8 / 207.7 / 174.5 ps
+     - 310.9 ps
    * - ``ring_clk``
      - North, centre
      - 10 ns, asynchronous to ``clk``
      - 108.6 / 80.1 / 64.2 ps
-     - 121.5 ps
+     - 121.6 ps
 
-The mean arrivals are sign-off's figures for the base revision of run 24,
+The mean arrivals are sign-off's figures for the base revision of run 26,
 the layout of the RTL of commit dc5f37b. The latest sink is that run's own
-clock check (``checks/run.sh clock``) at SS, 307.6 ps over the flop and SRAM
+clock check (``checks/run.sh clock``) at SS, 310.9 ps over the flop and SRAM
 clock pins of ``clk``, within the specification's 350 ps, and the same
-check's OCV skew over those pins is 69.8 ps, within the specification's 80
-ps. The write-reserve revision of this RTL has no sign-off run yet, so its
-figures are not given here. Each clock port drives one BUFx16f beside the pin, so the top sees a
+check's OCV skew over those pins is 73.4 ps, within the specification's 80
+ps. The write-reserve revision of run 26 reads the same to 0.2 ps: mean
+``clk`` arrivals 265.9 / 207.8 / 174.6 ps, latest sink 311.1 ps, OCV skew
+73.4 ps, and the same ``ring_clk`` figures. Each clock port drives one BUFx16f beside the pin, so the top sees a
 small, fixed pin load (the ``capacitance`` of the clock pin in each model).
 
 Each model gives the insertion delay as the clock-tree path arcs of its clock
@@ -227,23 +228,27 @@ Insertion delay to match
 
 The top matches the ``clk`` insertion delay of the revision that it places,
 corner by corner. The table gives the base revision of the RTL of commit
-dc5f37b, from run 24's ``make views-base``; release 1.0's figures are in
-section Release 1.0 below. Each figure is the ``max_clock_tree_path`` of
-``clk`` in that corner's model, as ``checks/views.sh`` prints it (``Clock
-insertion in the slow model``). The write-reserve revision's views of this
-RTL have not been written.
+dc5f37b and its write-reserve revision, from run 26's ``make views-base``
+and ``make views-reserve``; release 1.0's figures are in section Release 1.0
+below. Each figure is the ``max_clock_tree_path`` of ``clk`` in that
+corner's model, as ``checks/views.sh`` prints it (``Clock insertion in the
+slow model``).
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Base revision
+     - Write-reserve revision
    * - SS (``mecc_slow.lib``)
-     - 277.1 ps
+     - 280.3 ps
+     - 280.4 ps
    * - TT (``mecc_typical.lib``)
-     - 219.3 ps
+     - 223.8 ps
+     - 223.9 ps
    * - FF (``mecc_fast.lib``)
-     - 186.8 ps
+     - 192.1 ps
+     - 192.2 ps
 
 Port budgets
 ------------
@@ -281,11 +286,11 @@ every output.
      - 40% of the period / 0
      - 40% of the period / 0
 
-For example, at SS in the base revision of run 24, whose mean register
-arrival of ``clk`` is 265.2 ps, a host input must be stable at its pin from
-265.2 + 445 = 710.2 ps after a ``clk`` edge at the ``clk`` pin until 265.2
+For example, at SS in the base revision of run 26, whose mean register
+arrival of ``clk`` is 265.8 ps, a host input must be stable at its pin from
+265.8 + 445 = 710.8 ps after a ``clk`` edge at the ``clk`` pin until 265.8
 ps after the next edge. A host output is valid at its pin 445 ps before the
-next edge reaches the mean register, that is 265.2 + 1,111 - 445 = 931.2 ps
+next edge reaches the mean register, that is 265.8 + 1,111 - 445 = 931.8 ps
 after the edge at the ``clk`` pin. The scan budgets come to 444 ps in
 ``func`` and 4.0 ns in ``shift``.
 
@@ -324,7 +329,7 @@ Scan
 
 The block has eight scan chains, stitched by placement after global
 placement. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``, and
-every flop is on one chain (12,940 flops in the base revision of run 24, and
+every flop is on one chain (12,940 flops in the base revision of run 26, and
 the write-reserve revision adds three). The chains are flushed
 on the routed netlist by the project's own scan check.
 
@@ -360,7 +365,7 @@ Power
 
 The supply pins are ``VDD`` and ``VSS`` on M9, eight straps each, 1.6 um
 wide and 21.6 um apart, running from 2.15 um to 266.77 um (``VDD``) and
-267.56 um (``VSS``) above the bottom edge, as run 24's abstract gives
+267.56 um (``VSS``) above the bottom edge, as run 26's abstract gives
 them. The ``VDD`` straps start at x = 10.36 um and the ``VSS`` straps at
 x = 6.76 um. The abstract obstructs M1 to M9 over the whole block apart from
 these pins, so the top's own M9 straps over the block must lie on them. The
@@ -368,8 +373,9 @@ block has no other supply.
 
 The specification limits the static drop to 2% of the supply on each rail,
 from the top's supply to every cell, and the drop inside the block adds to
-the drop in the top's grid. Run 24's sign-off of the base revision fed the block at its eight
-M9 pin shapes on each net, with ideal supplies there, and measured:
+the drop in the top's grid. Run 26's sign-off of the base revision fed the block at its eight
+M9 pin shapes on each net, with ideal supplies there, and measured (the
+write-reserve revision's read 9.43 and 7.70 mV):
 
 .. list-table::
    :header-rows: 1
@@ -384,8 +390,9 @@ M9 pin shapes on each net, with ideal supplies there, and measured:
      - 1.10% (7.71 mV), at ``clkbuf_clk_bottom_148``
      - 0.90% (6.3 mV)
 
-The block drew 62.5 mW on the sign-off workload at TT, of which about 45.6
-mW is the SRAMs' estimate. The top's grid must therefore keep its own drop to the
+The block drew 62.5 mW on the sign-off workload at TT in run 26's base
+revision (62.2 mW in the write-reserve revision), of which about 45.6 mW is
+the SRAMs' estimate. The top's grid must therefore keep its own drop to the
 block's M9 pins within the right-hand column, with the block at that current.
 
 Revisions
@@ -447,32 +454,40 @@ estimates, because every input path ends at a register and every output
 path starts at one without passing an SRAM. The clock arrivals at the SRAM
 clock pins are standard-cell delays and are not estimates either.
 
-Run 24
+Run 26
 ------
 
-``make views-base`` in run 24 wrote the views of the base revision of the
-RTL of commit dc5f37b from its final database, and ``checks/views.sh`` read
-them back. The write-reserve revision of this RTL has no views yet.
+``make views-base`` and ``make views-reserve`` in run 26 wrote the views of
+both revisions of the RTL of commit dc5f37b from their final databases, and
+``checks/views.sh`` read them back:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Base revision
+     - Write-reserve revision
    * - Corners passed
+     - slow, typical, fast
      - slow, typical, fast
    * - Values compared a corner
      - 4,696
+     - 4,696
    * - Largest difference, model against block, no output load
+     - 0.0 ps at every corner
      - 0.0 ps at every corner
    * - Clock-to-output at 4 fF, model less block, at most
      - -2.9 / -2.8 / -3.2 ps (slow / typical / fast), at ``media_wr_valid``
+     - -2.9 / -2.8 / -3.2 ps, at ``media_wr_valid``
    * - Earliest output path against the model
-     - 27.6 / 19.3 / 15.3 ps earlier, at ``media_cmd_valid``
+     - 27.5 / 19.3 / 15.3 ps earlier, at ``media_cmd_valid``
+     - 27.5 / 19.4 / 15.3 ps earlier, at ``media_cmd_valid``
    * - Clock insertion in the model, ``clk``, latest sink
-     - 277.1 / 219.3 / 186.8 ps
+     - 280.3 / 223.8 / 192.1 ps
+     - 280.4 / 223.9 / 192.2 ps
    * - Cells in ``mecc.v`` / ``mecc_pg.v``
-     - 95,188 / 239,681
+     - 95,179 / 239,683
+     - 95,246 / 239,765
 
 Release 1.0
 -----------

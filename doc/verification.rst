@@ -754,25 +754,18 @@ ECO results
 ~~~~~~~~~~~
 
 The figures below come from the bench, coverage and mutant checks of the
-write-reserve revision's sign-off run in run 24 (``make signoff-reserve``,
-sign-off configuration mecc_eco), on the patched copy of the current RTL and
-testbench, and from the bench runs' logs. These checks read only the RTL and
-the testbench, so the layout does not change them. That sign-off run was
-stopped before its report (run record Long locator: both revisions built
-again, section Write-reserve revision: a slew miss and the patch's mend).
-Every run ended with ``BENCH PASS``. The workload gave 4.000
-cycles a line at both ports and a clean-read latency of 5 cycles, the base
-revision's figures.
+write-reserve revision's recorded sign-off run in run 26 (``make
+signoff-reserve``, sign-off configuration mecc_eco, SIGNOFF PASS), on the
+patched copy of the current RTL and testbench, and from the bench runs'
+logs. These checks read only the RTL and the testbench, so the layout does
+not change them. Every run ended with ``BENCH PASS``. The workload gave
+4.000 cycles a line at both ports and a clean-read latency of 5 cycles, the
+base revision's figures.
 
-The testbench of run 24 lacked the core reset while the encoder holds two
-writes, which the current ``core_reset`` run has before its last read-back.
-The ``core_reset`` row below is therefore of the current testbench: that run
-alone was built and run again on the patched copy (build/eco) with the bench
-check's own Verilator command, outside the sign-off command, and ended with
-``BENCH PASS``. With ``absorb_step`` left out of the encoder's reset in that copy it
-ended with ``BENCH FAIL`` (the first write after the reset not a codeword).
-The coverage and mutant figures after the table are run 24's, from the
-testbench without that part.
+With ``absorb_step`` left out of the encoder's reset in a copy of the
+patched RTL, the current ``core_reset`` run ended with ``BENCH FAIL`` (the
+first write after the reset not a codeword); that copy was built and run
+with the bench check's own Verilator command, outside the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -835,18 +828,16 @@ In ``full,reserve`` the monitor saw a held write refused by the reserve in
 accepted at one entry above the field. The rise sweep left 0, 1, 2, 3, 4 and
 6 entries free. A rise that lands with exactly 5 entries free did not occur.
 
-The coverage check on the ECO RTL, with the two exclusions of the base
-revision, gives 100% of lines (1,061 of 1,061) and of branches (525 of 525).
-These counts come from the check run alone (``signoff run
-signoff/mecc_eco.toml --only coverage``, SIGNOFF PARTIAL by design), because
-the sign-off run above wrote no report.
+The coverage check of the same sign-off run on the ECO RTL, with the two
+exclusions of the base revision, gives 100% of lines (1,061 of 1,061) and of
+branches (525 of 525).
 
 The mutant check drew its 30 mutants over all modules and 20 in control logic
 from the ECO RTL. The benches caught 27 of 30 (90%, at least 85%) and 19 of
 20 (95%, at least 70%). The four survivors are the base revision's (the
 theta product of solver cell 16, ``mask_written``, ``solved_ready`` and the
-retry count after a good decode). None of the 50 drawn mutants lies on a line
-that eco/rtl.patch adds (their file and line numbers read against the
+retry count after a good decode). None of the 50 drawn mutants of run 26 lies on a
+line that eco/rtl.patch adds (their file and line numbers read against the
 patch's added lines). A fifth mutant, ``match[7]`` stuck at 1 in the tree
 that finds the youngest same-line entry, survived a draw on the ECO RTL of
 commit 2e46c5c and has not been looked into. It comes from the tracker's
@@ -902,6 +893,5 @@ the reserve rule failed the first of those runs (P = 5, seed 1), where
 
 Not covered in the ECO revision: a CTRL write cut by a ring reset while it
 changes the field, and a rise of the field landing with exactly one entry
-fewer free than the new value. The revision's current layout has had no
-sign-off run, so the sign-off command's gate-level runs and equivalence check
-have not run on its netlist.
+fewer free than the new value. On the revision's layout of run 26, the
+sign-off command's gate-level runs (24 of 24) and equivalence check passed.

@@ -8,21 +8,22 @@ pattern of e symbol errors and f erasures with 2e + f <= 16 is corrected, and a
 failed die costs eight erasures. The block is one flat level, `mecc`, built in
 ASAP7 for a 900 MHz core clock with nine SRAM macros.
 
-![Routed base revision, M2 to M7 (run 24, the RTL of dc5f37b)](doc/images/routed.png)
+![Routed base revision, M2 to M7 (run 26, the RTL of dc5f37b)](doc/images/routed.png)
 
-**The base revision of the current RTL is signed off. The write-reserve
-revision of the current RTL is not.** The current RTL is that of commit
-dc5f37b, and the current write-reserve patch is that of commit 8697042.
+**Both revisions of the current RTL are signed off.** The current RTL is
+that of commit dc5f37b, and the current write-reserve patch is that of
+commit 8697042. Both layouts come from run 26 (runs/26-reserve-sign-off.rst),
+`make signoff`'s recipe step by step from a clean clone of 967ac4a: the
+write-reserve revision is patched into that run's base revision.
 
-| Revision | Signed-off layout | Last finished layout |
-|---|---|---|
-| Base | run 24 (runs/24-long-locator.rst), commit dc5f37b: SIGNOFF PASS, `mecc`, 28 checks, recorded (the `mecc` rows of runs/signoff.csv); own checks 6 of 6; views read back | run 25 (runs/25-reserve-sign-off.rst), a clean clone of b52afe3 (the same RTL and base flow): routed through both ECO rounds with 0 router violations, report and GDS written; no sign-off run |
-| Write reserve | run 23 (runs/23-decoder-mend.rst), commit 20944fe, whose decoder still accepts a locator longer than the bound (decoder notes, Decision): SIGNOFF PASS, recorded (the `mecc_eco` rows of runs/signoff.csv) | run 24, the patch of commit 8697042 on run 24's base revision: routed with 0 router violations; no sign-off run, own checks or views. The sign-off command's electrical check alone passed on it (`--only electrical`, SIGNOFF PARTIAL, which is no sign-off) |
+| Revision | Signed-off layout |
+|---|---|
+| Base | run 26, variant `base_eco`: SIGNOFF PASS, `mecc`, 28 checks, recorded (the `mecc` rows of runs/signoff.csv); own checks 6 of 6; views read back at slow, typical and fast |
+| Write reserve | run 26, variant `reserve` (the patch of 8697042 on run 26's base revision): SIGNOFF PASS, `mecc_eco`, 29 checks, recorded (the `mecc_eco` rows of runs/signoff.csv); own checks 6 of 6; ECO count 139 of 300; views read back at slow, typical and fast |
 
-Run 25 builds both revisions of the current RTL again with `make signoff
-SIGNOFF_FLAGS=--record`. The session's landing stopped it while the
-write-reserve revision was in its detailed route. A whole `make signoff`
-takes about 7 h 50 min.
+The whole run took 3 h 43 min (21:12 to 00:55). Run 25's steps took about
+twice as long, and a whole `make signoff` was estimated there at 7 h 50
+min.
 
 Release 1.0 is commit 4459350 (tag release-1.0, release run 5,
 runs/16-release.rst, SIGNOFF PASS for both revisions). Its decoder reports
@@ -37,7 +38,7 @@ none is kept for an earlier layout only.
 CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 4fe0047
 in 1,059 s (6 of 6 steps).
 
-![Clock tree of clk, run 24 (split-tap H-tree): taps, bottom buffers, leaf drivers and their clusters](doc/images/clock_tree.png)
+![Clock tree of clk, run 26 (split-tap H-tree): taps, bottom buffers, leaf drivers and their clusters](doc/images/clock_tree.png)
 
 ## RTL
 
@@ -61,41 +62,41 @@ applies to a copy under build/eco.
 
 ## Targets and results
 
-Figures are from run 24 (runs/24-long-locator.rst), the layouts of the RTL
-of dc5f37b: "base" is variant `base_eco`, "reserve" is variant `reserve`
+Figures are from run 26 (runs/26-reserve-sign-off.rst), the layouts of the
+RTL of dc5f37b: "base" is variant `base_eco`, "reserve" is variant `reserve`
 laid out with the patch of 8697042. "sign-off" names a check of the
 revision's recorded sign-off run, "checks/run.sh" one of the own checks run
-beside it. "Not run" means that the check has not run on that layout.
+beside it.
 
 | Target | Specification | Base | Reserve | Run |
 |---|---|---|---|---|
-| Read throughput | at most 4.0 cycles a line | 4.000 | 4.000 (bench on the ECO RTL) | bench `test=workload`, sign-off (goals) |
-| Write throughput | at most 4.0 cycles a line | 4.000 | 4.000 (bench on the ECO RTL) | bench `test=workload`, sign-off (goals) |
-| Clean-read latency | at most 7 cycles | 5 | 5 (bench on the ECO RTL) | bench `test=workload`, sign-off (goals) |
-| Bench runs | all pass | 12 of 12 on RTL, synthesized and final netlists (bench 16 items, gatesim 24) | 12 of 12 on the ECO RTL (`full,reserve` among them, bench 16 items); gate-level not run on this layout | sign-off (bench, gatesim) |
-| Coverage | 90% of lines and branches | 100% (1,058 lines) and 100% (519 branches) | 100% (1,061 lines) and 100% (525 branches), `--only coverage` | sign-off (coverage) |
+| Read throughput | at most 4.0 cycles a line | 4.000 | 4.000 | bench `test=workload`, sign-off (goals) |
+| Write throughput | at most 4.0 cycles a line | 4.000 | 4.000 | bench `test=workload`, sign-off (goals) |
+| Clean-read latency | at most 7 cycles | 5 | 5 | bench `test=workload`, sign-off (goals) |
+| Bench runs | all pass | 12 of 12 on RTL, synthesized and final netlists (bench 16 items, gatesim 24) | 12 of 12 on the ECO RTL, synthesized and final netlists (`full,reserve` among them; bench 16 items, gatesim 24) | sign-off (bench, gatesim) |
+| Coverage | 90% of lines and branches | 100% (1,058 lines) and 100% (519 branches) | 100% (1,061 lines) and 100% (525 branches) | sign-off (coverage) |
 | Mutants | at least 85% all, 70% control | 90% (27 of 30) and 95% (19 of 20); survivors in doc/verification.rst | 90% (27 of 30) and 95% (19 of 20), the same four survivors | sign-off (mutants) |
-| Cell count | about 50,000 (the specification's estimate) | 87,198 synthesized at P = 5 (plan corrected, DR-11); 80,270 placed, buffers and ties aside | not run | sign-off (figures, size) |
-| ECO budget | at most 300 cells added, moved or removed | - | 139 (103 added, 0 moved, 36 removed; 2 resized in place) | checks/eco_count.tcl |
-| Setup at SS | 0 | +33.8 ps in func (u_host_if/cmd_addr[12] to u_tracker/prev[45][0]) | not run | sign-off (slack) |
-| Hold | 0 at every corner | +0.8 ps at FF (host_rsp_ready to u_host_if/host_rsp_valid), +6.5 ps at TT, +9.3 ps at SS | not run | sign-off (slack) |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass: 0 pins over, worst slew 269.3 of 320 ps (FF), worst load 17.71 of 23.04 fF | `--only electrical` (no sign-off): 0 pins over, worst slew 308.2 of 320 ps (SS, eco_cell_112/A1) | sign-off (electrical) |
-| Clock slew | 60 ps at TT | 52.1 ps | not run | sign-off (clocks) |
-| Frozen tree, placement, pins, outline | as the base | - | not run | sign-off (frozen) |
-| Outline | 1.5 tall to 1 wide, 54% start | 176.310 x 264.600 um core, 54.0% at start, 55.9% routed | same core; not run | checks/run.sh outline |
-| Die area (goal) | at most 49,400 um2 | 48,575 um2 | 48,575 um2 (same outline) | sign-off (goals) |
-| SLVT share | at most 35% of cells | 23.0% | not run | checks/run.sh slvt |
-| Scan | every flop on a chain of one clock | 8 chains, 12,940 flops, shift passes on the routed netlist | not run | checks/run.sh scan |
-| Clock insertion | 350 ps to every sink | 307.6 ps at SS | not run | checks/run.sh clock |
-| Clock skew | 80 ps | 42.8 ps global, 69.8 ps with OCV at SS | not run (signoff/pending) | checks/run.sh clock |
-| SRAM hold (DR-12) | at least 0 at FF | 16.5 ps | not run | checks/run.sh sram |
-| No unknown control output after reset | Icarus, four-state | passed on RTL and routed netlist | not run | checks/run.sh reset |
+| Cell count | about 50,000 (the specification's estimate) | 87,198 synthesized at P = 5 (plan corrected, DR-11); 80,270 placed, buffers and ties aside | 87,424 synthesized; 80,445 placed, buffers and ties aside | sign-off (figures, size) |
+| ECO budget | at most 300 cells added, moved or removed | - | 139 (103 added, 0 moved, 36 removed; 2 resized in place) | sign-off (goals), checks/eco_count.tcl |
+| Setup at SS | 0 | +29.2 ps in func (u_host_if/cmd_addr[12] to u_tracker/prev[1][3]) | +29.1 ps, the same path | sign-off (slack) |
+| Hold | 0 at every corner | +1.5 ps at FF (media_rd_tag[2] to u_syndrome/lookup_tag[2]), +6.1 ps at TT, +5.7 ps at SS | +0.8 ps at FF (the same path), +6.5 ps at TT, +5.1 ps at SS | sign-off (slack) |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass: 0 pins over, worst slew 271.7 of 320 ps (SS), worst load 18.29 of 23.04 fF (FF) | pass: 0 pins over, worst slew 305.2 of 320 ps (SS, eco_cell_112/A1), worst load 18.29 of 23.04 fF (FF) | sign-off (electrical) |
+| Clock slew | 60 ps at TT | 51.9 ps | 51.9 ps | sign-off (clocks) |
+| Frozen tree, placement, pins, outline | as the base | - | 0 changes outside the 39 listed names | sign-off (frozen) |
+| Outline | 1.5 tall to 1 wide, 54% start | 176.310 x 264.600 um core, 54.0% at start, 55.9% routed | the same | checks/run.sh outline |
+| Die area (goal) | at most 49,400 um2 | 48,575 um2 | 48,575 um2 | sign-off (goals) |
+| SLVT share | at most 35% of cells | 23.0% | 23.0% | checks/run.sh slvt |
+| Scan | every flop on a chain of one clock | 8 chains, 12,940 flops, shift passes on the routed netlist | 8 chains, 12,943 flops, shift passes on the routed netlist | checks/run.sh scan |
+| Clock insertion | 350 ps to every sink | 310.9 ps at SS | 311.1 ps at SS | checks/run.sh clock |
+| Clock skew | 80 ps | 46.3 ps global, 73.4 ps with OCV at SS | 46.4 ps global, 73.4 ps with OCV at SS | checks/run.sh clock |
+| SRAM hold (DR-12) | at least 0 at FF | 17.0 ps | 17.0 ps | checks/run.sh sram |
+| No unknown control output after reset | Icarus, four-state | passed on RTL and routed netlist | passed on RTL and routed netlist | checks/run.sh reset |
 | Global route | no overflow | none | - | flow, base |
-| Detailed route, DRC, LVS | clean | routing, drc and lvs pass | 0 router violations; sign-off routing, drc and lvs not run | sign-off |
-| Static IR drop | 2% per rail | 1.35% VDD (9.44 mV), 1.10% VSS (7.71 mV) | not run | sign-off (ir) |
-| Power | (reported) | 62.5 mW at TT | not run | sign-off (power) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | not run | sign-off |
-| Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | not written | checks/views.sh |
+| Detailed route, DRC, LVS | clean | routing, drc and lvs pass | routing, drc and lvs pass | sign-off |
+| Static IR drop | 2% per rail | 1.35% VDD (9.44 mV), 1.10% VSS (7.71 mV) | 1.35% VDD (9.43 mV), 1.10% VSS (7.70 mV) | sign-off (ir) |
+| Power | (reported) | 62.5 mW at TT | 62.2 mW at TT | sign-off (power) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | sign-off |
+| Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | passed at slow, typical and fast, largest arc difference 0.0 ps | checks/views.sh |
 | CI | under 180 min | 1,059 s on a clean clone of 4fe0047 |  | `.ci/run` |
 
 ## Tools
@@ -130,4 +131,6 @@ The documents are in doc/: the plan (plan.rst), the interface specification
 (interface.rst), the design review (design_review.rst), the integration notes
 for the channel top (integration.rst), and notes on the decoder, the tracker,
 the floorplan, the cycle model and the testbench. The
-run records are in runs/, and open items in signoff/pending.
+run records are in runs/. Open items of the sign-off command stand in
+signoff/pending when there are any; after run 26 there are none, and the
+file is gone.
