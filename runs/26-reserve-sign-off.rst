@@ -15,14 +15,14 @@ SIGNOFF_FLAGS=--record``, each started when the one before it ended, as
 ``make signoff`` orders them. The steps were started one by one so that the
 run could go on from the saved stages in a later session if it did not end
 in this one. Commits after dc5f37b change the write-reserve patch's repair
-(8697042), the bench, documents and comments; none changes what a step of
-the base revision reads.
+(8697042), the bench, documents and comments; none changes what a layout
+step reads.
 
 Up to global routing the run repeats runs 24 and 25 exactly (87,207 cells
 and 23,935.3 um2 from synthesis, 3,937 hold buffers after the tree,
 1,083,522 um of global routing). The detailed route does not repeat between
 clones, and from there on the figures differ. Every step took half of run 25's
-time or less on this machine, with nothing else running beside the run.
+time or less, with nothing else running beside the run.
 
 Flow and base revision
 ----------------------
