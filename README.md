@@ -35,8 +35,8 @@ Every ECO script and patch in the tree (the two timing rounds of the base
 revision and the write-reserve patches in eco/) is part of `make signoff`;
 none is kept for an earlier layout only.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 4fe0047
-in 1,059 s (6 of 6 steps).
+CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 32203ca
+in 1,410 s (6 of 6 steps).
 
 ![Clock tree of clk, run 26 (split-tap H-tree): taps, bottom buffers, leaf drivers and their clusters](doc/images/clock_tree.png)
 
@@ -97,7 +97,7 @@ beside it.
 | Power | (reported) | 62.5 mW at TT | 62.2 mW at TT | sign-off (power) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | sign-off |
 | Views | read back within a few ps | passed at slow, typical and fast, largest arc difference 0.0 ps | passed at slow, typical and fast, largest arc difference 0.0 ps | checks/views.sh |
-| CI | under 180 min | 1,059 s on a clean clone of 4fe0047 |  | `.ci/run` |
+| CI | under 180 min | 1,410 s on a clean clone of 32203ca |  | `.ci/run` |
 
 ## Tools
 
