@@ -458,9 +458,7 @@ Built by ``make signoff`` on the placement of the RTL of commit dc5f37b
 (run 26), the base revision after both ECO rounds reads 310.9 ps of
 insertion, 46.3 ps of global skew and 73.4 ps of OCV skew at SS (209.4, 41.7
 and 57.8 ps at FF), within the specification's 350 and 80 ps, and the
-write-reserve revision 311.1, 46.4 and 73.4 ps at SS. Run 24, on the same
-placement and tree with another detailed route, read 307.6, 42.8 and 69.8 ps
-at SS for its base revision.
+write-reserve revision 311.1, 46.4 and 73.4 ps at SS.
 
 The same scripts do not give the same skew on every placement. On the
 placement of the earlier RTL of commit 20944fe (run 23) the OCV skew read
@@ -470,9 +468,9 @@ BUFx24 bottom buffer with five loads (56.4 ps), and the early flop was alone
 on a clone behind a BUFx6f (29.0 ps). The tree builder does not balance
 gated leaves against each other. The run record Decoder mend: both
 revisions built again and signed off (section Own checks) gives the arrival
-spread behind that miss. Which leaves set the skew in runs 24 and 26, why
-the figure moves by more than 15 ps between placements, and why it moved
-by 3.6 ps between two routes of one placement, has not been looked into.
+spread behind that miss. Which leaves set the skew in run 26, and why the
+figure moves by more than 15 ps between placements, has not been looked
+into.
 
 Release 1.0's tree and earlier attempts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

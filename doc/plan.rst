@@ -652,15 +652,15 @@ same two leaves, and the final ``cmd_open_next`` gate
   6, so that chain grows by three flops and no other chain changes. SE is
   taken from the ``scan_en`` net at ``control[3]``.
 
-The names above are run 10's. On the current RTL (commit dc5f37b, runs 24 and 26)
+The names above are run 10's. On the current RTL (commit dc5f37b, run 26)
 the patch adds 103 cells (its 95 and 8 buffers), removes 36 that it
 leaves without loads, resizes 2 in place and moves none: 139 of the budget
 of 300, with 222 nets to reroute. The patch places each new gate beside its
 inputs, where a gate can end up far from its load, so it repairs the slew
 and load of its own nets before routing, and the buffers come from that
 repair (run record Long locator: both revisions built again, section
-Write-reserve revision: a slew miss and the patch's mend). On run 26's base,
-as on run 24's, the three new flops join ``clknet_leaf_clk_129``. In release 1.0 (commit
+Write-reserve revision: a slew miss and the patch's mend). On run 26's base
+the three new flops join ``clknet_leaf_clk_129``. In release 1.0 (commit
 4459350) the patch added 96 cells, removed 38, resized 3 in place and moved
 none, 134 of 300.
 

@@ -18,12 +18,10 @@ write-reserve revision is patched into that run's base revision.
 
 | Revision | Signed-off layout |
 |---|---|
-| Base | run 26, variant `base_eco`: SIGNOFF PASS, `mecc`, 28 checks, recorded (the `mecc` rows of runs/signoff.csv); own checks 6 of 6; views read back at slow, typical and fast |
-| Write reserve | run 26, variant `reserve` (the patch of 8697042 on run 26's base revision): SIGNOFF PASS, `mecc_eco`, 29 checks, recorded (the `mecc_eco` rows of runs/signoff.csv); own checks 6 of 6; ECO count 139 of 300; views read back at slow, typical and fast |
+| Base | run 26, clean clone of commit 967ac4a (RTL of dc5f37b), variant `base_eco`: SIGNOFF PASS, `mecc`, 28 checks, recorded (the `mecc` rows of runs/signoff.csv); own checks 6 of 6; views read back at slow, typical and fast |
+| Write reserve | run 26, clean clone of commit 967ac4a (RTL of dc5f37b, patch of 8697042), variant `reserve`, patched into run 26's base revision: SIGNOFF PASS, `mecc_eco`, 29 checks, recorded (the `mecc_eco` rows of runs/signoff.csv); own checks 6 of 6; ECO count 139 of 300; views read back at slow, typical and fast |
 
-The whole run took 3 h 43 min (21:12 to 00:55). Run 25's steps took about
-twice as long, and a whole `make signoff` was estimated there at 7 h 50
-min.
+`make signoff`'s steps took 3 h 43 min in run 26.
 
 Release 1.0 is commit 4459350 (tag release-1.0, release run 5,
 runs/16-release.rst, SIGNOFF PASS for both revisions). Its decoder reports
